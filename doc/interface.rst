@@ -1,0 +1,205 @@
+CCK demodulator interface
+=========================
+
+This note gives what is seen at the ports and registers of ``cck_demod``:
+every port, every register, each reset, and the outcome wherever two requests
+can meet on one address or resource. Cycle counts are clk_core edges unless
+marked pclk.
+
+Ports
+-----
+
+=================  =====  ===========  ========  ==========================================
+Port               Dir    Width        Clock     Meaning
+=================  =====  ===========  ========  ==========================================
+``clk_core``       in     1                      143 MHz core clock
+``core_rst_n``     in     1            async     core reset, low, asynchronous assert
+``chip_i``         in     6            clk_core  chip, in-phase, signed
+``chip_q``         in     6            clk_core  chip, quadrature, signed
+``chip_valid``     in     1            clk_core  a chip is present
+``chip_first``     in     1            clk_core  chip 0 of PSDU symbol 0
+``chip_phase``     in     2            clk_core  header's last symbol phase, with chip_first
+``chip_last``      in     1            clk_core  last chip of the packet
+``tap_i``          in     8            clk_core  channel tap, in-phase, signed
+``tap_q``          in     8            clk_core  channel tap, quadrature, signed
+``tap_valid``      in     1            clk_core  a tap is offered
+``tap_ready``      out    1            clk_core  the tap buffer has room
+``run_en``         in     1            clk_core  run enable
+``dec_data``       out    8            clk_core  decided bits, bit 0 first in time
+``dec_valid``      out    1            clk_core  one-cycle pulse per decision
+``pclk``           in     1                      40 MHz APB clock, asynchronous
+``presetn``        in     1            async     APB reset, low, asynchronous assert
+``apb_addr``       in     12           pclk      byte address
+``apb_sel``        in     1            pclk      select
+``apb_enable``     in     1            pclk      access phase
+``apb_write``      in     1            pclk      write
+``apb_wdata``      in     32           pclk      write data
+``apb_rdata``      out    32           pclk      read data
+``apb_ready``      out    1            pclk      transfer ends
+``apb_slverr``     out    1            pclk      transfer ends in error
+``test_mode``      in     1            static    test mode, 0 in function
+``scan_en``        in     1            both      scan shift enable, 0 in function
+``scan_in``        in     8            both      scan chain inputs
+``scan_out``       out    8            both      scan chain outputs
+=================  =====  ===========  ========  ==========================================
+
+Inputs are sampled at the rising edge of their clock. Outputs change only
+after a rising edge of their clock.
+
+Chip input
+~~~~~~~~~~
+
+A chip is present when ``chip_valid`` is high at an edge. The front end sends
+at most one chip in any 13 cycles, and none at an edge where ``run_en`` is low.
+``chip_first``, ``chip_phase`` and ``chip_last`` count only with
+``chip_valid``. How each chip is taken in each packet state, and which chips
+count as errors, is in the specification's section on packet states.
+
+Channel taps
+~~~~~~~~~~~~
+
+A tap transfers at an edge where ``tap_valid`` and ``tap_ready`` are both
+high. Taps come in order, tap 0 first, eight to a packet. ``tap_ready`` is high
+when the two-entry tap buffer has room, the core is out of reset, and the
+control value has arrived since the core's reset ended. It does not depend on
+``tap_valid`` or on ``run_en``, so no transfer is lost while the builder is
+held. The buffer is emptied by a core reset and by a taken abort.
+
+Decisions
+~~~~~~~~~
+
+``dec_valid`` is high for exactly one cycle per decision, at the enabled edge
+where ``dec_data`` takes the new value. ``dec_data`` holds its value until the
+next decision. Held run enable never repeats ``dec_valid``. Decisions leave in
+symbol order.
+
+Run enable
+~~~~~~~~~~
+
+``run_en`` is registered at its port. A low at edge n holds every gated stage
+at edge n+1, and a high at edge n releases them at edge n+1. It may change at
+any edge, in any state, including during a tap transfer, a decision, the
+build and the tail fetch, and decisions still come out unchanged.
+
+APB
+~~~
+
+The slave follows the AMBA APB protocol with wait states and error response.
+A transfer takes at least two pclk cycles, and every transfer ends within 16
+pclk cycles of its access phase. ``apb_rdata`` is 0 except in the cycle where
+a read ends without error.
+
+Registers
+---------
+
+Byte addresses, 32-bit words. Bits not listed read 0 and ignore writes.
+
+=========  ==========  ======  ===========  =====================================================
+Address    Name        Access  Reset        Fields
+=========  ==========  ======  ===========  =====================================================
+0x000      CTRL        RW      0x00000003   [2:0] template shift, used from the next packet start
+0x004      ABORT       RW      0            [0] write 1 to abort; reads 1 while an abort is pending
+0x008      STATUS      RO                   [2:0] packet state, [3] run enable (registered copy)
+0x00C      PACKETS     RO      0            [15:0] packets started, wraps
+0x010      SYMBOLS     RO      0            [15:0] decisions output, wraps
+0x014      ERRORS      RO      0            [15:0] packets ended by an error, wraps
+0x800      TEMPLATE    RO                   template window, 64 codewords by 8 words
+=========  ==========  ======  ===========  =====================================================
+
+Packet state codes: IDLE 0, TAPS 1, BUILD 2, READY 3, RUN 4, FLUSH 5.
+
+The template window word at ``0x800 + 32·c + 4·w`` is the lower (w even) or
+upper (w odd) half of SRAM M(w/2) at address c. It is readable only in IDLE.
+
+Error responses. A transfer ends with ``apb_slverr`` high and changes nothing
+when it is
+
+- a read of the template window outside IDLE;
+- a write to STATUS, a counter or the template window;
+- an access to an address not in the table;
+- an access to STATUS, a counter or the template window while the core is in
+  reset, or that the core's reset interrupts.
+
+CTRL and ABORT live in the pclk domain. CTRL's value crosses to clk_core by a
+request and acknowledge handshake whose data register loads on the
+synchronised request alone. The packet samples it at its first tap. A CTRL
+write while the previous value is still crossing waits, with ``apb_ready``
+low, until that one has crossed.
+
+An ABORT write with bit 0 high raises the abort request and ends at once. A
+second one while the first is pending is merged with it. STATUS, the counters
+and the template window are read through a request and acknowledge handshake
+whose clk_core side is free-running, so they can be read with ``run_en`` low.
+
+Where requests meet
+-------------------
+
+===============================================  =============================================================
+Requests                                         Outcome
+===============================================  =============================================================
+template read and template build or search       cannot meet: reads outside IDLE end in error
+template read and a tap transfer in IDLE         the read ends normally with the old contents; the tap waits in
+                                                 the buffer and BUILD starts only after the eighth tap
+template read in IDLE and run enable low         the read completes; the memory's gate opens for it
+tap transfer in BUILD, READY or RUN              ends the packet (error counted), the tap is tap 0 of a new one
+tap transfer in FLUSH                            waits in the buffer until IDLE
+abort and ``chip_last`` in the same cycle        abort wins if taken at that edge; no decision follows
+abort in any state                               taken at the next enabled edge; IDLE, no further decision
+abort and a tap transfer in the same cycle       the tap is discarded with the buffer
+abort while run enable is low                    pending until run enable rises, then taken
+two CTRL writes                                  the second waits until the first has crossed; the last wins
+CTRL write during a packet                       that packet keeps its sampled shift
+counter read and a counted event                 either the old or the new count
+``chip_first`` outside READY                     error counted, the packet ends
+``chip_last`` not on an eighth chip              error counted, the packet ends with no further decision
+===============================================  =============================================================
+
+Resets
+------
+
+Both resets assert asynchronously and release through a two-stage synchroniser
+in their own clock domain. In test mode the raw port drives each reset.
+
+Each reset must stay low for at least 8 pclk cycles (200 ns, 28 clk_core
+cycles). That covers the synchroniser of the other domain, which must see the
+reset to end or restart a crossing.
+
+``core_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~~
+
+- The packet state goes to IDLE, the counters to 0, the tap buffer is emptied,
+  the pipeline and survivors are cleared, and a pending abort is dropped.
+- ``tap_ready`` and ``dec_valid`` are low from the assertion until the
+  control value has crossed again after the release. The pclk side sends it
+  again when it sees the core come out of reset.
+- The pclk side keeps running. A pending or new access to STATUS, a counter
+  or the template window ends with ``apb_slverr``. CTRL and ABORT accesses end
+  normally. An abort request that was not yet acknowledged is acted on after
+  the release, in IDLE, where it only empties the tap buffer.
+- The template memory keeps its contents.
+
+``presetn`` alone
+~~~~~~~~~~~~~~~~~
+
+- CTRL returns to 3 and ABORT to 0. ``apb_ready``, ``apb_slverr`` and
+  ``apb_rdata`` are 0 while it is low.
+- The clk_core side keeps running, and a packet in progress continues with its
+  sampled shift. An abort that was not yet seen by clk_core is dropped, and
+  never raises a false abort.
+- After the release the default CTRL value crosses again. A CTRL write in the
+  first cycle after the release waits for that and then crosses itself.
+
+Both together
+~~~~~~~~~~~~~
+
+Both domains start as from power-up. The first tap is accepted after the
+control value has crossed.
+
+Test ports
+----------
+
+In function ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is driven low.
+Scan chains are added after synthesis: eight chains of equal length within one
+flop, with lockup latches where a chain passes from one clock to the other,
+shifted at 25 MHz with both clocks from the tester. Every clock gate passes the
+clock while ``scan_en`` is high.

@@ -1,0 +1,396 @@
+CCK demodulator specification
+=============================
+
+``cck_demod`` is the channel-matched CCK maximum-likelihood demodulator of the
+multipath 802.11b receiver. It takes timing-locked 6-bit I/Q chips at
+11 Mchip/s, builds 64 channel-matched templates once per packet from eight
+channel taps, and decides each 8-chip CCK symbol at 11 Mbit/s by a search that
+keeps the best S of 256·S path hypotheses. It is hardened as one flat block on
+IHP SG13G2 at 143 MHz (6.993 ns, 13 cycles a chip).
+
+The ports, registers and the outcome of every request that can meet another
+are in the interface description. This note covers the arithmetic, the
+pipeline, the control, the floorplan and the budgets. The NumPy model in
+``model/`` is the bit-exact reference for every number given here.
+
+The CCK code set, its bit mapping and the DQPSK rule for phi1 follow IEEE Std
+802.11-2016, clause 16 (HR/DSSS PHY), subclause "Spreading sequences and
+modulation for CCK modulation at 5.5 Mb/s and 11 Mb/s". The Barker sequence is
+the one of clause 15 (DSSS PHY), subclause "Spreading sequence".
+
+Parameters
+----------
+
+========================  =======  ==================================================
+Name                      Value    Meaning
+========================  =======  ==================================================
+``S``                     2        survivor rows; 1 to 3 allowed, throughput unchanged
+chips per symbol          8
+cycles per chip           13       clk_core cycles with run enable high
+cycles per symbol         104
+templates per symbol      64       one a cycle
+taps                      8        complex, 8-bit signed
+========================  =======  ==================================================
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. A complex value is
+packed real part first, ``{re, im}``.
+
+=====================  ======  ===================  ===================================
+Quantity               Bits    Range                Note
+=====================  ======  ===================  ===================================
+chip r                 6       [-32, 31]            from the front end
+tap h                  8       [-128, 127]
+rotated tap sum G      12      [-1024, 1016]        sum of up to eight rotated taps
+template sample t, u   6       [-32, 31]            after rounding and saturation
+head energy E          18      [0, 16384]           unsigned field
+window y               7       [-64, 63]            r minus the rotated tail
+row sum C              17      [-32768, 32768]      eight products of at most 4096
+candidate value V      18      [-65536, 65536]      plus or minus 2Re or 2Im of C
+metric m               20      [-229376, 65536]
+path metric PM         20      [-147456, 0]         renormalised, best is 0
+=====================  ======  ===================  ===================================
+
+The path-metric bound holds because the second best of a search is never worse
+than the second best candidate of survivor 0, whose path metric is 0. That
+candidate is at least -65536 - 16384, and the best is at most 65536.
+
+Rotation by j^a maps (x, y) to (x, y), (-y, x), (-x, -y) and (y, -x) for
+a = 0, 1, 2 and 3.
+
+Templates
+---------
+
+The base codeword index ``c`` (0 to 63) packs the three QPSK phases,
+``c = 16·q2 + 4·q3 + q4``, each in quadrants. Chip n of the base codeword
+(phi1 = 0) is j^a[n] with
+
+=====  ==============  =====  ==============
+Chip   a[n] mod 4      Chip   a[n] mod 4
+=====  ==============  =====  ==============
+0      q2 + q3 + q4    4      q2 + q3
+1      q3 + q4         5      q3
+2      q2 + q4         6      q2 + 2
+3      q4 + 2          7      0
+=====  ==============  =====  ==============
+
+Chip 0 is sent first. The template of codeword c is its convolution with the
+taps, ``G[n] = sum over l of j^a[n-l]·h[l]`` for n = 0 to 14 and
+0 <= n-l <= 7. Each part of G is quantised by the packet's template shift
+``sh`` (0 to 7):
+
+- ``round(v) = sign(v)·((|v| + half) >> sh)``, with ``half = 2^(sh-1)`` for
+  sh > 0 and 0 for sh = 0, which rounds half away from zero;
+- the result saturates to [-32, 31].
+
+The head is t[n] = Q(G[n]) for n = 0 to 7 and the tail u[n] = Q(G[8+n]) for
+n = 0 to 6. The head energy is ``E = sum of re(t[n])^2 + im(t[n])^2`` over the
+head.
+
+The header's last symbol is the 11-chip Barker sequence
+(+1, -1, +1, +1, -1, +1, +1, +1, -1, -1, -1), chip 0 first, as quadrants
+b[m] = 0 for +1 and 2 for -1. Its tail, which falls on the first seven chips of
+PSDU symbol 0, is ``v[n] = Q(sum over l of j^b[11+n-l]·h[l])`` for n = 0 to 6
+and 0 <= 11+n-l <= 10. It is built at phase 0; the header phase is applied at
+the subtraction.
+
+Template memory layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+Four 64x64 SRAMs hold one word each per codeword, at address c. The fields read
+in every search cycle sit on the high bits, which are the pins nearest the
+channel mouths. Unused bits are written 0.
+
+=====  ==========================================  ==========================
+SRAM   Bits                                         Read
+=====  ==========================================  ==========================
+M0     t0 [63:52], t1 [51:40], t2 [39:28],          every search cycle
+       t3 [27:16]
+M1     t4 [63:52], t5 [51:40], t6 [39:28],          every search cycle
+       t7 [27:16]
+M2     E [63:46], u0 [45:34], u1 [33:22],           every search cycle (E),
+       u2 [21:10]                                   tail fetch (u0 to u2)
+M3     u3 [63:52], u4 [51:40], u5 [39:28],          tail fetch
+       u6 [27:16]
+=====  ==========================================  ==========================
+
+Each 12-bit sample field is ``{re[5:0], im[5:0]}``. 198 of the 256 bits are
+used.
+
+Search
+------
+
+Symbol k is chips 8k to 8k+7 counted from the chip marked ``chip_first``, and
+its window r[0..7] is those chips in order.
+
+Survivor state
+~~~~~~~~~~~~~~
+
+Each survivor s (0 to S-1) holds:
+
+======  ======  ==============================================================
+Field   Bits    Meaning
+======  ======  ==============================================================
+valid   1       takes part in the search
+PM      20      path metric
+c       6       codeword of its last symbol
+Q       2       absolute phase of its last symbol, quadrants
+P       2       absolute phase of the symbol before it (its parent's Q)
+u       84      tail of codeword c, unrotated
+======  ======  ==============================================================
+
+At ``chip_first`` survivor 0 becomes {valid 1, PM 0, c 0, Q = P =
+``chip_phase``, u = Barker tail v} and every other survivor becomes invalid
+with all fields 0. Survivor 0 then stands for the header's last symbol, which
+is never decided.
+
+Metric
+~~~~~~
+
+For every codeword c (in index order, one a cycle), every valid survivor s and
+every rotation r (0 to 3):
+
+- ``y_s[n] = r[n] - j^Q_s·u_s[n]`` for n = 0 to 6, and ``y_s[7] = r[7]``;
+- ``C = sum over n of conj(t_c[n])·y_s[n]``;
+- ``V_r`` is 2re(C), 2im(C), -2re(C), -2im(C) for r = 0, 1, 2, 3, which is
+  ``2re(j^-r·C)``;
+- ``m = V_r - E_c + PM_s``;
+- the hypothesis index is ``h = 4S·c + 4s + r``.
+
+The S best candidates are those with the largest m, and on equal m the lowest
+h. Candidates of an invalid survivor never take part. Because index order is
+cycle order, a candidate held from an earlier cycle beats a new one of equal
+metric.
+
+The dropped term |y_s|^2 differs between survivors, so the metric is the
+specification's, not the exact likelihood. The model and the RTL use the same
+metric.
+
+Survivor update
+~~~~~~~~~~~~~~~
+
+After codeword 63 the S best, ordered best first, become the new survivors:
+survivor i takes valid 1, ``PM = m_i - m_0``, the codeword c and ``Q = r`` of
+its hypothesis, ``P = Q`` of its parent survivor s, and the tail u of codeword c
+from the template memory.
+
+Decision
+~~~~~~~~
+
+After the search of symbol k >= 1 the block decides symbol k-1 from the old
+survivor that is the parent of new survivor 0. After the search of the
+packet's last symbol K-1 it also decides symbol K-1 from new survivor 0. A
+one-symbol packet gives one decision.
+
+A decision of symbol k from survivor fields (c, Q, P) is
+
+- ``dq = (Q - P - 2·(k mod 2)) mod 4``, which removes the extra 180 degrees of
+  odd-numbered symbols;
+- d0 d1 from dq: 0 gives 00, 1 gives 01, 2 gives 11, 3 gives 10;
+- d2 d3 = c[5] c[4], d4 d5 = c[3] c[2], d6 d7 = c[1] c[0];
+- ``dec_data[i] = d_i``, so bit 0 carries the first bit in time.
+
+P is the phase of the parent on the decided path, so phi1 is decoded against
+the path that the search chose, not against the previous decision. For symbol
+0, P is ``chip_phase``.
+
+Pipeline
+--------
+
+Cycles are enabled clk_core cycles, counted from the edge that captures a
+symbol's eighth chip in the chip port register (cycle 0).
+
+=========  ==================================================================
+Cycle      Step
+=========  ==================================================================
+1          window complete and swapped; SRAM address of codeword 0 registered
+2          y_s registered; SRAMs sample address 0
+3          template 0 in the capture registers at the SRAM pins
+4          template 0 in the transport register at the array
+5          products registered
+6          partial sums registered
+7          row sums C_s registered
+8          candidate metrics registered
+9          best S of this cycle registered
+10         running best S includes template 0
+73         running best S includes template 63
+74         new survivors registered, decision decoded
+75         decision in ``dec_data``, ``dec_valid`` high
+75 to 79   tail fetch of the new survivors' codewords
+=========  ==================================================================
+
+Symbol k's decision leaves its output register at cycle 75 after the last chip
+of symbol k+1, within the required 80. The tails are in place by cycle 79, well
+before cycle 105, when the next window is swapped. Every stage added to this
+path costs one cycle of the margin of 5, and this table is kept current.
+
+On the packet's last symbol the decision of symbol K-2 leaves at cycle 75 and
+that of symbol K-1 at cycle 76.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The arithmetic core is three units with fixed latency. Each stage register is
+clocked by the unit's gated clock, so a held run enable holds the whole
+pipeline. Signals are named at the unit's ports.
+
+``correlator_array`` takes, in cycle 3, ``in_valid``, ``in_index[5:0]``,
+``in_head[95:0]`` (t_n at ``[95-12n -: 12]``), ``in_energy[17:0]`` and the
+window ``y[S*112-1:0]`` (y_s[n] at ``[(8s+n)*14 +: 14]``, ``{re, im}``, held
+steady for the whole search). It registers them at cycle 4 and gives
+``out_valid``, ``out_index``, ``out_energy`` and ``out_corr[S*34-1:0]``
+(C_s at ``[34s +: 34]``) registered at cycle 7.
+
+``metric_unit`` takes those cycle-7 signals with ``path_metric[S*20-1:0]`` and
+``survivor_valid[S-1:0]`` and gives, registered at cycle 8, ``out_valid``,
+``out_index`` and for candidate j = 4s + r ``out_metric[20j +: 20]`` and
+``out_cand_valid[j]``.
+
+``best_select`` takes the cycle-8 signals and ``clear``, which empties the
+running set at the edge where it is high (cycle 1 of each search). It registers
+the best S of the cycle at cycle 9 and merges them into the running set at
+cycle 10. Its outputs are the running set, best first: ``best_valid[i]``,
+``best_metric[20i +: 20]``, ``best_codeword[6i +: 6]``,
+``best_survivor[2i +: 2]`` and ``best_rotation[2i +: 2]``.
+
+Control
+-------
+
+Packet states
+~~~~~~~~~~~~~
+
+=======  =====================================================================
+State    Meaning
+=======  =====================================================================
+IDLE     no packet; the template memory is readable over APB
+TAPS     collecting taps 0 to 7
+BUILD    writing 64 templates and the Barker tail, at most 1,100 cycles
+READY    waiting for ``chip_first``
+RUN      framing chips into symbols and searching
+FLUSH    finishing the last search and its two decisions
+=======  =====================================================================
+
+A packet starts with its first tap transfer, which also samples the template
+shift for the whole packet. The eighth tap starts BUILD. READY follows when the
+last template is written. ``chip_first`` in READY starts RUN at chip 0 of
+symbol 0 and loads survivor 0. Each eighth chip starts a search. ``chip_last``
+on an eighth chip starts FLUSH, which ends in IDLE after the last decision.
+
+Chips without ``chip_first`` are ignored in IDLE, TAPS, BUILD, READY and
+FLUSH, because a timing-locked front end sends header chips during the build
+and may send more after ``chip_last``. Errors are counted in these cases, and
+each one ends the packet at once with no further decision:
+
+- ``chip_first`` outside READY (in RUN it is a framing error);
+- ``chip_last`` on a chip that is not the eighth of a symbol;
+- a tap transfer in BUILD, READY or RUN. That tap is tap 0 of a new packet,
+  which is counted.
+
+A tap transfer in FLUSH waits in the tap buffer until IDLE. The last tap must
+come at least 1,200 enabled cycles before ``chip_first``; the build takes at
+most 1,100.
+
+Abort
+~~~~~
+
+Abort is a four-phase level request from the APB side. The clock-domain
+crossing acts only on the rising edge of the synchronised request, so a reset
+of either side, which drops the request or restarts its synchroniser at 0,
+never makes an abort. The rising edge sets a pending flag in the free-running
+part of clk_core. The sequencer takes it on its next enabled edge, in any
+state: the packet ends with no further decision, the state becomes IDLE, and
+the tap buffer is emptied, including a tap accepted in that cycle. Only then is
+the acknowledge raised, so an abort written while run enable is low waits, and
+the packet never outputs another decision. Abort is not counted as an error.
+
+Run enable
+~~~~~~~~~~
+
+``run_en`` is registered at its port in four copies, each of which drives the
+enables of a group of unit clock gates. With run enable low at an edge, every
+gated stage holds at the next edge: the sequencer, the window, the array, the
+search, the survivors, the decision register, the builder and the SRAM clocks.
+The port registers and handshakes, the tap buffer, the ``dec_valid`` register,
+the reset synchronisers, the clk_core side of every APB crossing and the
+whole pclk domain stay clocked.
+
+The template memory's gate also opens for a pending APB read, so reads complete
+with run enable low. ``dec_valid`` is registered from the decision strobe and
+the run-enable copy, so it is high for exactly one cycle per decision.
+
+Clock gating
+~~~~~~~~~~~~
+
+Two levels, each an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with
+its test enable on ``scan_en``:
+
+- unit gates, enabled by a run-enable copy, one for each unit;
+- bank gates below them, enabled by activity: window load, search pipeline,
+  build, tail fetch and survivor update.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``presetn`` each pass a two-stage synchroniser in their own
+domain (asynchronous assert, synchronous release). In test mode the raw port
+drives the reset. The minimum lengths and the behaviour of each port during a
+reset are in the interface description.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is 1.5 wide by 1 high, with the
+south-west quarter notched out for the receive ADC's clock and reference block.
+The notch holds no row, wire, pin or fill. Its size is fixed by the first
+synthesis at 52% utilisation of the L's core and never grows. The derivation is
+in the section on the outline below, filled in from the first synthesis.
+
+- The four SRAMs form a column in the north arm, flush with the west core edge,
+  in R0 and MX only: M0 (R0, pins down) at the top, channel A, M1 (MX, pins
+  up), M2 (R0, pins down) back to back with M1, channel B, M3 (MX, pins up)
+  just above the notch. Both channels open east.
+- Channel A holds the M0 and M1 capture and write registers and the head
+  transport. Channel B holds the M2 and M3 registers, the chip, tap and run
+  enable port registers and the template builder.
+- The west pins sit at channel B's height. Decisions leave on the east edge,
+  APB on the north edge, test pins on the south edge of the east arm, and the
+  core clock and reset on the notch's east edge near the inner corner.
+- The correlator array sits east of the channel mouths, columns in chip order.
+  The search, survivors and decision unit sit south of it around the inner
+  corner. APB sits in the north-east corner under its pins.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 follow-pins, TopMetal1 stripes upright and Metal5 stripes across the
+SRAMs to tie their upright Metal4 supply pins. Block supply pins are on
+TopMetal1. Signals route on Metal2 to Metal5; TopMetal2 belongs to the chip.
+Static IR drop stays under 3% per rail, fed where the chip's TopMetal2 straps
+cross our TopMetal1 stripes.
+
+Clocks
+~~~~~~
+
+The clk_core root enters by the inner corner. The SRAM clocks take a short
+early branch and arrive 0.6 to 0.9 ns ahead of the register tree, which pays
+for the 5.2 ns SRAM access and covers most of the SRAM input hold. pclk serves
+only the APB corner.
+
+Timing budgets
+--------------
+
+Slow corner, 6.993 ns, setup uncertainty 0.21 ns, 5% OCV.
+
+===================================  ==============================================
+Path                                 Budget
+===================================  ==============================================
+SRAM clock to capture register       5.2 ns x 1.05 + 0.3 ns setup, less the early
+                                     SRAM clock, leaves about 1.5 ns
+``run_en`` port to its register      3.5 ns outside, 3.3 ns inside
+run-enable copy to gate enables      one cycle, about 2 mm of buffered wire
+best-S loop                          20-bit compare and select, under 3 ns
+head transport, channel to array     one register stage, up to 1.3 mm
+complex multiply and row sum         three stages
+===================================  ==============================================
