@@ -43,7 +43,7 @@ Quantity               Bits    Range                Note
 =====================  ======  ===================  ===================================
 chip r                 6       [-32, 31]            from the front end
 tap h                  8       [-128, 127]
-rotated tap sum G      12      [-1024, 1016]        sum of up to eight rotated taps
+rotated tap sum G      12      [-1022, 1022]        sum of up to eight rotated taps
 template sample t, u   6       [-32, 31]            after rounding and saturation
 head energy E          18      [0, 16384]           unsigned field
 window y               7       [-64, 63]            r minus the rotated tail
@@ -164,7 +164,7 @@ h. Candidates of an invalid survivor never take part. Because index order is
 cycle order, a candidate held from an earlier cycle beats a new one of equal
 metric.
 
-The dropped term |y_s|^2 differs between survivors, so the metric is the
+The dropped term ``|y_s|^2`` differs between survivors, so the metric is the
 specification's, not the exact likelihood. The model and the RTL use the same
 metric.
 
