@@ -50,7 +50,9 @@ Chip input
 ~~~~~~~~~~
 
 A chip is present when ``chip_valid`` is high at an edge. The front end sends
-at most one chip in any 13 cycles, and none at an edge where ``run_en`` is low.
+at most one chip in any 13 enabled cycles (edges where the registered run
+enable is high), and none at an edge where ``run_en`` is low. A symbol
+therefore always has 104 enabled cycles for its search.
 ``chip_first``, ``chip_phase`` and ``chip_last`` count only with
 ``chip_valid``. How each chip is taken in each packet state, and which chips
 count as errors, is in the specification's section on packet states.
@@ -60,10 +62,11 @@ Channel taps
 
 A tap transfers at an edge where ``tap_valid`` and ``tap_ready`` are both
 high. Taps come in order, tap 0 first, eight to a packet. ``tap_ready`` is high
-when the two-entry tap buffer has room, the core is out of reset, and the
-control value has arrived since the core's reset ended. It does not depend on
-``tap_valid`` or on ``run_en``, so no transfer is lost while the builder is
-held. The buffer is emptied by a core reset and by a taken abort.
+when the two-entry tap buffer has room, the core is out of reset, the control
+value has arrived since the core's reset ended, and no abort is pending. It
+does not depend on ``tap_valid`` or on ``run_en``, so no transfer is lost while
+the builder is held. ``tap_ready`` follows these conditions one cycle late.
+The buffer is emptied by a core reset and by a taken abort.
 
 Decisions
 ~~~~~~~~~
@@ -102,7 +105,7 @@ Address    Name        Access  Reset        Fields
 0x008      STATUS      RO                   [2:0] packet state, [3] run enable (registered copy)
 0x00C      PACKETS     RO      0            [15:0] packets started, wraps
 0x010      SYMBOLS     RO      0            [15:0] decisions output, wraps
-0x014      ERRORS      RO      0            [15:0] packets ended by an error, wraps
+0x014      ERRORS      RO      0            [15:0] error events (see packet states), wraps
 0x800      TEMPLATE    RO                   template window, 64 codewords by 8 words
 =========  ==========  ======  ===========  =====================================================
 
@@ -140,12 +143,14 @@ Requests                                         Outcome
 template read and template build or search       cannot meet: reads outside IDLE end in error
 template read and a tap transfer in IDLE         the read ends normally with the old contents; the tap waits in
                                                  the buffer and BUILD starts only after the eighth tap
+template read after an error during BUILD        the build runs on in IDLE to its end (at most 1,100 cycles);
+                                                 a read in that time returns old or new words per codeword
 template read in IDLE and run enable low         the read completes; the memory's gate opens for it
 tap transfer in BUILD, READY or RUN              ends the packet (error counted), the tap is tap 0 of a new one
 tap transfer in FLUSH                            waits in the buffer until IDLE
 abort and ``chip_last`` in the same cycle        abort wins if taken at that edge; no decision follows
 abort in any state                               taken at the next enabled edge; IDLE, no further decision
-abort and a tap transfer in the same cycle       the tap is discarded with the buffer
+abort pending and a tap offered                  ``tap_ready`` is low; taps taken before are discarded
 abort while run enable is low                    pending until run enable rises, then taken
 two CTRL writes                                  the second waits until the first has crossed; the last wins
 CTRL write during a packet                       that packet keeps its sampled shift
@@ -173,7 +178,9 @@ reset to end or restart a crossing.
   control value has crossed again after the release. The pclk side sends it
   again when it sees the core come out of reset.
 - The pclk side keeps running. A pending or new access to STATUS, a counter
-  or the template window ends with ``apb_slverr``. CTRL and ABORT accesses end
+  or the template window ends with ``apb_slverr``, also until the release has
+  reached the pclk side, about 2 clk_core and 2 pclk cycles after
+  ``core_rst_n`` rises. CTRL and ABORT accesses end
   normally. An abort request that was not yet acknowledged is acted on after
   the release, in IDLE, where it only empties the tap buffer.
 - The template memory keeps its contents.

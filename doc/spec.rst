@@ -205,7 +205,7 @@ symbol's eighth chip in the chip port register (cycle 0).
 =========  ==================================================================
 Cycle      Step
 =========  ==================================================================
-1          window complete and swapped; SRAM address of codeword 0 registered
+1          window complete; SRAM address of codeword 0 registered
 2          y_s registered; SRAMs sample address 0
 3          template 0 in the capture registers at the SRAM pins
 4          template 0 in the transport register at the array
