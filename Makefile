@@ -1,0 +1,50 @@
+WORK_HOME ?= $(CURDIR)/build/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+DESIGN_CONFIG = $(CURDIR)/flow/config.mk
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cck_demod/base
+# The flow's stages run one at a time (its makefile is not safe under -j),
+# each with NUM_CORES threads.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+SIGNOFF = signoff run signoff/cck_demod.toml
+
+include scripts/checks.mk
+
+.PHONY: synth floorplan place cts route gds check-floorplan ci ci-function ci-layout
+
+# FLOW
+synth:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
+
+# CHECKS
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --work $(WORK_HOME) --chains
+
+# The function checks run beside the flow, which takes NUM_CORES threads.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci-function
+
+ci-layout: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
+	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --work $(WORK_HOME) --chains --logs

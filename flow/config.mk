@@ -1,0 +1,75 @@
+# DESIGN
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = cck_demod
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(FLOW_DIR)/cck_demod.sdc
+export NUM_CORES ?= 8
+
+# SRAM
+SRAM_NAME = RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+# Repair sees both corners, with the SRAM's own views at each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+# synthesis maps at the slow corner, which binds sign-off
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+# this script maps for delay and gives faster logic on IHP
+export ABC_AREA = 1
+# the SDC's period is a variable, which the platform cannot parse
+export ABC_CLOCK_PERIOD_IN_PS = 6993
+
+# FLOORPLAN
+# outline.tcl runs flow/floorplan.py on the synthesized netlist and sets
+# DIE_AREA and CORE_AREA to the L, with the geometry that the later hooks read.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FLOORPLAN_GEOMETRY = $(WORK_HOME)/floorplan/geometry.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACE
+# timing-driven placement fails on IHP once flops are scan flops
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# CTS
+# the IHP fanout limit of 8 binds clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# POST_CTS_TCL repairs once port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# the flow no longer sets SDC_FILE at the tree stage
+export CCK_SDC_FILE = $(FLOW_DIR)/cck_demod.sdc
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTE
+export MIN_ROUTING_LAYER = Metal2
+# TopMetal1 carries the grid, TopMetal2 belongs to the chip
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

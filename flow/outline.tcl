@@ -1,0 +1,9 @@
+# The outline is derived here from the netlist that this stage loads, so a
+# new netlist can never meet an old outline.
+set geometry_dir [file dirname $::env(FLOORPLAN_GEOMETRY)]
+exec python3 [file join [file dirname [info script]] floorplan.py] \
+  --netlist $::env(RESULTS_DIR)/1_2_yosys.v --out $geometry_dir >@ stdout 2>@ stderr
+
+source $::env(FLOORPLAN_GEOMETRY)
+set ::env(DIE_AREA) $::floorplan(die)
+set ::env(CORE_AREA) $::floorplan(core)

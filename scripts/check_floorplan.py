@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SRAM_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+ORIENTATIONS = {"M0": "R0", "M1": "MX", "M2": "R0", "M3": "MX"}
+UTILIZATION = (51.0, 53.0)
+ROW_HEIGHT = 3.78
+MIN_CHANNEL = 60.0
+CHAINS = 8
+
+# Each line printed here is one record for the checks below, in microns.
+DUMP = r"""
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+proc um {value} { return [expr {$value / $::unit}] }
+proc box {b} { return "[um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]" }
+
+set die [[$block getDieAreaPolygon] getPoints]
+set points {}
+for {set i 0} {$i < [$die size]} {incr i} {
+  lappend points [um [[$die get $i] getX]] [um [[$die get $i] getY]]
+}
+puts "die $points"
+puts "core [box [$block getCoreArea]]"
+set tech [ord::get_db_tech]
+puts "layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+foreach row [$block getRows] { puts "row [box [$row getBBox]]" }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  puts "inst [$inst getName] [$master getName] [$master isBlock] [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]] [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] { puts "pin [$bterm getName] [box $shape]" }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set shape [$obstruction getBBox]
+  puts "obstruction [[$shape getTechLayer] getName] [box $shape]"
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] { puts "wire [$net getName] [box $shape]" }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { puts "wire [$net getName] [box [$wire getBBox]]" }
+}
+
+# scan paths: each scan input and what its net and each flop's Q reach
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] eq "NULL" && ![string match *dllrq* [$master getName]]} continue
+  set in [expr {[$master findMTerm SCD] ne "NULL" ? "SCD" : "D"}]
+  set net [[$inst findITerm $in] getNet]
+  set q [[$inst findITerm Q] getNet]
+  set clock [[$inst findITerm [expr {$in eq "SCD" ? "CLK" : "GATE_N"}]] getNet]
+  puts "scan [$inst getName] [$master getName] [expr {$net eq "NULL" ? "-" : [$net getName]}] [expr {$q eq "NULL" ? "-" : [$q getName]}] [expr {$clock eq "NULL" ? "-" : [$clock getName]}]"
+}
+foreach net [$block getNets] {
+  foreach bterm [$net getBTerms] { puts "port_net [$bterm getName] [$net getName]" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {gcp|buf_|dlygate} $master] || [string match scan_out_gate_* [$inst getName]]} {
+      set source [[$inst findITerm [expr {[string match *gcp* $master] ? "CLK" : "A"}]] getNet]
+      if {$source ne "NULL"} { puts "clock_step [$net getName] [$source getName]" }
+    }
+  }
+}
+
+if {[info exists ::env(CHECK_LEGAL)]} {
+  puts "legal [catch {check_placement -verbose} message] [string map {\n " "} $message]"
+  foreach supply {VDD VSS} {
+    puts "grid $supply [catch {check_power_grid -net $supply} message] [string map {\n " "} $message]"
+  }
+}
+"""
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, ok, detail=""):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}{': ' + detail if detail else ''}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def dump(odb, legal=False):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(DUMP)
+    env = {**os.environ, "CHECK_ODB": str(odb)}
+    if legal:
+        env["CHECK_LEGAL"] = "1"
+    result = subprocess.run(["openroad", "-no_init", "-exit", script.name],
+                            capture_output=True, text=True, env=env, timeout=1800)
+    Path(script.name).unlink()
+    if result.returncode != 0 or "\ndie " not in "\n" + result.stdout:
+        sys.exit(f"check_floorplan.py: openroad could not read {odb}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    records = {}
+    for line in result.stdout.splitlines():
+        word, _, rest = line.partition(" ")
+        if word in ("die", "core", "layers", "row", "inst", "pin", "obstruction", "wire", "scan",
+                    "port_net", "clock_step", "legal", "grid"):
+            records.setdefault(word, []).append(rest.replace("\\", "").split())
+    return records, result.stdout
+
+
+def area(points):
+    total = 0.0
+    for i in range(0, len(points), 2):
+        x0, y0 = points[i], points[i + 1]
+        x1, y1 = points[(i + 2) % len(points)], points[(i + 3) % len(points)]
+        total += x0 * y1 - x1 * y0
+    return abs(total) / 2
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def settings():
+    text = (ROOT / "flow/config.mk").read_text()
+    return dict(re.findall(r"^export (\w+) \??= *(.*?)\s*$", text, re.M))
+
+
+def outline(work):
+    text = (Path(work) / "floorplan/geometry.tcl").read_text()
+    values = dict(re.findall(r"^set ::floorplan\((die|core)\) \{(.*)\}$", text, re.M))
+    return [float(v) for v in values["die"].split()], [float(v) for v in values["core"].split()]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--work", required=True, help="the flow's WORK_HOME")
+    parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
+    parser.add_argument("--logs", action="store_true", help="also check the flow's logs and legality")
+    args = parser.parse_args()
+    report = Report()
+    odb = Path(args.odb)
+
+    # OUTLINE
+    die_points, core_points = outline(args.work)
+    core_area = area(core_points)
+    xs, ys = die_points[0::2], die_points[1::2]
+    width, height = max(xs) - min(xs), max(ys) - min(ys)
+    inner = [(x, y) for x, y in zip(xs, ys) if min(xs) < x < max(xs) and min(ys) < y < max(ys)]
+    notch = (min(xs), min(ys), inner[0][0], inner[0][1]) if len(inner) == 1 else None
+    report.item("outline/aspect", abs(width / height - 1.5) < 0.01, f"{width:.2f} x {height:.2f} um")
+    report.item("outline/notch", notch is not None and abs(notch[2] - width / 2) < 1.0
+                and abs(notch[3] - height / 2) < ROW_HEIGHT and notch[0] == min(xs) and notch[1] == min(ys),
+                f"south-west notch {notch}")
+    if notch is None:
+        print("0 passed, 1 failed")
+        return 1
+
+    # UTILIZATION AT FLOORPLAN
+    floorplan_odb = odb.parent / "2_1_floorplan.odb"
+    records, _ = dump(floorplan_odb)
+    used = sum(float(r[-1]) for r in records.get("inst", []))
+    utilization = 100 * used / core_area
+    report.item("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                f"{utilization:.2f}% of the L core ({used:,.0f} of {core_area:,.0f} um2) in {floorplan_odb.name}")
+
+    records, log = dump(odb, legal=args.logs)
+    die = [float(v) for v in records["die"][0]]
+    report.item("outline/database", set(zip(die[0::2], die[1::2])) == set(zip(xs, ys)),
+                "die polygon as the outline asks")
+    core = [float(v) for v in records["core"][0]]
+
+    # NOTCH KEEP-OUT
+    insts = records.get("inst", [])
+    inside = [r[0] for r in insts if overlaps([float(v) for v in r[5:9]], notch)]
+    report.item("notch/instances", not inside, f"{len(inside)} in the notch {inside[:3]}")
+    pins = [(r[0], [float(v) for v in r[1:5]]) for r in records.get("pin", [])]
+    inside = [name for name, box in pins if overlaps(box, notch)]
+    report.item("notch/pins", not inside, f"{len(inside)} in the notch {inside[:3]}")
+    inside = [r for r in records.get("row", []) if overlaps([float(v) for v in r], notch)]
+    report.item("notch/rows", not inside, f"{len(inside)} in the notch")
+    inside = sorted({r[0] for r in records.get("wire", []) if overlaps([float(v) for v in r[1:5]], notch)})
+    report.item("notch/wires", not inside, f"{len(inside)} nets in the notch {inside[:3]}")
+    covered = {r[0] for r in records.get("obstruction", [])
+               if [float(v) for v in r[1:5]][:2] <= list(notch[:2]) and [float(v) for v in r[3:5]] >= list(notch[2:])}
+    wanted = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
+    report.item("notch/blockages", wanted <= covered, f"routing blockage missing on {sorted(wanted - covered)}")
+
+    # SRAM COLUMN
+    srams, boxes = {}, {}
+    for r in insts:
+        if r[1] == SRAM_MASTER:
+            match = re.search(r"(?:^|[./])(?:M([0-3])|\w+\[([0-3])\])(?:[./]|$)", r[0])
+            slot = "M" + (match.group(1) or match.group(2)) if match else r[0]
+            srams[slot] = (r[3], r[4], [float(v) for v in r[5:9]])
+    report.item("sram/count", sorted(srams) == sorted(ORIENTATIONS), f"found {sorted(srams)}")
+    if sorted(srams) == sorted(ORIENTATIONS):
+        wrong = [f"{n} {srams[n][0]}" for n in ORIENTATIONS if srams[n][0] != ORIENTATIONS[n]]
+        report.item("sram/orientation", not wrong, f"M0 R0, M1 MX, M2 R0, M3 MX; wrong: {wrong}")
+        boxes = {n: srams[n][2] for n in srams}
+        order = boxes["M0"][1] > boxes["M1"][1] > boxes["M2"][1] > boxes["M3"][1]
+        report.item("sram/order", order, "M0 to M3 from the top")
+        flush = all(abs(boxes[n][0] - core[0]) < 0.01 for n in boxes)
+        report.item("sram/west_edge", flush, "flush with the west core edge")
+        back = boxes["M1"][1] - boxes["M2"][3]
+        report.item("sram/back_to_back", 0 <= back < ROW_HEIGHT, f"M1 and M2 {back:.2f} um apart")
+        above = boxes["M3"][1] - notch[3]
+        report.item("sram/above_notch", 0 <= above < 20.0, f"M3 {above:.2f} um above the notch")
+        fit = all(b[0] >= core[0] and b[2] <= core[2] and b[1] >= notch[3] and b[3] <= core[3]
+                  for b in boxes.values())
+        report.item("sram/fit", fit, "the column lies in the north arm's core")
+        channel_a = boxes["M0"][1] - boxes["M1"][3]
+        channel_b = boxes["M2"][1] - boxes["M3"][3]
+        report.item("sram/channels", min(channel_a, channel_b) >= MIN_CHANNEL,
+                    f"A {channel_a:.2f} um, B {channel_b:.2f} um, at least {MIN_CHANNEL:.0f}")
+        fixed = [n for n in srams if srams[n][1] not in ("FIRM", "LOCKED", "COVER")]
+        report.item("sram/fixed", not fixed, f"not fixed: {fixed}")
+
+    # PIN SIDES
+    west, south = min(xs), min(ys)
+    east, north = max(xs), max(ys)
+    sides = []
+    for name, box in pins:
+        if name in ("VDD", "VSS"):
+            continue
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        if re.match(r"(chip_|tap_|run_en)", name):
+            band = (boxes["M3"][3], boxes["M2"][1]) if "M2" in boxes else (0, 0)
+            ok = box[0] == west and band[0] <= y <= band[1]
+        elif name.startswith("dec_"):
+            ok = box[2] == east
+        elif re.match(r"(pclk|presetn|apb_)", name):
+            ok = box[3] == north and x >= (west + east) / 2
+        elif re.match(r"(test_mode|scan_)", name):
+            ok = box[1] == south and x >= notch[2]
+        elif name in ("clk_core", "core_rst_n"):
+            ok = box[0] == notch[2] and notch[3] - 100.0 <= y <= notch[3]
+        else:
+            ok = False
+        if not ok:
+            sides.append(name)
+    report.item("pins/sides", not sides, f"{len(sides)} pins off their side {sides[:5]}")
+
+    # ROUTING LAYERS
+    config = settings()
+    layers = records["layers"][0]
+    report.item("layers/settings", config.get("MIN_ROUTING_LAYER") == "Metal2"
+                and config.get("MAX_ROUTING_LAYER") == "Metal5",
+                f"MIN_ROUTING_LAYER {config.get('MIN_ROUTING_LAYER')}, MAX_ROUTING_LAYER {config.get('MAX_ROUTING_LAYER')}")
+    report.item("layers/database", layers == ["Metal2", "Metal5"], f"signal layers {layers[0]} to {layers[1]}")
+
+    # SCAN
+    flops = [r for r in records.get("scan", []) if r[1] != "sg13g2_dllrq_1"]
+    plain = [r[0] for r in insts if re.match(r"sg13g2_df", r[1])]
+    report.item("scan/replaced", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops")
+    if args.chains:
+        chains, problems = trace_chains(records)
+        lengths = [len([m for m in chain if m[1] != "sg13g2_dllrq_1"]) for chain in chains]
+        if not any(chains):
+            report.item("scan/chains", False, "unstitched")
+        else:
+            report.item("scan/chains", len(chains) == CHAINS and max(lengths) - min(lengths) <= 1
+                        and sum(lengths) == len(flops) and not problems,
+                        f"lengths {lengths}, {sum(lengths)} of {len(flops)} flops; {'; '.join(problems[:4])}")
+
+    # FLOW
+    if args.logs:
+        legal = records.get("legal", [["1"]])[0]
+        report.item("flow/placement", legal[0] == "0", " ".join(legal[1:])[:200])
+        for supply in records.get("grid", []):
+            report.item(f"flow/grid/{supply[0]}", supply[1] == "0" and "Unconnected" not in log
+                        and not re.search(r"PSM-00(38|39|69)", log), "check_power_grid")
+        logs = Path(args.work) / "logs/ihp-sg13g2/cck_demod/base"
+        found = []
+        for path in sorted(logs.glob("[123]_*.log")):
+            for line in path.read_text(errors="replace").splitlines():
+                if re.search(r"STA-\d+.*(not found|matched no)", line) or "unconstrained" in line.lower() \
+                        or re.search(r"There (is|are) \d+ (unclocked|unconstrained)", line):
+                    found.append(f"{path.name}: {line.strip()}")
+        report.item("flow/constraints", not found, f"{len(found)} lines {found[:3]}")
+        setup = check_setup(odb)
+        report.item("flow/check_setup", not setup, f"{setup[:3]}")
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+def clock_source(net, steps):
+    seen = set()
+    while net in steps and net not in seen:
+        seen.add(net)
+        net = steps[net]
+    return net
+
+
+def trace_chains(records):
+    """Follows each scan input through buffers, SCD (or a lockup latch's D) and
+    Q to its scan output."""
+    nets = {r[0]: r[1] for r in records.get("port_net", [])}
+    steps = {r[0]: r[1] for r in records.get("clock_step", [])}
+    buffered = {}
+    for out_net, in_net in steps.items():
+        buffered.setdefault(in_net, []).append(out_net)
+    by_input = {}
+    for r in records.get("scan", []):
+        by_input.setdefault(r[2], []).append(r)
+
+    def reach(net):
+        found, queue = {net}, [net]
+        while queue:
+            for following in buffered.get(queue.pop(), []):
+                if following not in found:
+                    found.add(following)
+                    queue.append(following)
+        return found
+
+    chains, problems = [], []
+    for k in range(CHAINS):
+        net, chain = nets.get(f"scan_in[{k}]"), []
+        while True:
+            reached = reach(net)
+            step = [r for n in reached for r in by_input.get(n, [])]
+            if not step:
+                break
+            if len(step) != 1:
+                problems.append(f"chain {k} forks after {net}")
+                break
+            chain.append(step[0])
+            net = step[0][3]
+            if len(chain) > len(records.get("scan", [])):
+                problems.append(f"chain {k} loops")
+                break
+        if chain and nets.get(f"scan_out[{k}]") not in reach(net):
+            problems.append(f"chain {k} does not reach scan_out[{k}]")
+        if chain and re.search(r"(^|\.)meta$", chain[-1][3]):
+            problems.append(f"chain {k} ends on a synchronizer's first stage")
+        for before, after in zip(chain, chain[1:]):
+            if clock_source(before[4], steps) != clock_source(after[4], steps) \
+                    and "sg13g2_dllrq_1" not in (before[1], after[1]):
+                problems.append(f"chain {k} changes clock at {after[0]} without a lockup latch")
+        chains.append(chain)
+    return chains, problems
+
+
+def check_setup(odb):
+    """Endpoints that the flow's own constraints leave untimed. The reset ports
+    have no input delay on purpose (they are bounded by set_max_delay), so
+    missing input delays are not asked for."""
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+    script = f"""
+read_liberty {platform}/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty {kit}/{SRAM_MASTER}_slow_1p08V_125C.lib
+read_db {odb}
+read_sdc {odb.with_suffix('.sdc')}
+puts "setup [catch {{check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}} message]"
+puts $message
+"""
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+    result = subprocess.run(["openroad", "-no_init", "-exit", handle.name],
+                            capture_output=True, text=True, timeout=1800)
+    Path(handle.name).unlink()
+    if "setup 0" not in result.stdout:
+        return [f"check_setup did not run: {result.stdout[-300:]} {result.stderr[-300:]}"]
+    text = result.stdout[result.stdout.index("setup 0"):]
+    return [line.strip() for line in text.splitlines() if re.match(r"\s*Warning", line)]
+
+
+if __name__ == "__main__":
+    sys.exit(main())
