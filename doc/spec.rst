@@ -240,18 +240,31 @@ pipeline. Signals are named at the unit's ports.
 ``in_head[95:0]`` (t_n at ``[95-12n -: 12]``), ``in_energy[17:0]`` and the
 window ``y[S*112-1:0]`` (y_s[n] at ``[(8s+n)*14 +: 14]``, ``{re, im}``, held
 steady for the whole search). It registers them at cycle 4 and gives
-``out_valid``, ``out_index``, ``out_energy`` and ``out_corr[S*34-1:0]``
-(C_s at ``[34s +: 34]``) registered at cycle 7.
+``out_valid``, ``out_index`` and ``out_corr[S*34-1:0]`` (C_s at
+``[34s +: 34]``) registered at cycle 7, and ``out_energy`` one cycle earlier,
+at cycle 6. Each cell registers its product at cycle 5 as two carry-save
+vectors of the unsigned row total U, whose product is exactly U - 8032. The
+half-row sums at cycle 6 reduce eight such vectors with full adders ahead of
+one carry-propagate add, and the row sums at cycle 7 take off the eight
+offsets.
 
-``metric_unit`` takes those cycle-7 signals with ``path_metric[S*20-1:0]`` and
-``survivor_valid[S-1:0]`` and gives, registered at cycle 8, ``out_valid``,
-``out_index`` and for candidate j = 4s + r ``out_metric[20j +: 20]`` and
-``out_cand_valid[j]``.
+``metric_unit`` registers PM_s - E beside the row sums at cycle 7, so the
+metric stage is one add. It takes those signals with
+``path_metric[S*20-1:0]`` and ``survivor_valid[S-1:0]`` and gives, registered
+at cycle 8, ``out_valid``, ``out_index`` and for candidate j = 4s + r
+``out_metric[20j +: 20]``, ``out_cand_valid[j]`` (equal for the four
+candidates of a survivor) and ``out_rank[2j +: 2]``. The rank is the place of
+rotation r among the four candidates of survivor s, best first. It follows
+from C_s alone because the four share PM - E: the signs of re(C) and im(C),
+the sign of re(C) - im(C) and the sign of re(C) + im(C) decide it, with equal
+values going to the lower rotation.
 
 ``best_select`` takes the cycle-8 signals and ``clear``, which empties the
-running set at the edge where it is high (cycle 1 of each search). It registers
-the best S of the cycle at cycle 9 and merges them into the running set at
-cycle 10. Its outputs are the running set, best first: ``best_valid[i]``,
+running set at the edge where it is high (cycle 1 of each search). Each
+survivor's candidates, ordered by rank, form a sorted list, and the best S of
+the cycle is a merge of the S lists, registered at cycle 9. The running set
+merges them at cycle 10. Both merges keep the first list's entry on equal
+metrics, which is the lower hypothesis index. Its outputs are the running set, best first: ``best_valid[i]``,
 ``best_metric[20i +: 20]``, ``best_codeword[6i +: 6]``,
 ``best_survivor[2i +: 2]`` and ``best_rotation[2i +: 2]``.
 

@@ -9,7 +9,8 @@ module best_select #(
   input  logic              in_valid,
   input  logic [5:0]        in_index,
   input  logic [4*S*20-1:0] in_metric,
-  input  logic [4*S-1:0]    in_cand_valid,
+  input  logic [4*S-1:0]    in_cand_valid,    // equal for the four candidates of a survivor
+  input  logic [4*S*2-1:0]  in_rank,          // order of candidate j within its survivor
   input  logic              clear,
   output logic [S-1:0]      best_valid,
   output logic [S*20-1:0]   best_metric,
@@ -18,8 +19,7 @@ module best_select #(
   output logic [S*2-1:0]    best_rotation
 );
 
-  localparam int CANDIDATES = 4 * S;
-  localparam int RANK_BITS = 4;
+  localparam int ENTRY = 31;              // valid, metric, codeword, survivor, rotation
 
   // CLOCK GATES
   logic         unit_clk;
@@ -49,142 +49,123 @@ module best_select #(
     .gated_clk (running_clk)
   );
 
-  // CANDIDATE ORDER
-  logic signed [19:0]    metric [CANDIDATES];
-  logic [CANDIDATES-1:0] ahead [CANDIDATES];
+  // LIST MERGE
+  // Both lists are sorted, so entry i of one list lands in slot k exactly when k - i entries of the other list rank ahead of it.
+  // The first list wins ties, because its hypothesis indices are lower.
+  function automatic logic [S*ENTRY-1:0] merge(input logic [S*ENTRY-1:0] first, input logic [S*ENTRY-1:0] second);
+    logic [S-1:0]       first_valid;
+    logic [S-1:0]       second_valid;
+    logic signed [19:0] first_metric [S];
+    logic signed [19:0] second_metric [S];
+    logic [S-1:0]       first_ahead [S];
+    logic [S*ENTRY-1:0] merged;
+    logic               take_first;
+    logic               take_second;
 
-  for (genvar j = 0; j < CANDIDATES; j++) begin : g_metric
-    assign metric[j] = in_metric[20*j +: 20];
-  end
+    for (int i = 0; i < S; i++) begin
+      first_valid[i]   = first[ENTRY*i+30];
+      second_valid[i]  = second[ENTRY*i+30];
+      first_metric[i]  = first[ENTRY*i+10 +: 20];
+      second_metric[i] = second[ENTRY*i+10 +: 20];
+    end
 
-  for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
-    for (genvar i = 0; i < CANDIDATES; i++) begin : g_rival
-      if (i < j) begin : g_lower
-        assign ahead[j][i] = in_cand_valid[i] & (~in_cand_valid[j] | (metric[i] >= metric[j]));
-      end else if (i > j) begin : g_higher
-        assign ahead[j][i] = in_cand_valid[i] & (~in_cand_valid[j] | ~(metric[j] >= metric[i]));
-      end else begin : g_self
-        assign ahead[j][i] = 1'b0;
+    for (int i = 0; i < S; i++) begin
+      for (int j = 0; j < S; j++) begin
+        first_ahead[i][j] = first_valid[i] & (~second_valid[j] | (first_metric[i] >= second_metric[j]));
       end
     end
-  end
 
-  // CANDIDATE RANK
-  logic [RANK_BITS-1:0] rank [CANDIDATES];
-
-  always_comb begin
-    for (int j = 0; j < CANDIDATES; j++) begin
-      rank[j] = '0;
-      for (int i = 0; i < CANDIDATES; i++) begin
-        rank[j] = rank[j] + RANK_BITS'(ahead[j][i]);
-      end
-    end
-  end
-
-  // BEST S OF THE CYCLE
-  logic [CANDIDATES-1:0] pick [S];
-  logic signed [19:0]    pick_metric [S];
-  logic [3:0]            pick_hypothesis [S];
-
-  for (genvar k = 0; k < S; k++) begin : g_pick
-    for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
-      assign pick[k][j] = in_cand_valid[j] & (rank[j] == RANK_BITS'(k));
-    end
-  end
-
-  always_comb begin
+    merged = '0;
     for (int k = 0; k < S; k++) begin
-      pick_metric[k]     = '0;
-      pick_hypothesis[k] = '0;
-      for (int j = 0; j < CANDIDATES; j++) begin
-        pick_metric[k]     = pick_metric[k] | (metric[j] & {20{pick[k][j]}});
-        pick_hypothesis[k] = pick_hypothesis[k] | (4'(j) & {4{pick[k][j]}});
+      for (int i = 0; i <= k; i++) begin
+        if (i == k) begin
+          take_first  = first_ahead[i][0];
+          take_second = ~first_ahead[0][i];
+        end else begin
+          take_first  = ~first_ahead[i][k-i-1] & first_ahead[i][k-i];
+          take_second = first_ahead[k-i-1][i] & ~first_ahead[k-i][i];
+        end
+        merged[ENTRY*k +: ENTRY] = merged[ENTRY*k +: ENTRY] | (first[ENTRY*i +: ENTRY] & {ENTRY{take_first}}) | (second[ENTRY*i +: ENTRY] & {ENTRY{take_second}});
       end
     end
+    return merged;
+  endfunction
+
+  // SURVIVOR LISTS
+  // Each survivor's candidates come sorted by their rank, so the best S of the cycle is a merge of S sorted lists.
+  logic [S*ENTRY-1:0] survivor_list [S];
+
+  for (genvar s = 0; s < S; s++) begin : g_list
+    for (genvar k = 0; k < S; k++) begin : g_slot
+      logic [19:0] slot_metric;
+      logic [1:0]  slot_rotation;
+
+      always_comb begin
+        slot_metric   = '0;
+        slot_rotation = '0;
+        for (int r = 0; r < 4; r++) begin
+          if (in_rank[8*s+2*r +: 2] == 2'(k)) begin
+            slot_metric   = in_metric[20*(4*s+r) +: 20];
+            slot_rotation = 2'(r);
+          end
+        end
+      end
+
+      assign survivor_list[s][ENTRY*k +: ENTRY] = {in_cand_valid[4*s], slot_metric, in_index, 2'(s), slot_rotation};
+    end
+  end
+
+  logic [S*ENTRY-1:0] cycle_list [S];
+
+  assign cycle_list[0] = survivor_list[0];
+
+  for (genvar s = 1; s < S; s++) begin : g_merge
+    assign cycle_list[s] = merge(cycle_list[s-1], survivor_list[s]);
   end
 
   // CYCLE REGISTERS
-  logic signed [19:0] new_metric [S];
-  logic [3:0]         new_hypothesis [S];
-  logic [5:0]         new_index;
+  logic [S*ENTRY-1:0] new_list;
 
   for (genvar k = 0; k < S; k++) begin : g_new
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         new_valid[k] <= 1'b0;
       end else begin
-        new_valid[k] <= in_valid & (|pick[k]);
+        new_valid[k] <= in_valid & cycle_list[S-1][ENTRY*k+30];
       end
     end
 
     always_ff @(posedge select_clk) begin
-      new_metric[k]     <= pick_metric[k];
-      new_hypothesis[k] <= pick_hypothesis[k];
+      new_list[ENTRY*k +: ENTRY-1] <= cycle_list[S-1][ENTRY*k +: ENTRY-1];
     end
-  end
 
-  always_ff @(posedge select_clk) begin
-    new_index <= in_index;
-  end
-
-  // MERGE ORDER
-  // Both lists are sorted, so entry i of one list lands in slot k exactly when k - i entries of the other list rank ahead of it.
-  logic signed [19:0] held_metric [S];
-  logic [S-1:0]       held_ahead [S];
-
-  for (genvar i = 0; i < S; i++) begin : g_held
-    assign held_metric[i] = best_metric[20*i +: 20];
-
-    for (genvar j = 0; j < S; j++) begin : g_new
-      assign held_ahead[i][j] = best_valid[i] & (~new_valid[j] | (held_metric[i] >= new_metric[j]));
-    end
+    assign new_list[ENTRY*k+30] = new_valid[k];
   end
 
   // RUNNING SET
+  logic [S*ENTRY-1:0] held_list;
+  logic [S*ENTRY-1:0] running_list;
+
+  for (genvar k = 0; k < S; k++) begin : g_held
+    assign held_list[ENTRY*k +: ENTRY] = {best_valid[k], best_metric[20*k +: 20], best_codeword[6*k +: 6], best_survivor[2*k +: 2], best_rotation[2*k +: 2]};
+  end
+
+  assign running_list = merge(held_list, new_list);
+
   for (genvar k = 0; k < S; k++) begin : g_slot
-    logic [k:0] take_held;
-    logic [k:0] take_new;
-    logic       slot_valid;
-    logic [19:0] slot_metric;
-    logic [5:0]  slot_codeword;
-    logic [3:0]  slot_hypothesis;
-
-    for (genvar i = 0; i <= k; i++) begin : g_take
-      if (i == k) begin : g_first
-        assign take_held[i] = held_ahead[i][0];
-        assign take_new[i]  = ~held_ahead[0][i];
-      end else begin : g_later
-        assign take_held[i] = ~held_ahead[i][k-i-1] & held_ahead[i][k-i];
-        assign take_new[i]  = held_ahead[k-i-1][i] & ~held_ahead[k-i][i];
-      end
-    end
-
-    always_comb begin
-      slot_valid      = 1'b0;
-      slot_metric     = '0;
-      slot_codeword   = '0;
-      slot_hypothesis = '0;
-      for (int i = 0; i <= k; i++) begin
-        slot_valid      = slot_valid | (best_valid[i] & take_held[i]) | (new_valid[i] & take_new[i]);
-        slot_metric     = slot_metric | (held_metric[i] & {20{take_held[i]}}) | (new_metric[i] & {20{take_new[i]}});
-        slot_codeword   = slot_codeword | (best_codeword[6*i +: 6] & {6{take_held[i]}}) | (new_index & {6{take_new[i]}});
-        slot_hypothesis = slot_hypothesis | ({best_survivor[2*i +: 2], best_rotation[2*i +: 2]} & {4{take_held[i]}}) | (new_hypothesis[i] & {4{take_new[i]}});
-      end
-    end
-
     always_ff @(posedge running_clk or negedge rst_n) begin
       if (!rst_n) begin
         best_valid[k] <= 1'b0;
       end else begin
-        best_valid[k] <= slot_valid & ~clear;
+        best_valid[k] <= running_list[ENTRY*k+30] & ~clear;
       end
     end
 
     always_ff @(posedge running_clk) begin
-      best_metric[20*k +: 20] <= slot_metric;
-      best_codeword[6*k +: 6] <= slot_codeword;
-      best_survivor[2*k +: 2] <= slot_hypothesis[3:2];
-      best_rotation[2*k +: 2] <= slot_hypothesis[1:0];
+      best_metric[20*k +: 20] <= running_list[ENTRY*k+10 +: 20];
+      best_codeword[6*k +: 6] <= running_list[ENTRY*k+4 +: 6];
+      best_survivor[2*k +: 2] <= running_list[ENTRY*k+2 +: 2];
+      best_rotation[2*k +: 2] <= running_list[ENTRY*k +: 2];
     end
   end
 

@@ -266,6 +266,7 @@ module cck_demod #(
   logic [5:0]        metric_index;
   logic [4*S*20-1:0] metric;
   logic [4*S-1:0]    candidate_valid;
+  logic [4*S*2-1:0]  candidate_rank;
   logic              best_clear;
   logic [S-1:0]      best_valid;
   logic [S*20-1:0]   best_metric;
@@ -289,7 +290,8 @@ module cck_demod #(
     .out_valid      (metric_valid),
     .out_index      (metric_index),
     .out_metric     (metric),
-    .out_cand_valid (candidate_valid)
+    .out_cand_valid (candidate_valid),
+    .out_rank       (candidate_rank)
   );
 
   best_select #(
@@ -303,6 +305,7 @@ module cck_demod #(
     .in_index      (metric_index),
     .in_metric     (metric),
     .in_cand_valid (candidate_valid),
+    .in_rank       (candidate_rank),
     .clear         (best_clear),
     .best_valid    (best_valid),
     .best_metric   (best_metric),

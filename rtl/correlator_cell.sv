@@ -1,12 +1,14 @@
-// Product of a window sample with the conjugate of a template sample.
+// Product of a window sample with the conjugate of a template sample, in carry-save form.
 module correlator_cell (
-  input  logic               clk,
-  input  logic signed [5:0]  template_re,
-  input  logic signed [5:0]  template_im,
-  input  logic signed [6:0]  window_re,
-  input  logic signed [6:0]  window_im,
-  output logic signed [13:0] product_re,
-  output logic signed [13:0] product_im
+  input  logic              clk,
+  input  logic signed [5:0] template_re,
+  input  logic signed [5:0] template_im,
+  input  logic signed [6:0] window_re,
+  input  logic signed [6:0] window_im,
+  output logic [13:0]       product_re_sum,
+  output logic [13:0]       product_re_carry,
+  output logic [13:0]       product_im_sum,
+  output logic [13:0]       product_im_carry
 );
 
   // WINDOW TERMS
@@ -48,23 +50,44 @@ module correlator_cell (
 
   // ROW BIAS
   // Rows are made unsigned by inverting their sign bits, and the top row, which has negative weight, by inverting its other bits.
-  // The constant 8352 restores the sum modulo 2^14, which saves the sign-extension adders.
-  logic [7:0] biased_re [6];
-  logic [7:0] biased_im [6];
+  // The unsigned row total U is below 2^14 and the product is exactly U - 8032, which the half-row sums take off.
+  logic [13:0] biased_re [6];
+  logic [13:0] biased_im [6];
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      biased_re[k] = {~row_re[k][7], row_re[k][6:0]};
-      biased_im[k] = {~row_im[k][7], row_im[k][6:0]};
+      biased_re[k] = 14'({~row_re[k][7], row_re[k][6:0]}) << k;
+      biased_im[k] = 14'({~row_im[k][7], row_im[k][6:0]}) << k;
     end
-    biased_re[5] = {row_re[5][7], ~row_re[5][6:0]};
-    biased_im[5] = {row_im[5][7], ~row_im[5][6:0]};
+    biased_re[5] = 14'({row_re[5][7], ~row_re[5][6:0]}) << 5;
+    biased_im[5] = 14'({row_im[5][7], ~row_im[5][6:0]}) << 5;
   end
 
-  // CONJUGATE PRODUCT
+  // CARRY-SAVE TREE
+  // Six rows reduce to two in three full-adder levels, and the carry-propagate add is left to the half-row sums.
+  function automatic logic [27:0] compress(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] sum;
+    logic [13:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
+  logic [13:0] level1_re [4];
+  logic [13:0] level1_im [4];
+  logic [13:0] level2_re [2];
+  logic [13:0] level2_im [2];
+
+  assign {level1_re[0], level1_re[1]} = compress(biased_re[0], biased_re[1], biased_re[2]);
+  assign {level1_re[2], level1_re[3]} = compress(biased_re[3], biased_re[4], biased_re[5]);
+  assign {level2_re[0], level2_re[1]} = compress(level1_re[0], level1_re[1], level1_re[2]);
+  assign {level1_im[0], level1_im[1]} = compress(biased_im[0], biased_im[1], biased_im[2]);
+  assign {level1_im[2], level1_im[3]} = compress(biased_im[3], biased_im[4], biased_im[5]);
+  assign {level2_im[0], level2_im[1]} = compress(level1_im[0], level1_im[1], level1_im[2]);
+
   always_ff @(posedge clk) begin
-    product_re <= 14'(biased_re[0]) + 14'({biased_re[1], 1'b0}) + 14'({biased_re[2], 2'b0}) + 14'({biased_re[3], 3'b0}) + 14'({biased_re[4], 4'b0}) + 14'({biased_re[5], 5'b0}) + 14'd8352;
-    product_im <= 14'(biased_im[0]) + 14'({biased_im[1], 1'b0}) + 14'({biased_im[2], 2'b0}) + 14'({biased_im[3], 3'b0}) + 14'({biased_im[4], 4'b0}) + 14'({biased_im[5], 5'b0}) + 14'd8352;
+    {product_re_sum, product_re_carry} <= compress(level2_re[0], level2_re[1], level1_re[3]);
+    {product_im_sum, product_im_carry} <= compress(level2_im[0], level2_im[1], level1_im[3]);
   end
 
 endmodule

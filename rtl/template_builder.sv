@@ -371,7 +371,15 @@ module template_builder (
       assembly[n] <= assembly[n+1];
     end
     assembly[14] <= {round_re, round_im};
-    if (round_valid && !round_barker && round_head) begin
+  end
+
+  // The energy is reset although every codeword starts it afresh, so that a
+  // four-state netlist simulation does not carry an unknown start value into
+  // the template memory.
+  always_ff @(posedge build_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= '0;
+    end else if (round_valid && !round_barker && round_head) begin
       energy <= (round_first ? 15'd0 : energy) + {3'd0, square_sum};
     end
   end
