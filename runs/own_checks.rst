@@ -1,0 +1,146 @@
+Own sign-off checks
+===================
+
+The project's own checks cover what ``signoff`` leaves to the project: an X
+check in Icarus, idle power, the clock trees, a scan shift through every chain
+and a flat timing cross-check. Each is a make target in ``scripts/checks.mk``.
+We ran them on the databases that existed on the day they were written (the
+flow had reached placement, with chains stitched) and fed each one a bad input
+once to see it fail.
+
+Checks
+------
+
+=============  ==================================  =======================================================
+Target         Script                              Judges
+=============  ==================================  =======================================================
+check-xprop    ``scripts/check_xprop.sh``          no X or Z on tap_ready, dec_valid, apb_ready,
+                                                   apb_slverr after reset, nor on dec_data after the first
+                                                   dec_valid, on the RTL and on a given netlist
+check-power    ``scripts/idle_power.py``           standard-cell power with run enable low is at most 15%
+                                                   of that under the workload
+check-clock    ``scripts/clock_report.tcl``        every clock figure is present, and each SRAM clock is
+                                                   0.6 to 0.9 ns ahead of the clk_core register mean at the
+                                                   slow corner
+check-scan     ``scripts/scan_shift.sh``           eight chains from scan_in to scan_out, lengths within
+                                                   one flop, every scan flop in a chain, and a random
+                                                   pattern leaves each chain after exactly its length
+flat-timing    ``scripts/flat_timing.tcl``         WNS, TNS and worst hold per mode and corner are
+                                                   non-negative on the routed netlist with its parasitics
+=============  ==================================  =======================================================
+
+The X check resets both domains for exactly 8 pclk cycles, reads CTRL, STATUS
+and the template window, sends eight taps, holds run enable low for 40 cycles
+during the build with a STATUS read, and then sends a one-symbol packet. The run
+is 1,766 clk_core cycles rather than a few hundred, because the build and the
+1,200-cycle lead before ``chip_first`` come before any decision, and dec_data
+can only be judged after one. Netlists are simulated with a scratch copy of the
+kit's cell models in which every flop output has 50 ps of delay, so that a flop
+behind a clock gate or buffer does not take data launched on the same edge.
+
+Idle power takes its windows from the workload's ``FIGURE busy_start_ns``,
+``busy_end_ns``, ``idle_start_ns`` and ``idle_end_ns`` in a gate-level run
+(Verilator, cells from Liberty, own clock-gate models), records a SAIF file
+for each window in a run of its own, and reports power with OpenSTA at the
+typical corner (1.20 V, 25 C), the corner of sign-off's own power figure.
+Macros are left out. The idle window must have run enable low throughout.
+
+The clock report times each corner in its own OpenROAD session. Insertion
+delay is the late arrival at the registers' clock pins, with the SDC's
+derates, and skew is the spread of those arrivals. Utilization counts
+standard cells (no fill or decap) and macros over the area of the L core
+polygon.
+
+Results
+-------
+
+===========  =============================================  ==========================================================  ====
+Check        Input                                          Printed                                                     Exit
+===========  =============================================  ==========================================================  ====
+check-xprop  RTL as first read                              XPROP PASS, 1 decision, dec_data 10010100                   0
+check-xprop  RTL after the change to correlator_array       iverilog could not compile rtl, "sorry: Subroutine ports    1
+                                                            with unpacked dimensions are not yet supported"
+                                                            (correlator_array.sv line 131, function half_row)
+check-xprop  1_2_yosys.v                                    dec_data is xxxxxxxx from the first decision on,            1
+                                                            62 unknown samples
+check-xprop  netlist written from 3_place.odb               the same, 62 unknown samples                                1
+check-power  netlist from 3_place.odb, ideal clocks,        busy 12.4013 mW, idle 1.0463 mW, ratio 8.44%, PASS          0
+             no parasitics
+check-clock  default (4_cts.odb)                            4_cts.odb is missing; the clock tree is not built yet       1
+check-scan   3_place.odb                                    8 chains of 401 to 402 flops, one lockup latch, PASS        0
+flat-timing  default (6_final.v)                            6_final.v is missing; the design is not routed yet          1
+===========  =============================================  ==========================================================  ====
+
+Idle power in detail, from the workload's windows of 9,622 to 214,266 ns
+(29,263 clk_core cycles, run enable high throughout) and 215,063 to
+231,953 ns (2,416 cycles, run enable low throughout), with all 105,477 pins
+annotated:
+
+======  ===============  ==================  ==========  ===================
+Window  Sequential (mW)  Combinational (mW)  Clock (mW)  Standard cells (mW)
+======  ===============  ==================  ==========  ===================
+busy    8.3937           3.3268              0.6809      12.4013
+idle    0.9819           0.0447              0.0197      1.0463
+======  ===============  ==================  ==========  ===================
+
+The testbench requires scan_out to be low in function, as the interface
+description says, but the stitched netlist drives each scan output from the
+last flop of its chain. The first run on the placed netlist stopped with
+``BENCH FAIL t=867.3ns scan_out is 08 in function``. The power bench now holds
+the testbench's view of scan_out low, and the pins still toggle for power.
+
+The placed netlist has no clock tree and no parasitics, so these are
+estimates. The clock tree, which runs in the idle window as far as the unit
+gates, will raise both figures, the idle one relatively more.
+
+The X failure on the netlists is a four-state pessimism, not an unknown that
+silicon would show. The template builder's ``energy`` register has no reset,
+and after synthesis the next state of bit 13 on the packet's first sample is
+``NOR(e, NOR(e, 0))``, which is 0 for either value of the old bit ``e`` but X
+in simulation::
+
+  _01555_ = x <- sg13g2_nor2_2 _59801_ A=x B=x
+    _24493_ = x <- sg13g2_a21oi_2 _59798_ A1=1 A2=0 B1=x
+      _23395_ = x <- sg13g2_nand2_1 _58532_ A=1 B=x
+        u_template_builder.energy[13] = ? <- sg13g2_dfrbpq_1 ...
+    _24495_ = x <- sg13g2_nor2_2 _59800_ A=x B=0
+
+The X then reaches the head energy in SRAM M2, every metric and the decision.
+The check stays failing on netlists until this is settled.
+
+Bad inputs
+----------
+
+===========  ==================================================  =============================================================  ====
+Check        Bad input                                           Printed                                                        Exit
+===========  ==================================================  =============================================================  ====
+check-xprop  RTL with the reset of the tap buffer count removed  XPROP FAIL t=349.7ns tap_ready is x, 3,180 unknown samples,     1
+                                                                 no decision
+check-power  idle window set to the busy window                  run_en is high for 204672.5 ns of the idle window              1
+check-clock  3_place.odb, no clock tree                          SRAM clocks about 6.6 ns ahead at the slow corner, outside     1
+                                                                 the plan of 0.6 to 0.9 ns
+check-clock  1_synth.odb, no floorplan                           slow: figure utilization_pct is missing                        1
+check-scan   1_2_yosys.v, no chains                              no chain found in .../1_2_yosys.v                              1
+check-scan   placed netlist with one SCD tied low (chain cut)    after u_template_memory.write_word[45] the scan path reaches   1
+                                                                 nothing, 1 scan flop in no chain
+check-scan   placed netlist with one SCE tied low                SCAN FAIL chain 0: the pattern never leaves intact             1
+flat-timing  placed netlist, SPEF cut short                      Error: 1670 truncated.spef line 85341, syntax error            1
+flat-timing  placed netlist with estimated SPEF, no clock tree   table of four runs, WNS -9.8094 ns (func, slow), FAIL          1
+===========  ==================================================  =============================================================  ====
+
+What was not run
+----------------
+
+- The X check cannot run on the current RTL. The function ``half_row`` in
+  ``correlator_array`` takes an unpacked array argument, which Icarus 13 does
+  not support, so the check fails at compilation until the RTL passes the
+  operands another way.
+
+- The clock report has not run on a clock tree, since 4_cts.odb did not exist
+  yet. Its figures were read once from 3_place.odb, whose unbuffered clock
+  net makes them meaningless except the utilization of 53.47% (cells
+  451,127 um2, macros 201,956 um2, L core 1,221,334 um2).
+- Flat timing has not run on a routed netlist. Its four sessions were
+  exercised on the placed netlist with parasitics estimated from placement.
+- Idle power has not run with a clock tree or parasitics.
+- Scan shift ran on the placed database, not on the final netlist.

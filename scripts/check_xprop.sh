@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+fail() {
+  echo "check_xprop: FAIL: $*" >&2
+  exit 1
+}
+
+# INPUTS
+root=$(pwd)
+netlist=${1:-}
+[[ -f design.json ]] || fail "design.json not found; run from the project's root"
+[[ -n "${PDK_ROOT:-}" ]] || fail "PDK_ROOT is not set"
+command -v iverilog >/dev/null || fail "iverilog is not on PATH"
+command -v vvp >/dev/null || fail "vvp is not on PATH"
+
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+harness=tests/xprop/xprop_tb.sv
+for file in "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+            "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$harness"; do
+  [[ -f "$file" ]] || fail "$file is missing"
+done
+
+if [[ -n "$netlist" ]]; then
+  [[ -f "$netlist" ]] || fail "netlist $netlist is missing"
+  label=$(basename "$netlist")
+  label=${label%.*}
+else
+  label=rtl
+fi
+work=build/checks/xprop/$label
+mkdir -p "$work"
+
+# SOURCES
+if [[ -n "$netlist" ]]; then
+  # Flop outputs get 50 ps in a scratch copy of the kit's models, because
+  # with zero delay a flop behind clock buffers or gates samples data that
+  # was launched on the same edge.
+  sed -e 's/^\(\s*\)buf (Q\(_N\)\?, /\1buf #0.05 (Q\2, /' "$cells/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_qdelay.v"
+  delayed=$(grep -c 'buf #0.05 (Q' "$work/sg13g2_stdcell_qdelay.v" || true)
+  [[ "$delayed" -gt 0 ]] || fail "no flop output found to delay in $cells/sg13g2_stdcell.v"
+  design_files=("$netlist")
+  cell_model=$work/sg13g2_stdcell_qdelay.v
+else
+  mapfile -t design_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+  [[ ${#design_files[@]} -gt 0 ]] || fail "design.json lists no RTL files"
+  cell_model=$cells/sg13g2_stdcell.v
+fi
+
+# COMPILE
+if ! iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o "$work/xprop.vvp" \
+    "${design_files[@]}" "$cell_model" "$cells/sg13g2_udp.v" \
+    "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$harness" > "$work/compile.log" 2>&1; then
+  grep -v 'sorry: ifnone\|sorry: constant selects' "$work/compile.log" | head -20 >&2
+  fail "iverilog could not compile $label (log: $work/compile.log)"
+fi
+
+# SIMULATE
+status=0
+timeout 1200 vvp -n "$work/xprop.vvp" > "$work/sim.log" 2>&1 || status=$?
+grep -E '^(XPROP|resets|sampled|apb read)' "$work/sim.log" | head -40 || true
+[[ $status -eq 0 ]] || fail "vvp ended with status $status on $label (log: $work/sim.log)"
+grep -q '^XPROP FAIL' "$work/sim.log" && fail "unknown control output on $label (log: $work/sim.log)"
+grep -q '^XPROP PASS$' "$work/sim.log" || fail "no verdict line in $work/sim.log"
+echo "check_xprop: PASS on $label"

@@ -1,0 +1,24 @@
+# OWN CHECKS
+# Each target runs from the project's root and fails when its check fails or
+# cannot run. XPROP_NETLIST adds a gate netlist to the X check.
+CHECK_THREADS ?= 3
+PYTHON ?= python3
+XPROP_NETLIST ?=
+
+.PHONY: check-xprop check-power check-clock check-scan flat-timing
+
+check-xprop:
+	scripts/check_xprop.sh
+	$(if $(XPROP_NETLIST),scripts/check_xprop.sh $(XPROP_NETLIST))
+
+check-power:
+	$(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS)
+
+check-clock:
+	openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl
+
+check-scan:
+	THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
+
+flat-timing:
+	sta -no_init -exit scripts/flat_timing.tcl

@@ -1,0 +1,235 @@
+set results build/flow/results/ihp-sg13g2/cck_demod/base
+set corners {slow fast}
+set clocks {clk_core pclk}
+set sram_count 4
+set sram_early_plan {0.6 0.9}
+
+proc first_error {log message} {
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^(Error|\[ERROR).*$} $text line]} {
+    return $line
+  }
+  return [lindex [split $message \n] 0]
+}
+
+proc fail {message} {
+  puts "clock_report: FAIL: $message"
+  exit 1
+}
+
+# ONE CORNER
+# Each corner is timed in a session of its own, because with both loaded
+# OpenSTA mixes their latencies.
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner $::env(CLOCK_CORNER)
+  set odb $::env(CLOCK_ODB)
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
+  }
+  lassign [dict get $views $corner] cell_view sram_view
+  read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib
+  read_liberty $kit/sg13g2_sram/lib/$sram_view.lib
+  read_db $odb
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+  set ::MODE func
+  set ::clock_tree_built 1
+  read_sdc flow/cck_demod.sdc
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    puts "PARASITICS $::env(CLOCK_SPEF)"
+  } else {
+    estimate_parasitics -placement
+    puts "PARASITICS estimated from placement"
+  }
+
+  # register trees
+  foreach clock $clocks {
+    set arrivals {}
+    set untimed 0
+    foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        incr untimed
+        continue
+      }
+      lappend arrivals $arrival
+    }
+    set count [llength $arrivals]
+    puts "FIGURE ${clock}_registers $count"
+    puts "FIGURE ${clock}_untimed_clock_pins $untimed"
+    if {$count == 0} {
+      continue
+    }
+    set sorted [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+    set ::mean_arrival($clock) $mean
+    puts [format "FIGURE %s_insertion_mean_ns %.4f" $clock $mean]
+    puts [format "FIGURE %s_insertion_min_ns %.4f" $clock [lindex $sorted 0]]
+    puts [format "FIGURE %s_insertion_max_ns %.4f" $clock [lindex $sorted end]]
+    puts [format "FIGURE %s_skew_ns %.4f" $clock [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  }
+
+  # SRAM clocks
+  set srams 0
+  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    incr srams
+    if {![string is double -strict $arrival] || ![info exists ::mean_arrival(clk_core)]} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $cell] _]
+    puts [format "FIGURE sram_%s_arrival_ns %.4f" $name $arrival]
+    puts [format "FIGURE sram_%s_early_ns %.4f" $name [expr {$::mean_arrival(clk_core) - $arrival}]]
+  }
+  puts "FIGURE srams $srams"
+
+  # L utilization
+  set block [ord::get_db_block]
+  set points [[$block getCoreAreaPolygon] getPoints]
+  set twice_area 0.0
+  set count [$points size]
+  for {set i 0} {$i < $count} {incr i} {
+    set here [$points get $i]
+    set next [$points get [expr {($i + 1) % $count}]]
+    set twice_area [expr {$twice_area + double([$here getX]) * [$next getY] - double([$next getX]) * [$here getY]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set core_area [expr {abs($twice_area) / 2.0 / $dbu / $dbu}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] eq "BLOCK"} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE" && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  puts [format "FIGURE core_area_um2 %.1f" $core_area]
+  puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
+  puts [format "FIGURE macro_area_um2 %.1f" $macro_area]
+  if {$core_area > 0} {
+    puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  }
+  exit 0
+}
+
+# DATABASE
+# CLOCK_ODB names another database in place of the flow's latest.
+if {[info exists ::env(CLOCK_ODB)]} {
+  set odb $::env(CLOCK_ODB)
+} elseif {[file exists $results/6_final.odb]} {
+  set odb $results/6_final.odb
+} else {
+  set odb $results/4_cts.odb
+}
+if {![file exists $odb]} {
+  fail "$odb is missing; the clock tree is not built yet"
+}
+if {![info exists ::env(FLOW_HOME)] || ![file exists $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]} {
+  fail "FLOW_HOME is not set or has no ihp-sg13g2 platform"
+}
+puts "clock_report: database $odb"
+
+# PARASITICS
+# Routed databases are read with their extracted parasitics, sign-off's
+# for each corner when a sign-off run exists, else the flow's.
+proc spef_for {odb corner} {
+  if {[file tail $odb] ne "6_final.odb"} {
+    return ""
+  }
+  set extracted [glob -nocomplain build/signoff/cck_demod/parasitics/${corner}*.spef]
+  if {[llength $extracted]} {
+    return [lindex $extracted 0]
+  }
+  set flow [file rootname $odb].spef
+  if {[file exists $flow]} {
+    return $flow
+  }
+  return ""
+}
+
+# CORNERS
+set failures {}
+foreach corner $corners {
+  set ::env(CLOCK_CORNER) $corner
+  set ::env(CLOCK_ODB) $odb
+  set ::env(CLOCK_SPEF) [spef_for $odb $corner]
+  set log build/checks/clock/$corner.log
+  file mkdir [file dirname $log]
+  if {[catch {exec openroad -exit -no_init -no_splash -threads 1 [info script] > $log 2>@1} message]} {
+    fail "the $corner session failed: [first_error $log $message] (log: $log)"
+  }
+  set figures [dict create]
+  set handle [open $log]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^FIGURE (\S+) (\S+)$} $line -> name value]} {
+      dict set figures $name $value
+    } elseif {[regexp {^PARASITICS } $line]} {
+      puts "clock_report: $corner: parasitics [lrange $line 1 end]"
+    }
+  }
+  close $handle
+
+  # figures each corner must give
+  set wanted {srams core_area_um2 cell_area_um2 macro_area_um2 utilization_pct}
+  foreach clock $clocks {
+    foreach figure {registers untimed_clock_pins insertion_mean_ns insertion_min_ns insertion_max_ns skew_ns} {
+      lappend wanted ${clock}_$figure
+    }
+  }
+  foreach name $wanted {
+    if {![dict exists $figures $name]} {
+      fail "$corner: figure $name is missing (log: $log)"
+    }
+  }
+  foreach clock $clocks {
+    if {[dict get $figures ${clock}_registers] == 0} {
+      fail "$corner: no register is clocked by $clock"
+    }
+    if {[dict get $figures ${clock}_untimed_clock_pins] > 0} {
+      fail "$corner: [dict get $figures ${clock}_untimed_clock_pins] register clock pins of $clock have no arrival"
+    }
+    puts [format "clock_report: %s %-8s %5d registers, insertion %.3f ns mean (%.3f to %.3f), skew %.3f ns" \
+      $corner $clock [dict get $figures ${clock}_registers] [dict get $figures ${clock}_insertion_mean_ns] \
+      [dict get $figures ${clock}_insertion_min_ns] [dict get $figures ${clock}_insertion_max_ns] \
+      [dict get $figures ${clock}_skew_ns]]
+  }
+  if {[dict get $figures srams] != $sram_count} {
+    fail "$corner: [dict get $figures srams] SRAMs found, $sram_count expected"
+  }
+  set early_names [lsort [lsearch -all -inline -glob [dict keys $figures] sram_*_early_ns]]
+  if {[llength $early_names] != $sram_count} {
+    fail "$corner: [llength $early_names] SRAM clock arrivals found, $sram_count expected"
+  }
+
+  # The plan places the SRAM clocks 0.6 to 0.9 ns ahead of the register
+  # tree against the slow-corner budget, so that corner is judged.
+  foreach name $early_names {
+    set early [dict get $figures $name]
+    set within [expr {$early >= [lindex $sram_early_plan 0] && $early <= [lindex $sram_early_plan 1]}]
+    set note [expr {$within ? "within the plan" : "outside the plan of 0.6 to 0.9 ns"}]
+    puts [format "clock_report: %s %s clock %.3f ns ahead of the clk_core register mean, %s" \
+      $corner [regsub {^sram_(.*)_early_ns$} $name {\1}] $early $note]
+    if {$corner eq "slow" && !$within} {
+      lappend failures "[regsub {^sram_(.*)_early_ns$} $name {\1}] is $early ns early at the slow corner"
+    }
+  }
+  set utilization($corner) [dict get $figures utilization_pct]
+  set areas($corner) [list [dict get $figures cell_area_um2] [dict get $figures macro_area_um2] [dict get $figures core_area_um2]]
+}
+
+lassign $areas(slow) cell_area macro_area core_area
+puts [format "clock_report: utilization %.2f%% of the L core (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization(slow) $cell_area $macro_area $core_area]
+if {[llength $failures]} {
+  fail [join $failures "; "]
+}
+puts "clock_report: PASS"
