@@ -1,5 +1,6 @@
 WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES ?= 8
+FUNCTION_CORES ?= 6
 PYTHON ?= python3
 
 DESIGN_CONFIG = $(CURDIR)/flow/config.mk
@@ -43,7 +44,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(FUNCTION_CORES) --out build/signoff/ci-function
 
 ci-layout: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early

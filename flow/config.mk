@@ -56,8 +56,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # CTS
 # the IHP fanout limit of 8 binds clock nets too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clusters stay under 40 um so that none spans an SRAM, and the tree keeps
+# off the SRAM column, which no signal layer crosses upright. CTS_ARGS
+# replaces the flow's own flags, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 40 -obstruction_aware
 # POST_CTS_TCL repairs once port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,24 @@
+Runs
+====
+
+One line for each run that decided something. Timing is the slow corner at
+6.993 ns for setup and the fast corner for hold, from OpenSTA on the flow's
+database with estimated parasitics unless marked. Area is the standard-cell
+area; the SRAMs add 201,957 um2.
+
+====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
+Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DRC  Cells, um2   Record
+====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
+001   f5ba982   synthesis                                                          24,259       ``001-first-synthesis.rst``
+002   f5ba982   placement           -1.465     -114.5                                30,189       ``002-first-placement.rst``
+003   4f0caf6   placement           -0.097     -0.31      -0.714              -    31,036,      ``003-placement-timing.rst``
+                                                          (ideal)                    451,127
+004   4f0caf6   global route        -0.01      -0.02      +0.05     1,334     -    516,151      ``004-first-global-route.rst``
+                (failed)            (tree)                (tree)
+004b  4f0caf6   global route        -0.00      -0.00      +0.05     1,240     -                 ``004-first-global-route.rst``
+      + tree    (failed)            (tree)                (tree)
+====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
+
+No run has reached detailed routing, so there is no DRC count and no
+extracted timing yet. The project's own checks are recorded in
+``own_checks.rst``.
