@@ -34,7 +34,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=run_enable +seed=1",
+      "+test=run_enable +seed=2",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_sweep +seed=4",
+      "+test=apb +seed=5",
+      "+test=packets +seed=6",
+      "+test=errors +seed=7",
+      "+test=abort +seed=8"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cck_model.py",

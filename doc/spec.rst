@@ -227,7 +227,10 @@ before cycle 105, when the next window is swapped. Every stage added to this
 path costs one cycle of the margin of 5, and this table is kept current.
 
 On the packet's last symbol the decision of symbol K-2 leaves at cycle 75 and
-that of symbol K-1 at cycle 76.
+that of symbol K-1 at cycle 76. A one-symbol packet gives its one decision at cycle
+76. A ``chip_first`` that comes after READY is reached decodes normally even
+if the front end broke the 1,200-cycle lead, because only the build needs
+the time; before READY it is an error.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,2109 @@
+`timescale 1ns/1ps
+
+module cck_demod_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_ABORT = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_PACKETS = 12'h00C;
+  localparam logic [11:0] ADDR_SYMBOLS = 12'h010;
+  localparam logic [11:0] ADDR_ERRORS = 12'h014;
+  localparam logic [11:0] ADDR_TEMPLATE = 12'h800;
+
+  // PACKET STATES
+  localparam int IDLE = 0;
+  localparam int TAPS = 1;
+  localparam int BUILD = 2;
+  localparam int READY = 3;
+  localparam int RUN = 4;
+  localparam int FLUSH = 5;
+
+  // LIMITS
+  localparam int LEAD = 1200;            // enabled cycles from the last tap to chip_first
+  localparam int BUILD_LIMIT = 1100;
+  localparam int CHIP_GAP = 13;
+  localparam int DECISION_CYCLE = 75;
+  localparam int SYMBOL_LIMIT = 104;
+  localparam int LATENCY_LIMIT = 80;
+  localparam int APB_WAIT_LIMIT = 16;
+  localparam int ABORT_SLACK = 10;       // clk_core cycles from the ABORT write to the abort taken
+  localparam real RESET_NS = 200.0;      // 8 pclk cycles
+  localparam int RESET_CORE_CYCLES = 28;
+  localparam int RESET_PCLK_CYCLES = 8;
+
+  // TABLE SIZES
+  localparam int VECTOR_WORDS = 32768;
+  localparam int RING = 4096;
+  localparam int TAGS = 1024;
+
+  // DUT PORTS
+  logic clk_core = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic [5:0] chip_i = '0;
+  logic [5:0] chip_q = '0;
+  logic chip_valid = 1'b0;
+  logic chip_first = 1'b0;
+  logic [1:0] chip_phase = '0;
+  logic chip_last = 1'b0;
+  logic [7:0] tap_i = '0;
+  logic [7:0] tap_q = '0;
+  logic tap_valid = 1'b0;
+  logic tap_ready;
+  logic run_en = 1'b0;
+  logic [7:0] dec_data;
+  logic dec_valid;
+  logic pclk = 1'b0;
+  logic presetn = 1'b1;
+  logic [11:0] apb_addr = '0;
+  logic apb_sel = 1'b0;
+  logic apb_enable = 1'b0;
+  logic apb_write = 1'b0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  cck_demod dut (
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .chip_i(chip_i),
+    .chip_q(chip_q),
+    .chip_valid(chip_valid),
+    .chip_first(chip_first),
+    .chip_phase(chip_phase),
+    .chip_last(chip_last),
+    .tap_i(tap_i),
+    .tap_q(tap_q),
+    .tap_valid(tap_valid),
+    .tap_ready(tap_ready),
+    .run_en(run_en),
+    .dec_data(dec_data),
+    .dec_valid(dec_valid),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_addr(apb_addr),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 6.993;
+  longint watchdog_cycles = 400000;
+  int failures = 0;
+  bit checks_on = 1'b0;
+
+  // CLOCKS
+  // The two halves are rounded to the 1 ps time precision so that they add up
+  // to the exact period.
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
+    forever begin
+      #(high) clk_core = 1'b1;
+      #(core_period - high) clk_core = 1'b0;
+    end
+  end
+
+  // pclk starts at an odd offset and its period drifts by a few ps, so the two
+  // clocks slide past each other in every possible phase.
+  initial begin
+    int step;
+    real half;
+    step = 0;
+    #3.7183;
+    forever begin
+      half = 12.5 + 0.003 * real'((step % 2000) < 1000 ? (step % 1000) - 500 : 500 - (step % 1000)) / 500.0;
+      #(half) pclk = ~pclk;
+      step++;
+    end
+  end
+
+  longint core_edge = 0;   // rising edges of clk_core so far
+  longint pclk_edges = 0;
+
+  always @(posedge pclk) pclk_edges <= pclk_edges + 1;
+
+  // RANDOM NUMBERS
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  // FAILURES
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL t=%0.1fns %s", $realtime, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  // TEST VECTORS
+  logic [31:0] vectors [0:VECTOR_WORDS-1];
+  int packet_total = 0;
+  int file_survivors = 0;
+  int symbols_of [0:63];
+  int phase_of [0:63];
+  int shift_of [0:63];
+  int header_of [0:63];
+  int taps_at [0:63];
+  int header_at [0:63];
+  int chips_at [0:63];
+  int decisions_at [0:63];
+  int window_at [0:63];
+
+  task automatic load_vectors();
+    int position;
+    for (int i = 0; i < VECTOR_WORDS; i++) vectors[i] = 32'hFFFF_FFFF;
+    $readmemh("tests/cases/packets.hex", vectors);
+    if (vectors[0] !== 32'hCCD0_0001) begin
+      fail($sformatf("tests/cases/packets.hex: format code %08h, expected ccd00001", vectors[0]));
+      $finish;
+    end
+    packet_total = int'(vectors[1]);
+    file_survivors = int'(vectors[2]);
+    if (packet_total < 20 || packet_total > 64) begin
+      fail($sformatf("tests/cases/packets.hex holds %0d packets, the runs need packets 0 to 19", packet_total));
+      $finish;
+    end
+    position = 3;
+    for (int p = 0; p < packet_total; p++) begin
+      symbols_of[p] = int'(vectors[position]);
+      phase_of[p] = int'(vectors[position + 1][1:0]);
+      shift_of[p] = int'(vectors[position + 2][2:0]);
+      header_of[p] = int'(vectors[position + 3]);
+      taps_at[p] = position + 4;
+      header_at[p] = taps_at[p] + 8;
+      chips_at[p] = header_at[p] + header_of[p];
+      decisions_at[p] = chips_at[p] + 8 * symbols_of[p];
+      window_at[p] = decisions_at[p] + symbols_of[p];
+      position = window_at[p] + 512;
+      if (symbols_of[p] < 1 || symbols_of[p] > 64 || position > VECTOR_WORDS) begin
+        fail($sformatf("tests/cases/packets.hex: packet %0d does not parse", p));
+        $finish;
+      end
+    end
+    if (position < VECTOR_WORDS && vectors[position] !== 32'hFFFF_FFFF) begin
+      fail("tests/cases/packets.hex: words after the last packet");
+      $finish;
+    end
+    $display("vectors: %0d packets, %0d words, expectations for S = %0d", packet_total, position, file_survivors);
+  endtask
+
+  function automatic logic [127:0] packet_taps(input int p);
+    logic [127:0] taps;
+    for (int l = 0; l < 8; l++) taps[16 * l +: 16] = vectors[taps_at[p] + l][15:0];
+    return taps;
+  endfunction
+
+  // TEMPLATE ARITHMETIC
+  // Used to tell the template shift of a packet from its templates, and checked
+  // against every packet's expected template window before any run starts.
+  function automatic int rotate_re(input int re, input int im, input int a);
+    case (a & 3)
+      0: return re;
+      1: return -im;
+      2: return -re;
+      default: return im;
+    endcase
+  endfunction
+
+  function automatic int rotate_im(input int re, input int im, input int a);
+    case (a & 3)
+      0: return im;
+      1: return re;
+      2: return -im;
+      default: return -re;
+    endcase
+  endfunction
+
+  function automatic int quantize(input int value, input int shift);
+    int magnitude;
+    int half;
+    int result;
+    magnitude = value < 0 ? -value : value;
+    half = shift > 0 ? (1 << (shift - 1)) : 0;
+    result = (magnitude + half) >>> shift;
+    if (value < 0) result = -result;
+    if (result > 31) result = 31;
+    if (result < -32) result = -32;
+    return result;
+  endfunction
+
+  // {M3, M2, M1, M0} at address c
+  function automatic logic [255:0] model_codeword(input logic [127:0] taps, input int shift, input int c);
+    int a [0:7];
+    int sample_re [0:14];
+    int sample_im [0:14];
+    int sum_re;
+    int sum_im;
+    int tap_re;
+    int tap_im;
+    int energy;
+    logic [11:0] field [0:14];
+    logic [63:0] m0;
+    logic [63:0] m1;
+    logic [63:0] m2;
+    logic [63:0] m3;
+    a[0] = (c >> 4) + ((c >> 2) & 3) + (c & 3);
+    a[1] = ((c >> 2) & 3) + (c & 3);
+    a[2] = (c >> 4) + (c & 3);
+    a[3] = (c & 3) + 2;
+    a[4] = (c >> 4) + ((c >> 2) & 3);
+    a[5] = (c >> 2) & 3;
+    a[6] = (c >> 4) + 2;
+    a[7] = 0;
+    energy = 0;
+    for (int n = 0; n < 15; n++) begin
+      sum_re = 0;
+      sum_im = 0;
+      for (int l = 0; l < 8; l++) begin
+        if (n - l >= 0 && n - l <= 7) begin
+          tap_re = int'($signed(taps[16 * l + 8 +: 8]));
+          tap_im = int'($signed(taps[16 * l +: 8]));
+          sum_re += rotate_re(tap_re, tap_im, a[n - l]);
+          sum_im += rotate_im(tap_re, tap_im, a[n - l]);
+        end
+      end
+      sample_re[n] = quantize(sum_re, shift);
+      sample_im[n] = quantize(sum_im, shift);
+      field[n] = {6'(sample_re[n]), 6'(sample_im[n])};
+      if (n < 8) energy += sample_re[n] * sample_re[n] + sample_im[n] * sample_im[n];
+    end
+    m0 = {field[0], field[1], field[2], field[3], 16'h0};
+    m1 = {field[4], field[5], field[6], field[7], 16'h0};
+    m2 = {18'(energy), field[8], field[9], field[10], 10'h0};
+    m3 = {field[11], field[12], field[13], field[14], 16'h0};
+    return {m3, m2, m1, m0};
+  endfunction
+
+  function automatic logic [31:0] window_word(input logic [255:0] words, input int w);
+    return words[32 * w +: 32];
+  endfunction
+
+  task automatic check_template_model();
+    logic [255:0] words;
+    for (int p = 0; p < packet_total; p++) begin
+      for (int c = 0; c < 64; c++) begin
+        words = model_codeword(packet_taps(p), shift_of[p], c);
+        for (int w = 0; w < 8; w++) begin
+          if (window_word(words, w) !== vectors[window_at[p] + 8 * c + w]) begin
+            fail($sformatf("testbench template arithmetic differs from the vectors at packet %0d codeword %0d word %0d", p, c, w));
+            return;
+          end
+        end
+      end
+    end
+  endtask
+
+  // QUEUES
+  typedef struct {
+    int id;
+    int tag;
+    logic [11:0] data;
+    logic first;
+    logic [1:0] phase;
+    logic last;
+    int after_tap;      // tap id that must have transferred first
+    int lead;           // enabled cycles after the last tap, 0 for none
+    bit eighth;
+    int error_slack;    // this chip ends its packet with an error
+  } chip_entry_t;
+
+  typedef struct {
+    int id;
+    int tag;
+    logic [15:0] data;
+    int after_chip;     // chip id that must have been sent first
+    int delay;          // cycles after the previous transfer
+    bit starts;         // tap 0 of a packet
+    int ends_tag;       // packet that this transfer ends with an error
+  } tap_entry_t;
+
+  typedef struct {
+    int tag;
+    int packet;
+    int symbol;
+    logic [7:0] data;
+    int ref_chip;       // chip whose capture starts the latency count
+    int latency;
+    bit single;
+  } decision_entry_t;
+
+  chip_entry_t chip_queue [$];
+  tap_entry_t tap_queue [$];
+  decision_entry_t expect_queue [$];
+
+  int next_chip_id = 1;
+  int next_tap_id = 1;
+  int last_sent_chip = 0;
+  int last_tap = 0;
+  longint last_tap_edge = 0;
+
+  // packet tags
+  int tag_count = 0;
+  int tag_symbols [0:TAGS-1];
+  int tag_first_chip [0:TAGS-1];
+  int tag_last_chip [0:TAGS-1];
+  int tag_last_tap [0:TAGS-1];
+  int tag_decided [0:TAGS-1];
+  longint tag_decision_edge [0:TAGS-1];
+  longint cut_after [0:TAGS-1];         // no decision of the packet after this edge
+  longint cut_lo_enabled [0:TAGS-1];    // decisions due before this count must have come
+
+  // chip capture record
+  int chip_id_at [0:RING-1];
+  longint chip_edge_at [0:RING-1];
+  longint chip_enabled_at [0:RING-1];
+  realtime chip_time_at [0:RING-1];
+
+  // bench counts of what the counters must show
+  int exp_packets = 0;
+  int exp_errors = 0;
+  int decisions_seen = 0;               // since the last core reset
+  int decisions_total = 0;
+  // counts by edge, for reads that meet an event
+  int packets_by_edge [0:63];
+  int errors_by_edge [0:63];
+  int symbols_by_edge [0:63];
+
+  // figures
+  longint interval_sum = 0;
+  int interval_count = 0;
+  int latency_max = 0;
+  realtime last_decision_time = 0.0;
+  int apb_transfers = 0;
+  int apb_wait_max = 0;
+  int build_upper_max = 0;
+  int single_latency = 0;
+
+  function automatic int new_tag(input int p);
+    tag_count++;
+    if (tag_count >= TAGS) begin
+      fail("testbench ran out of packet tags");
+      $finish;
+    end
+    tag_symbols[tag_count] = symbols_of[p];
+    tag_first_chip[tag_count] = 0;
+    tag_last_chip[tag_count] = 0;
+    tag_last_tap[tag_count] = 0;
+    tag_decided[tag_count] = 0;
+    tag_decision_edge[tag_count] = 0;
+    cut_after[tag_count] = -1;
+    cut_lo_enabled[tag_count] = 0;
+    return tag_count;
+  endfunction
+
+  function automatic void push_chip(input int tag, input logic [11:0] data, input bit first,
+                                    input logic [1:0] phase, input bit last, input int after_tap,
+                                    input int lead, input bit eighth, input int error_slack);
+    chip_entry_t entry;
+    entry.id = next_chip_id;
+    entry.tag = tag;
+    entry.data = data;
+    entry.first = first;
+    entry.phase = phase;
+    entry.last = last;
+    entry.after_tap = after_tap;
+    entry.lead = lead;
+    entry.eighth = eighth;
+    entry.error_slack = error_slack;
+    chip_queue.push_back(entry);
+    next_chip_id++;
+  endfunction
+
+  function automatic void push_tap(input int tag, input logic [15:0] data, input int after_chip,
+                                   input int delay, input bit starts, input int ends_tag);
+    tap_entry_t entry;
+    entry.id = next_tap_id;
+    entry.tag = tag;
+    entry.data = data;
+    entry.after_chip = after_chip;
+    entry.delay = delay;
+    entry.starts = starts;
+    entry.ends_tag = ends_tag;
+    tap_queue.push_back(entry);
+    next_tap_id++;
+  endfunction
+
+  // a chip without chip_first, now and then with chip_last
+  function automatic void push_junk_chip(input int tag, input int after_tap);
+    push_chip(tag, 12'(random32()), 1'b0, 2'(random32()), random_below(4) == 0, after_tap, 0, 1'b0, 0);
+  endfunction
+
+  // the front end stops and the tap source forgets its packet
+  function automatic void clear_sources();
+    chip_queue.delete();
+    tap_queue.delete();
+    last_sent_chip = next_chip_id - 1;
+    last_tap = next_tap_id - 1;
+  endfunction
+
+  function automatic void cut_packet(input int tag, input longint after_edge);
+    cut_after[tag] = after_edge;
+    cut_lo_enabled[tag] = enabled_edges;
+  endfunction
+
+  function automatic void cut_live_packets(input longint after_edge);
+    for (int i = 0; i < expect_queue.size(); i++) begin
+      if (cut_after[expect_queue[i].tag] < 0) cut_packet(expect_queue[i].tag, after_edge);
+    end
+  endfunction
+
+  function automatic bit pending(input int tag);
+    for (int i = 0; i < expect_queue.size(); i++) begin
+      if (expect_queue[i].tag == tag) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Drop what a cut packet can no longer decide; a decision that fell due before
+  // the packet ended must have come out.
+  function automatic void drop_cut_entries();
+    decision_entry_t entry;
+    while (expect_queue.size() > 0) begin
+      entry = expect_queue[0];
+      if (cut_after[entry.tag] < 0 || core_edge <= cut_after[entry.tag]) break;
+      if (chip_id_at[entry.ref_chip % RING] == entry.ref_chip
+          && chip_enabled_at[entry.ref_chip % RING] + longint'(entry.latency) < cut_lo_enabled[entry.tag])
+        fail($sformatf("packet %0d symbol %0d: decision missing, it fell due before the packet ended",
+                       entry.packet, entry.symbol));
+      void'(expect_queue.pop_front());
+    end
+  endfunction
+
+  // PACKET OPTIONS
+  int opt_lead = LEAD;
+  int opt_last_at = -1;         // chip with chip_last: -1 the packet's last chip, -2 none
+  int opt_first_again_at = -1;  // chip that carries chip_first a second time
+  int opt_junk_early = 0;       // chips without chip_first alongside the taps
+  int opt_junk_before = 0;      // chips without chip_first between the taps and the header
+  int opt_junk_after = 0;       // chips after the packet's last chip
+  int opt_tap_delay = 0;        // cycles between tap transfers
+  int opt_taps_after = -1;      // chip the taps wait for, -1 for every chip queued so far
+  int opt_tap_count = 8;
+  bit opt_expect = 1'b1;
+  int opt_ends_tag = 0;         // packet that the first tap ends with an error
+
+  function automatic void reset_options();
+    opt_lead = LEAD;
+    opt_last_at = -1;
+    opt_first_again_at = -1;
+    opt_junk_early = 0;
+    opt_junk_before = 0;
+    opt_junk_after = 0;
+    opt_tap_delay = 0;
+    opt_taps_after = -1;
+    opt_tap_count = 8;
+    opt_expect = 1'b1;
+    opt_ends_tag = 0;
+  endfunction
+
+  // Queue taps, chips and expected decisions of packet p; options are cleared after.
+  function automatic int queue_packet(input int p);
+    int tag;
+    int symbols;
+    int after_chip;
+    int first_id;
+    int error_at;
+    int last_at;
+    int ref_index;
+    decision_entry_t decision;
+    tag = new_tag(p);
+    symbols = symbols_of[p];
+    after_chip = opt_taps_after >= 0 ? opt_taps_after : next_chip_id - 1;
+
+    // taps
+    for (int l = 0; l < opt_tap_count; l++) begin
+      push_tap(tag, vectors[taps_at[p] + l][15:0], after_chip, opt_tap_delay, l == 0,
+               l == 0 ? opt_ends_tag : 0);
+    end
+    tag_last_tap[tag] = next_tap_id - 1;
+    for (int j = 0; j < opt_junk_early; j++) push_junk_chip(tag, 0);
+
+    // header and PSDU chips
+    for (int j = 0; j < opt_junk_before; j++) push_junk_chip(tag, tag_last_tap[tag]);
+    for (int j = 0; j < header_of[p]; j++) begin
+      push_chip(tag, vectors[header_at[p] + j][11:0], 1'b0, 2'(random32()), 1'b0,
+                tag_last_tap[tag], 0, 1'b0, 0);
+    end
+    first_id = next_chip_id;
+    tag_first_chip[tag] = first_id;
+    last_at = opt_last_at == -1 ? 8 * symbols - 1 : opt_last_at;
+    error_at = 8 * symbols;
+    if (opt_last_at >= 0 && opt_last_at % 8 != 7) error_at = opt_last_at;
+    if (opt_first_again_at > 0 && opt_first_again_at < error_at) error_at = opt_first_again_at;
+    for (int j = 0; j < 8 * symbols; j++) begin
+      push_chip(tag, vectors[chips_at[p] + j][11:0], j == 0 || j == opt_first_again_at,
+                j == 0 ? 2'(phase_of[p]) : 2'(random32()), j == last_at, tag_last_tap[tag],
+                j == 0 ? opt_lead : 0, j % 8 == 7, j == error_at ? 3 : 0);
+    end
+    for (int j = 0; j < opt_junk_after; j++) push_junk_chip(tag, 0);
+    tag_last_chip[tag] = next_chip_id - 1;
+
+    // decisions
+    if (opt_expect) begin
+      for (int k = 0; k < symbols; k++) begin
+        ref_index = k < symbols - 1 ? 8 * (k + 1) + 7 : 8 * symbols - 1;
+        if (k == symbols - 1 && (opt_last_at == -2 || error_at < 8 * symbols)) break;
+        if (ref_index >= error_at) break;
+        decision.tag = tag;
+        decision.packet = p;
+        decision.symbol = k;
+        decision.data = vectors[decisions_at[p] + k][7:0];
+        decision.ref_chip = first_id + ref_index;
+        decision.latency = k < symbols - 1 ? DECISION_CYCLE : DECISION_CYCLE + 1;
+        decision.single = symbols == 1;
+        expect_queue.push_back(decision);
+      end
+    end
+    reset_options();
+    return tag;
+  endfunction
+
+  // a lone tap sequence from packet p, used where only the packet start matters
+  function automatic int queue_taps(input int p, input int count, input int delay, input int ends_tag);
+    int tag;
+    tag = new_tag(p);
+    for (int l = 0; l < count; l++) begin
+      push_tap(tag, vectors[taps_at[p] + l][15:0], 0, delay, l == 0, l == 0 ? ends_tag : 0);
+    end
+    tag_last_tap[tag] = next_tap_id - 1;
+    return tag;
+  endfunction
+
+  // RUN ENABLE POLICY
+  bit run_en_low = 1'b0;        // a test holds run_en low
+  int drop_left = 0;
+  int drop_permille = 0;
+  int drop_max = 1;
+  bit drop_on_tap = 1'b0;
+  bit drop_after_decision = 1'b0;
+  bit drop_targeted = 1'b0;
+  int target_phase = 0;
+  int target_length = 0;
+  int target_turn = 0;
+  int since_chip = 1000;
+  int since_tap = 1000000;
+  int since_eighth = 0;
+  longint run_en_change_edge = 0;
+  bit decision_now = 1'b0;
+  int run_en_lows = 0;
+
+  // targets around the decision and the tail fetch, and a few others
+  int target_phases [0:19] = '{1, 2, 7, 13, 40, 64, 70, 72, 73, 74, 75, 76, 77, 78, 79, 80, 81, 96, 103, 104};
+  int target_lengths [0:5] = '{1, 2, 3, 1, 5, 9};
+
+  function automatic bit choose_run_en(input bit tap_moves);
+    if (run_en_low) return 1'b0;
+    if (drop_left > 0) begin
+      drop_left--;
+      return 1'b0;
+    end
+    if (drop_on_tap && tap_moves) return 1'b0;
+    if (drop_after_decision && decision_now) begin
+      drop_left = random_below(2);
+      return 1'b0;
+    end
+    if (target_phase > 0 && since_eighth + 1 == target_phase) begin
+      drop_left = target_length - 1;
+      target_phase = 0;
+      return 1'b0;
+    end
+    if (drop_permille > 0 && random_below(1000) < drop_permille) begin
+      drop_left = random_below(drop_max);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // CORE SIDE DRIVER AND MONITOR
+  // Everything on clk_core is observed and driven at the falling edge, so the
+  // outputs seen are those of the rising edge before and the inputs set are
+  // those of the rising edge after.
+  longint enabled_edges = 0;    // rising edges that follow one with run_en high
+  bit run_en_before = 1'b0;
+  int chip_going = 0;
+  logic [7:0] last_dec_data = '0;
+
+  task automatic check_decision(input bit edge_enabled);
+    decision_entry_t entry;
+    int latency;
+    int raw;
+    decisions_seen++;
+    decisions_total++;
+    if (!edge_enabled)
+      fail($sformatf("dec_valid at clk_core edge %0d, but run_en was low at the edge before", core_edge));
+    drop_cut_entries();
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("unexpected decision 0x%02h at clk_core edge %0d", dec_data, core_edge));
+      return;
+    end
+    entry = expect_queue.pop_front();
+    if (chip_id_at[entry.ref_chip % RING] != entry.ref_chip) begin
+      fail($sformatf("decision 0x%02h at edge %0d taken as packet %0d symbol %0d, but that symbol's chips are not all sent yet",
+                     dec_data, core_edge, entry.packet, entry.symbol));
+      return;
+    end
+    if (dec_data !== entry.data)
+      fail($sformatf("packet %0d symbol %0d: dec_data 0x%02h, model 0x%02h", entry.packet, entry.symbol, dec_data, entry.data));
+    latency = int'(enabled_edges - chip_enabled_at[entry.ref_chip % RING]);
+    raw = int'(core_edge - chip_edge_at[entry.ref_chip % RING]);
+    if (latency != entry.latency && !(entry.single && latency == DECISION_CYCLE))
+      fail($sformatf("packet %0d symbol %0d: decision %0d enabled cycles after its reference chip, expected %0d",
+                     entry.packet, entry.symbol, latency, entry.latency));
+    if (entry.symbol < tag_symbols[entry.tag] - 1) begin
+      if (raw > latency_max) latency_max = raw;
+      if (entry.symbol >= 1 && tag_decided[entry.tag] == entry.symbol) begin
+        interval_sum += core_edge - tag_decision_edge[entry.tag];
+        interval_count++;
+      end
+    end
+    if (entry.single) single_latency = latency;
+    tag_decided[entry.tag] = entry.symbol + 1;
+    tag_decision_edge[entry.tag] = core_edge;
+    last_decision_time = $realtime;
+  endtask
+
+  task automatic observe_core();
+    bit edge_enabled;
+    core_edge++;
+    edge_enabled = run_en_before;
+    run_en_before = run_en;
+    if (edge_enabled) enabled_edges++;
+    if (chip_going != 0) begin
+      chip_id_at[chip_going % RING] = chip_going;
+      chip_edge_at[chip_going % RING] = core_edge;
+      chip_enabled_at[chip_going % RING] = enabled_edges;
+      chip_time_at[chip_going % RING] = $realtime;
+      chip_going = 0;
+    end
+    packets_by_edge[int'(core_edge % 64)] = exp_packets;
+    errors_by_edge[int'(core_edge % 64)] = exp_errors;
+    symbols_by_edge[int'(core_edge % 64)] = decisions_seen;
+    decision_now = 1'b0;
+    if (core_edge > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d clk_core cycles", test_name, core_edge));
+      $finish;
+    end
+    if (!checks_on) return;
+    if (scan_out !== 8'h00) fail($sformatf("scan_out is %02h in function", scan_out));
+    if (!core_rst_n) begin
+      if (tap_ready !== 1'b0 || dec_valid !== 1'b0)
+        fail($sformatf("tap_ready %b dec_valid %b while core_rst_n is low", tap_ready, dec_valid));
+      last_dec_data = dec_data;
+      return;
+    end
+    if (tap_ready !== 1'b0 && tap_ready !== 1'b1) fail("tap_ready unknown");
+    if (dec_valid === 1'b1) begin
+      decision_now = 1'b1;
+      check_decision(edge_enabled);
+    end else if (dec_valid !== 1'b0) begin
+      fail("dec_valid unknown");
+    end else if (dec_data !== last_dec_data) begin
+      fail($sformatf("dec_data changed from %02h to %02h without dec_valid", last_dec_data, dec_data));
+    end
+    last_dec_data = dec_data;
+  endtask
+
+  task automatic drive_core();
+    bit tap_offer;
+    bit tap_moves;
+    bit next_run_en;
+    bit chip_offer;
+    int chip_count;
+    int tap_count;
+    tap_entry_t tap;
+    chip_entry_t chip;
+
+    // tap offer
+    tap_offer = 1'b0;
+    if (tap_queue.size() > 0) begin
+      tap = tap_queue[0];
+      if (tap.after_chip <= last_sent_chip && core_edge + 1 - last_tap_edge >= longint'(tap.delay)) tap_offer = 1'b1;
+    end
+    tap_valid = tap_offer;
+    tap_i = tap_offer ? tap.data[15:8] : 8'(random32());
+    tap_q = tap_offer ? tap.data[7:0] : 8'(random32());
+    tap_moves = tap_offer && tap_ready === 1'b1 && core_rst_n === 1'b1;
+
+    // run enable
+    next_run_en = choose_run_en(tap_moves);
+    if (next_run_en != run_en) begin
+      run_en_change_edge = core_edge + 1;
+      if (!next_run_en) run_en_lows++;
+    end
+    run_en = next_run_en;
+
+    // chip
+    chip_count = since_chip + (next_run_en ? 1 : 0);
+    tap_count = tap_moves ? 0 : since_tap + (next_run_en ? 1 : 0);
+    chip_offer = 1'b0;
+    if (next_run_en && chip_queue.size() > 0) begin
+      chip = chip_queue[0];
+      if (chip_count >= CHIP_GAP && chip.after_tap <= last_tap
+          && (chip.lead == 0 || (!tap_moves && tap_count >= chip.lead)))
+        chip_offer = 1'b1;
+    end
+    if (chip_offer) begin
+      void'(chip_queue.pop_front());
+      chip_valid = 1'b1;
+      chip_i = chip.data[11:6];
+      chip_q = chip.data[5:0];
+      chip_first = chip.first;
+      chip_phase = chip.phase;
+      chip_last = chip.last;
+      last_sent_chip = chip.id;
+      chip_going = chip.id;
+      since_chip = 0;
+      if (chip.error_slack > 0 && chip.tag > 0) cut_packet(chip.tag, core_edge + 1 + chip.error_slack);
+      if (chip.eighth) begin
+        since_eighth = 0;
+        if (drop_targeted) begin
+          target_phase = target_phases[target_turn % 20];
+          target_length = target_lengths[target_turn % 6];
+          target_turn++;
+        end
+      end else begin
+        since_eighth += next_run_en ? 1 : 0;
+      end
+    end else begin
+      chip_valid = 1'b0;
+      chip_i = 6'(random32());
+      chip_q = 6'(random32());
+      chip_first = 1'(random32());
+      chip_phase = 2'(random32());
+      chip_last = 1'(random32());
+      since_chip = chip_count > 1000000 ? 1000000 : chip_count;
+      since_eighth += next_run_en ? 1 : 0;
+    end
+    since_tap = tap_count > 1000000 ? 1000000 : tap_count;
+
+    // tap transfer at the coming edge
+    if (tap_moves) begin
+      void'(tap_queue.pop_front());
+      last_tap = tap.id;
+      last_tap_edge = core_edge + 1;
+      if (tap.starts) exp_packets++;
+      if (tap.ends_tag > 0) begin
+        cut_packet(tap.ends_tag, core_edge + 5);
+        exp_errors++;
+      end
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    observe_core();
+    drive_core();
+  end
+
+  // APB MASTER
+  bit apb_in_use = 1'b0;
+  bit presetn_was_low = 1'b0;
+
+  // One transfer. done is 0 when presetn cut it short. With now set, the setup
+  // phase is driven at once, for a caller that stands at a falling pclk edge.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit now, output logic [31:0] read_data, output bit error,
+                              output bit done, output int waits);
+    if (apb_in_use) fail("testbench started two APB transfers at once");
+    apb_in_use = 1'b1;
+    if (!now) @(negedge pclk);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = write ? data : random32();
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    waits = 0;
+    done = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    forever begin
+      if (!presetn) break;
+      if (apb_ready === 1'b1) begin
+        done = 1'b1;
+        error = apb_slverr;
+        read_data = apb_rdata;
+        break;
+      end
+      if (waits == APB_WAIT_LIMIT) begin
+        fail($sformatf("APB %s of %03h still waiting %0d pclk cycles into its access phase",
+                       write ? "write" : "read", address, waits + 1));
+        break;
+      end
+      @(negedge pclk);
+      waits++;
+    end
+    @(negedge pclk);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_addr = 12'(random32());
+    apb_wdata = random32();
+    if (waits > apb_wait_max) apb_wait_max = waits;
+    apb_transfers++;
+    apb_in_use = 1'b0;
+  endtask
+
+  task automatic apb_read_word(input logic [11:0] address, output logic [31:0] value, output bit error);
+    bit done;
+    int waits;
+    apb_transfer(1'b0, address, '0, 1'b0, value, error, done, waits);
+    if (!done) fail($sformatf("APB read of %03h cut short by presetn", address));
+  endtask
+
+  task automatic apb_write_word(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] value;
+    bit done;
+    int waits;
+    apb_transfer(1'b1, address, data, 1'b0, value, error, done, waits);
+    if (!done) fail($sformatf("APB write of %03h cut short by presetn", address));
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] value, input string what);
+    bit error;
+    apb_read_word(address, value, error);
+    if (error) fail($sformatf("%s: read of %03h ended with apb_slverr", what, address));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_ok(address, value, what);
+    if (value !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data, input string what);
+    bit error;
+    apb_write_word(address, data, error);
+    if (error) fail($sformatf("%s: write of %08h to %03h ended with apb_slverr", what, data, address));
+  endtask
+
+  task automatic expect_slverr(input bit write, input logic [11:0] address, input string what);
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int waits;
+    apb_transfer(write, address, random32(), 1'b0, value, error, done, waits);
+    if (done && !error)
+      fail($sformatf("%s: %s of %03h ended without apb_slverr", what, write ? "write" : "read", address));
+  endtask
+
+  // Write CTRL twice; the second write waits until the first has crossed, so
+  // the value is in clk_core when it ends.
+  task automatic set_shift(input int shift);
+    write_ok(ADDR_CTRL, 32'(shift), "template shift");
+    write_ok(ADDR_CTRL, 32'(shift), "template shift");
+  endtask
+
+  // STATUS, checking the run enable bit when run_en has been steady
+  task automatic read_state(output int state, input string what);
+    logic [31:0] value;
+    longint start;
+    start = core_edge;
+    read_ok(ADDR_STATUS, value, what);
+    state = int'(value[2:0]);
+    if (value[31:4] !== '0) fail($sformatf("%s: STATUS %08h has bits above 3 set", what, value));
+    if (run_en_change_edge + 8 < start && value[3] !== run_en)
+      fail($sformatf("%s: STATUS run enable bit %b, run_en has been %b for %0d cycles",
+                     what, value[3], run_en, core_edge - run_en_change_edge));
+  endtask
+
+  task automatic expect_state(input int expected, input string what);
+    int state;
+    read_state(state, what);
+    if (state != expected) fail($sformatf("%s: packet state %0d, expected %0d", what, state, expected));
+  endtask
+
+  task automatic check_counters(input string what);
+    read_expect(ADDR_PACKETS, 32'(exp_packets & 16'hFFFF), {what, ", PACKETS"});
+    read_expect(ADDR_SYMBOLS, 32'(decisions_seen & 16'hFFFF), {what, ", SYMBOLS"});
+    read_expect(ADDR_ERRORS, 32'(exp_errors & 16'hFFFF), {what, ", ERRORS"});
+  endtask
+
+  // compare the template window with packet p's expected words
+  task automatic read_templates(input int p, input int first_word, input int count, input string what);
+    logic [31:0] value;
+    int differ;
+    differ = 0;
+    for (int i = first_word; i < first_word + count; i++) begin
+      read_ok(ADDR_TEMPLATE + 12'(4 * i), value, what);
+      if (value !== vectors[window_at[p] + i]) begin
+        differ++;
+        if (differ <= 4)
+          fail($sformatf("%s: template word %0d (codeword %0d, word %0d) reads %08h, model %08h",
+                         what, i, i / 8, i % 8, value, vectors[window_at[p] + i]));
+      end
+    end
+    if (differ > 4) fail($sformatf("%s: %0d template words differ", what, differ));
+  endtask
+
+  // APB CHECKER
+  // Outputs are judged just after the falling pclk edge, where they hold what
+  // the master will sample at the next rising edge.
+  always @(negedge pclk) begin
+    #2.0;
+    if (checks_on) begin
+      if (!presetn && presetn_was_low) begin
+        if (apb_ready !== 1'b0 || apb_slverr !== 1'b0 || apb_rdata !== '0)
+          fail($sformatf("apb_ready %b apb_slverr %b apb_rdata %08h while presetn is low", apb_ready, apb_slverr, apb_rdata));
+      end else if (presetn) begin
+        if (!(apb_sel && apb_enable && !apb_write && apb_ready === 1'b1 && apb_slverr === 1'b0) && apb_rdata !== '0)
+          fail($sformatf("apb_rdata %08h outside the end of a good read", apb_rdata));
+      end
+    end
+    presetn_was_low = !presetn;
+  end
+
+  // WAITS
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_chip_sent(input int id, input int budget, input string what);
+    longint deadline;
+    deadline = core_edge + budget;
+    while (last_sent_chip < id) begin
+      @(negedge clk_core);
+      if (core_edge > deadline) begin
+        fail($sformatf("%s: chip %0d not sent after %0d cycles (taps not taken?)", what, id, budget));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_taps_taken(input int id, input int budget, input string what);
+    longint deadline;
+    deadline = core_edge + budget;
+    while (last_tap < id) begin
+      @(negedge clk_core);
+      if (core_edge > deadline) begin
+        fail($sformatf("%s: tap %0d not accepted after %0d cycles, tap_ready %b", what, id, budget, tap_ready));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every decision of the packet is out, or until its cut has passed.
+  task automatic settle(input int tag, input string what);
+    longint deadline;
+    wait_chip_sent(tag_last_chip[tag], 60000, what);
+    deadline = enabled_edges + 400;
+    forever begin
+      @(negedge clk_core);
+      drop_cut_entries();
+      if (!pending(tag)) break;
+      if (enabled_edges > deadline) begin
+        for (int i = 0; i < expect_queue.size(); i++) begin
+          if (expect_queue[i].tag == tag) begin
+            fail($sformatf("%s: packet %0d symbol %0d never decided", what, expect_queue[i].packet, expect_queue[i].symbol));
+            break;
+          end
+        end
+        while (pending(tag)) void'(expect_queue.pop_front());
+        break;
+      end
+    end
+  endtask
+
+
+  // poll STATUS from the eighth tap to READY, and bound the build
+  task automatic wait_ready(input int tag, input string what);
+    int state;
+    longint previous_start;
+    longint start;
+    wait_taps_taken(tag_last_tap[tag], 4000, what);
+    previous_start = core_edge;
+    forever begin
+      start = core_edge;
+      read_state(state, what);
+      if (state == READY) break;
+      if (state != BUILD && state != TAPS) begin
+        fail($sformatf("%s: packet state %0d while waiting for READY", what, state));
+        return;
+      end
+      previous_start = start;
+      if (core_edge - last_tap_edge > 3 * BUILD_LIMIT) begin
+        fail($sformatf("%s: still in state %0d %0d cycles after the eighth tap", what, state, core_edge - last_tap_edge));
+        return;
+      end
+    end
+    if (previous_start - last_tap_edge > BUILD_LIMIT + 4)
+      fail($sformatf("%s: BUILD lasted at least %0d cycles", what, previous_start - last_tap_edge));
+    if (int'(core_edge - last_tap_edge) > build_upper_max) build_upper_max = int'(core_edge - last_tap_edge);
+  endtask
+
+  // write ABORT and wait until it reads 0 again
+  task automatic abort_and_wait(input string what);
+    logic [31:0] value;
+    write_ok(ADDR_ABORT, 32'h1, what);
+    for (int i = 0; i < 40; i++) begin
+      read_ok(ADDR_ABORT, value, what);
+      if (value == 32'h0) return;
+      if (value != 32'h1) fail($sformatf("%s: ABORT reads %08h", what, value));
+    end
+    fail($sformatf("%s: ABORT still pending after 40 reads", what));
+  endtask
+
+  // Abort a live packet. The request crosses in a few clk_core cycles after the
+  // write ends, so no decision of the packet may come ABORT_SLACK cycles later.
+  task automatic abort_packet(input int tag, input string what);
+    logic [31:0] value;
+    cut_packet(tag, core_edge + 100000);
+    write_ok(ADDR_ABORT, 32'h1, what);
+    cut_after[tag] = core_edge + ABORT_SLACK;
+    for (int i = 0; i < 40; i++) begin
+      read_ok(ADDR_ABORT, value, what);
+      if (value == 32'h0) return;
+    end
+    fail($sformatf("%s: ABORT still pending after 40 reads", what));
+  endtask
+
+  // RESETS
+  function automatic void core_reset_books();
+    cut_live_packets(core_edge);
+    exp_packets = 0;
+    exp_errors = 0;
+    decisions_seen = 0;
+  endfunction
+
+  // Hold the chosen resets low for the minimum length, 8 pclk cycles (200 ns,
+  // 28 clk_core cycles), and release them at a falling edge of their clock.
+  task automatic hold_reset(input bit core, input bit apb);
+    longint core_from;
+    longint pclk_from;
+    realtime from;
+    core_from = core_edge;
+    pclk_from = pclk_edges;
+    from = $realtime;
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_reset_books();
+    end
+    if (apb) presetn = 1'b0;
+    while (!($realtime - from >= RESET_NS && core_edge - core_from >= RESET_CORE_CYCLES
+             && pclk_edges - pclk_from >= RESET_PCLK_CYCLES))
+      @(negedge clk_core);
+    if (apb) begin
+      @(negedge pclk);
+      presetn = 1'b1;
+      if (core) core_rst_n = 1'b1;
+    end else begin
+      @(negedge clk_core);
+      core_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic start_up();
+    #1.0;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    checks_on = 1'b1;
+    while ($realtime < RESET_NS + 80.0) @(negedge clk_core);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    for (int i = 0; i < 2000 && tap_ready !== 1'b1; i++) @(negedge clk_core);
+    if (tap_ready !== 1'b1) fail("tap_ready still low 2000 cycles after both resets ended");
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    int tags [0:7];
+    realtime busy_start;
+    realtime busy_end;
+    realtime idle_start;
+    realtime idle_end;
+    real mean;
+    start_up();
+    run_en_low = 1'b0;
+    set_shift(shift_of[0]);
+    tags[0] = queue_packet(0);
+    wait_chip_sent(tag_first_chip[tags[0]], 20000, "workload packet 0");
+    core_cycles(2);
+    busy_start = chip_time_at[tag_first_chip[tags[0]] % RING];
+    for (int p = 1; p < 8; p++) begin
+      set_shift(shift_of[p]);
+      tags[p] = queue_packet(p);
+      wait_chip_sent(tag_first_chip[tags[p]], 20000, $sformatf("workload packet %0d", p));
+    end
+    for (int p = 0; p < 8; p++) settle(tags[p], $sformatf("workload packet %0d", p));
+    busy_end = last_decision_time;
+    check_counters("after the workload");
+    expect_state(IDLE, "after the workload");
+
+    // idle window with APB polling
+    run_en_low = 1'b1;
+    core_cycles(16);
+    idle_start = $realtime;
+    for (int i = 0; i < 24; i++) begin
+      expect_state(IDLE, "idle polling");
+      check_counters("idle polling");
+    end
+    idle_end = $realtime;
+    run_en_low = 1'b0;
+
+    mean = interval_count > 0 ? real'(interval_sum) / real'(interval_count) : 1.0e9;
+    $display("workload: 8 packets of 24 symbols back to back, %0d decisions compared, %0d intervals",
+             decisions_seen, interval_count);
+    $display("FIGURE symbol_cycles %0.2f", mean);
+    $display("FIGURE decision_latency %0d", latency_max);
+    $display("FIGURE busy_start_ns %0.1f", busy_start);
+    $display("FIGURE busy_end_ns %0.1f", busy_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+    if (mean > real'(SYMBOL_LIMIT)) fail($sformatf("symbol_cycles %0.2f is over the limit of %0d", mean, SYMBOL_LIMIT));
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("decision_latency %0d is over the limit of %0d", latency_max, LATENCY_LIMIT));
+    if (interval_count != 8 * 22) fail($sformatf("%0d decision intervals measured, expected 176", interval_count));
+  endtask
+
+  // TEST: RUN ENABLE
+  task automatic test_run_enable();
+    int order [0:5] = '{15, 16, 17, 0, 18, 19};
+    int tags [0:5];
+    int expected;
+    start_up();
+    if (seed % 2 == 1) begin
+      drop_permille = 40;
+      drop_max = 6;
+    end else begin
+      drop_permille = 6;
+      drop_max = 80;
+    end
+    drop_on_tap = 1'b1;
+    drop_after_decision = 1'b1;
+    drop_targeted = 1'b1;
+    expected = 0;
+    for (int i = 0; i < 6; i++) begin
+      set_shift(shift_of[order[i]]);
+      tags[i] = queue_packet(order[i]);
+      expected += symbols_of[order[i]];
+      wait_chip_sent(tag_first_chip[tags[i]], 40000, $sformatf("run enable packet %0d", order[i]));
+    end
+    for (int i = 0; i < 6; i++) settle(tags[i], $sformatf("run enable packet %0d", order[i]));
+    if (decisions_seen != expected) fail($sformatf("%0d decisions for %0d symbols", decisions_seen, expected));
+    check_counters("after the run enable packets");
+    expect_state(IDLE, "after the run enable packets");
+    read_templates(order[5], 0, 64, "templates after run enable toggling");
+    drop_permille = 0;
+    drop_on_tap = 1'b0;
+    drop_after_decision = 1'b0;
+    drop_targeted = 1'b0;
+    $display("run enable: 6 packets, %0d decisions compared, run_en dropped %0d times (at every tap transfer, after every decision, %0d targeted symbol phases)",
+             decisions_seen, run_en_lows, target_turn);
+  endtask
+
+  // TEST: RESETS IN TRAFFIC
+  task automatic test_resets();
+    int tag;
+    int next_tag;
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int waits;
+    int state;
+    start_up();
+
+    // core reset alone in RUN
+    set_shift(shift_of[15]);
+    tag = queue_packet(15);
+    wait_chip_sent(tag_first_chip[tag] + 43 + random_below(20), 20000, "core reset in RUN");
+    set_shift(shift_of[16]);
+    @(posedge clk_core);
+    #0.3;
+    fork
+      hold_reset(1'b1, 1'b0);
+      begin
+        repeat (2) @(negedge pclk);
+        expect_slverr(1'b0, ADDR_STATUS, "STATUS read during core reset");
+        read_expect(ADDR_CTRL, 32'(shift_of[16]), "CTRL read during core reset");
+      end
+    join
+    clear_sources();
+    next_tag = queue_packet(16);
+    @(negedge pclk);
+    apb_transfer(1'b0, ADDR_STATUS, '0, 1'b1, value, error, done, waits);
+    if (done && !error && value[2:0] != IDLE && value[2:0] != TAPS && value[2:0] != BUILD)
+      fail($sformatf("STATUS %08h in the first cycle after core reset", value));
+    settle(next_tag, "packet after core reset");
+    check_counters("after core reset in RUN");
+
+    // core reset alone in IDLE keeps the template memory
+    @(posedge clk_core);
+    #0.4;
+    hold_reset(1'b1, 1'b0);
+    @(negedge pclk);
+    apb_transfer(1'b0, ADDR_TEMPLATE + 12'h004, '0, 1'b1, value, error, done, waits);
+    if (done && !error && value !== vectors[window_at[16] + 1])
+      fail($sformatf("template word 1 reads %08h in the first cycle after core reset, model %08h", value, vectors[window_at[16] + 1]));
+    wait_tap_ready("after core reset in IDLE");
+    read_templates(16, 0, 64, "templates after core reset in IDLE");
+    check_counters("after core reset in IDLE");
+
+    // presetn alone in RUN, then a CTRL write in the first cycle after it
+    set_shift(shift_of[17]);
+    tag = queue_packet(17);
+    wait_chip_sent(tag_first_chip[tag] + 37 + random_below(20), 20000, "presetn in RUN");
+    fork
+      hold_reset(1'b0, 1'b1);
+      begin
+        repeat (2) @(negedge pclk);
+        apb_sel = 1'b1;
+        apb_addr = ADDR_STATUS;
+        apb_write = 1'b0;
+        @(negedge pclk);
+        apb_enable = 1'b1;
+        repeat (3) @(negedge pclk);
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+      end
+    join
+    apb_transfer(1'b1, ADDR_CTRL, 32'(shift_of[18]), 1'b1, value, error, done, waits);
+    if (!done || error) fail("CTRL write in the first cycle after presetn did not end normally");
+    read_expect(ADDR_ABORT, 32'h0, "ABORT after presetn");
+    settle(tag, "packet through presetn");
+    read_expect(ADDR_CTRL, 32'(shift_of[18]), "CTRL written after presetn");
+    write_ok(ADDR_CTRL, 32'(shift_of[18]), "second CTRL write after presetn");
+    tag = queue_packet(18);
+    settle(tag, "packet with the shift written after presetn");
+    check_counters("after presetn in RUN");
+
+    // both resets in RUN, then a tap and a read in the first cycle after
+    set_shift(shift_of[19]);
+    tag = queue_packet(19);
+    wait_chip_sent(tag_first_chip[tag] + 50 + random_below(20), 20000, "both resets in RUN");
+    @(posedge clk_core);
+    #0.2;
+    fork
+      hold_reset(1'b1, 1'b1);
+      begin
+        core_cycles(3);
+        clear_sources();
+        next_tag = queue_packet(19);
+      end
+    join
+    apb_transfer(1'b0, ADDR_CTRL, '0, 1'b1, value, error, done, waits);
+    if (!done || error || value !== 32'h3)
+      fail($sformatf("CTRL read in the first cycle after both resets: done %b slverr %b value %08h", done, error, value));
+    settle(next_tag, "packet after both resets");
+    check_counters("after both resets");
+
+    // no false abort: an odd number of aborts, then presetn alone in RUN
+    abort_and_wait("first abort in IDLE");
+    set_shift(shift_of[15]);
+    tag = queue_packet(15);
+    wait_chip_sent(tag_first_chip[tag] + 29 + random_below(20), 20000, "presetn after one abort");
+    hold_reset(1'b0, 1'b1);
+    settle(tag, "packet through presetn after one abort");
+    read_expect(ADDR_ABORT, 32'h0, "ABORT after presetn");
+
+    // three aborts, then core reset alone in RUN, then a packet
+    abort_and_wait("second abort in IDLE");
+    abort_and_wait("third abort in IDLE");
+    set_shift(shift_of[16]);
+    tag = queue_packet(16);
+    wait_chip_sent(tag_first_chip[tag] + 21 + random_below(20), 20000, "core reset after three aborts");
+    set_shift(shift_of[14]);
+    @(posedge clk_core);
+    #0.3;
+    hold_reset(1'b1, 1'b0);
+    clear_sources();
+    tag = queue_packet(14);
+    settle(tag, "packet after core reset following three aborts");
+    read_state(state, "after the reset runs");
+    if (state != IDLE) fail($sformatf("packet state %0d after the reset runs", state));
+    check_counters("after the reset runs");
+    $display("resets: core reset, presetn and both in RUN, core reset in IDLE, first-cycle tap and APB accesses, no false abort after 1 and 3 aborts");
+  endtask
+
+  task automatic wait_tap_ready(input string what);
+    for (int i = 0; i < 2000 && tap_ready !== 1'b1; i++) @(negedge clk_core);
+    if (tap_ready !== 1'b1) fail($sformatf("%s: tap_ready still low 2000 cycles after the reset", what));
+  endtask
+
+  // TEST: RESET SWEEPS
+  // taps whose codeword 0 differs in every template shift
+  logic [127:0] sweep_taps = {16'hFFFE, 16'h0201, 16'hFD04, 16'h06FB, 16'hF70E, 16'h140B, 16'hDA17, 16'h61D3};
+
+  function automatic int queue_sweep_taps(input int delay);
+    int tag;
+    tag = new_tag(0);
+    for (int l = 0; l < 8; l++) push_tap(tag, sweep_taps[16 * l +: 16], 0, l == 0 ? delay : 0, l == 0, 0);
+    tag_last_tap[tag] = next_tap_id - 1;
+    return tag;
+  endfunction
+
+  // read codeword 0 and tell which shift built it, -1 for none
+  task automatic template_shift(output int shift, input string what);
+    logic [31:0] value [0:7];
+    logic [255:0] words;
+    bit same;
+    for (int w = 0; w < 8; w++) read_ok(ADDR_TEMPLATE + 12'(4 * w), value[w], what);
+    shift = -1;
+    for (int s = 0; s < 8; s++) begin
+      words = model_codeword(sweep_taps, s, 0);
+      same = 1'b1;
+      for (int w = 0; w < 8; w++) if (window_word(words, w) !== value[w]) same = 1'b0;
+      if (same) shift = s;
+    end
+  endtask
+
+  // the packet is built, aborted, and its codeword 0 read back
+  task automatic sweep_packet_shift(input int tag, output int shift, input string what);
+    wait_ready(tag, what);
+    abort_and_wait(what);
+    expect_state(IDLE, what);
+    template_shift(shift, what);
+  endtask
+
+  task automatic test_reset_sweep();
+    int shift;
+    int tag;
+    int seen [0:7];
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int waits;
+    logic [255:0] words [0:7];
+    start_up();
+
+    // the sweep taps must tell every shift apart
+    for (int s = 0; s < 8; s++) words[s] = model_codeword(sweep_taps, s, 0);
+    for (int s = 0; s < 8; s++)
+      for (int r = s + 1; r < 8; r++)
+        if (words[s] == words[r]) fail($sformatf("sweep taps give one codeword 0 for shifts %0d and %0d", s, r));
+
+    // presetn over every cycle of a CTRL transfer from 3 to 4
+    for (int s = 0; s < 8; s++) seen[s] = 0;
+    for (int d = 0; d < 32; d++) begin
+      set_shift(3);
+      fork
+        begin
+          apb_transfer(1'b1, ADDR_CTRL, 32'h4, 1'b0, value, error, done, waits);
+          if (done && error) fail("CTRL write ended with apb_slverr");
+        end
+        begin
+          @(negedge pclk);
+          #(real'(d) * core_period + 0.37);
+          hold_reset(1'b0, 1'b1);
+        end
+        begin
+          @(negedge pclk);
+          #(real'((d * 13) % 40) * core_period + 1.1);
+          tag = queue_sweep_taps(0);
+        end
+      join
+      sweep_packet_shift(tag, shift, $sformatf("presetn sweep point %0d", d));
+      read_expect(ADDR_CTRL, 32'h3, $sformatf("CTRL after presetn sweep point %0d", d));
+      if (shift != 3 && shift != 4)
+        fail($sformatf("presetn sweep point %0d: the packet used template shift %0d, neither the old 3 nor the new 4", d, shift));
+      else seen[shift]++;
+    end
+    $display("presetn over a CTRL transfer: 32 points, shift 3 taken %0d times, shift 4 taken %0d times", seen[3], seen[4]);
+
+    // core reset over every cycle of a CTRL transfer from 3 to 4
+    for (int s = 0; s < 8; s++) seen[s] = 0;
+    for (int d = 0; d < 32; d++) begin
+      set_shift(3);
+      fork
+        begin
+          apb_transfer(1'b1, ADDR_CTRL, 32'h4, 1'b0, value, error, done, waits);
+          if (!done || error) fail($sformatf("core reset sweep point %0d: CTRL write did not end normally", d));
+        end
+        begin
+          @(negedge pclk);
+          #(real'(d) * core_period + 0.29);
+          @(posedge clk_core);
+          #0.3;
+          hold_reset(1'b1, 1'b0);
+          tag = queue_sweep_taps(0);
+        end
+      join
+      sweep_packet_shift(tag, shift, $sformatf("core reset sweep point %0d", d));
+      read_expect(ADDR_CTRL, 32'h4, $sformatf("CTRL after core reset sweep point %0d", d));
+      if (shift != 4) begin
+        if (shift == 3) fail($sformatf("core reset sweep point %0d: the packet used the old shift 3 although CTRL holds 4 and is sent again after the reset", d));
+        else fail($sformatf("core reset sweep point %0d: the packet used template shift %0d, neither the old 3 nor the new 4", d, shift));
+      end
+      if (shift >= 0) seen[shift]++;
+      check_counters($sformatf("core reset sweep point %0d", d));
+    end
+    $display("core reset over a CTRL transfer: 32 points, shift 4 taken %0d times", seen[4]);
+
+    // distinct counter values: one decoded packet and a chain of taps in BUILD
+    set_shift(shift_of[14]);
+    tag = queue_packet(14);
+    settle(tag, "packet before the counter sweeps");
+    tag = queue_taps(8, 8, 0, 0);
+    for (int i = 0; i < 4; i++) tag = queue_taps(8, 8, 30, tag);
+    wait_taps_taken(tag_last_tap[tag], 4000, "tap chain");
+    abort_and_wait("abort after the tap chain");
+    check_counters("before the counter sweeps");
+
+    // presetn over every cycle of a counter read
+    for (int d = 0; d < 32; d++) begin
+      fork
+        begin
+          apb_transfer(1'b0, ADDR_PACKETS, '0, 1'b0, value, error, done, waits);
+          if (done && (error || value != 32'(exp_packets)))
+            fail($sformatf("presetn counter sweep point %0d: PACKETS read gave slverr %b value %08h", d, error, value));
+        end
+        begin
+          @(negedge pclk);
+          #(real'(d) * core_period + 0.53);
+          hold_reset(1'b0, 1'b1);
+        end
+      join
+      apb_transfer(1'b0, ADDR_ERRORS, '0, 1'b1, value, error, done, waits);
+      if (!done || error || value != 32'(exp_errors))
+        fail($sformatf("presetn counter sweep point %0d: ERRORS read in the first cycle after gave slverr %b value %08h, expected %08h",
+                       d, error, value, exp_errors));
+      check_counters($sformatf("presetn counter sweep point %0d", d));
+      expect_state(IDLE, $sformatf("presetn counter sweep point %0d", d));
+    end
+
+    // core reset over every cycle of a counter read
+    for (int d = 0; d < 32; d++) begin
+      tag = queue_taps(9, 8, 0, 0);
+      tag = queue_taps(9, 1, 20, tag);
+      wait_taps_taken(tag_last_tap[tag], 4000, "core reset counter sweep");
+      core_cycles(8);
+      fork
+        begin
+          int old_count;
+          old_count = exp_packets;
+          apb_transfer(1'b0, ADDR_PACKETS, '0, 1'b0, value, error, done, waits);
+          if (!done) fail("counter read cut short without presetn");
+          else if (!error && value != 32'(old_count) && value != 32'h0)
+            fail($sformatf("core reset counter sweep point %0d: PACKETS read %08h, neither the old %0d nor 0", d, value, old_count));
+        end
+        begin
+          @(negedge pclk);
+          #(real'(d) * core_period + 0.61);
+          @(posedge clk_core);
+          #0.3;
+          hold_reset(1'b1, 1'b0);
+          clear_sources();
+        end
+      join
+      wait_tap_ready($sformatf("core reset counter sweep point %0d", d));
+      check_counters($sformatf("core reset counter sweep point %0d", d));
+      expect_state(IDLE, $sformatf("core reset counter sweep point %0d", d));
+    end
+    $display("FIGURE build_cycles %0d", build_upper_max);
+    $display("reset sweeps: presetn and core_rst_n over 32 points of a CTRL transfer and of a counter read");
+  endtask
+
+  // TEST: APB
+  task automatic test_apb();
+    int tag;
+    int state;
+    int seen [0:7];
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int waits;
+    int low;
+    int high;
+    logic [11:0] unmapped [0:6] = '{12'h018, 12'h01C, 12'h020, 12'h100, 12'h3FC, 12'h400, 12'h7FC};
+    start_up();
+    run_en_low = 1'b0;
+    core_cycles(20);
+
+    // reset values
+    read_expect(ADDR_CTRL, 32'h3, "CTRL after reset");
+    read_expect(ADDR_ABORT, 32'h0, "ABORT after reset");
+    expect_state(IDLE, "STATUS after reset");
+    check_counters("after reset");
+
+    // CTRL field
+    write_ok(ADDR_CTRL, 32'hFFFF_FFFF, "CTRL all ones");
+    read_expect(ADDR_CTRL, 32'h7, "CTRL all ones");
+    write_ok(ADDR_CTRL, 32'hABCD_EF08, "CTRL upper bits");
+    read_expect(ADDR_CTRL, 32'h0, "CTRL upper bits");
+    write_ok(ADDR_CTRL, 32'h5, "CTRL 5");
+    read_expect(ADDR_CTRL, 32'h5, "CTRL 5");
+
+    // two CTRL writes back to back: the second waits, the last wins
+    apb_transfer(1'b1, ADDR_CTRL, 32'h2, 1'b0, value, error, done, waits);
+    apb_transfer(1'b1, ADDR_CTRL, 32'h6, 1'b1, value, error, done, waits);
+    if (!done || error) fail("second CTRL write did not end normally");
+    if (waits == 0) fail("second CTRL write ended with no wait state while the first was crossing");
+    read_expect(ADDR_CTRL, 32'h6, "CTRL after two writes");
+
+    // error responses, which change nothing
+    write_ok(ADDR_CTRL, 32'h3, "CTRL 3");
+    expect_slverr(1'b1, ADDR_STATUS, "write to STATUS");
+    expect_slverr(1'b1, ADDR_PACKETS, "write to PACKETS");
+    expect_slverr(1'b1, ADDR_SYMBOLS, "write to SYMBOLS");
+    expect_slverr(1'b1, ADDR_ERRORS, "write to ERRORS");
+    expect_slverr(1'b1, ADDR_TEMPLATE, "write to the template window");
+    expect_slverr(1'b1, 12'hFFC, "write to the template window");
+    for (int i = 0; i < 7; i++) begin
+      expect_slverr(1'b0, unmapped[i], "read of an unmapped address");
+      expect_slverr(1'b1, unmapped[i], "write to an unmapped address");
+    end
+    read_expect(ADDR_CTRL, 32'h3, "CTRL after error responses");
+    read_expect(ADDR_ABORT, 32'h0, "ABORT after error responses");
+    write_ok(ADDR_ABORT, 32'h0, "ABORT write of 0");
+    read_expect(ADDR_ABORT, 32'h0, "ABORT after a write of 0");
+    expect_state(IDLE, "STATUS after error responses");
+    check_counters("after error responses");
+
+    // one packet through every state, with reads in each
+    for (int s = 0; s < 8; s++) seen[s] = 0;
+    set_shift(shift_of[14]);
+    opt_tap_delay = 60;
+    tag = queue_packet(14);
+    while (last_tap < tag_last_tap[tag]) begin
+      read_state(state, "STATUS during taps");
+      seen[state]++;
+      if (state == TAPS) expect_slverr(1'b0, ADDR_TEMPLATE + 12'h040, "template read in TAPS");
+    end
+    expect_slverr(1'b0, ADDR_TEMPLATE, "template read in BUILD");
+    while (last_sent_chip < tag_first_chip[tag]) begin
+      read_state(state, "STATUS before chip_first");
+      seen[state]++;
+      if (state == READY && seen[READY] == 1) expect_slverr(1'b0, ADDR_TEMPLATE + 12'h020, "template read in READY");
+    end
+    read_state(state, "STATUS after chip_first");
+    seen[state]++;
+    expect_slverr(1'b0, ADDR_TEMPLATE + 12'h7FC, "template read in RUN");
+    wait_chip_sent(tag_last_chip[tag], 4000, "packet 14");
+    core_cycles(6);
+    run_en_low = 1'b1;
+    core_cycles(4);
+    read_state(state, "STATUS in FLUSH with run_en low");
+    seen[state]++;
+    if (state != FLUSH) fail($sformatf("packet state %0d after chip_last with run_en low, expected FLUSH", state));
+    expect_slverr(1'b0, ADDR_TEMPLATE + 12'h100, "template read in FLUSH");
+    check_counters("counters in FLUSH with run_en low");
+    run_en_low = 1'b0;
+    settle(tag, "packet 14");
+    for (int s = 1; s < 6; s++) if (seen[s] == 0) fail($sformatf("packet state %0d never read during packet 14", s));
+
+    // whole template window in IDLE, run_en high then low
+    expect_state(IDLE, "after packet 14");
+    read_templates(14, 0, 512, "template window with run_en high");
+    set_shift(shift_of[8]);
+    tag = queue_packet(8);
+    settle(tag, "packet 8");
+    run_en_low = 1'b1;
+    core_cycles(10);
+    read_templates(8, 0, 512, "template window with run_en low");
+    expect_state(IDLE, "STATUS with run_en low");
+    check_counters("counters with run_en low");
+    run_en_low = 1'b0;
+
+    // CTRL write during a packet leaves its shift alone
+    set_shift(shift_of[9]);
+    tag = queue_packet(9);
+    wait_taps_taken(tag_last_tap[tag], 2000, "packet 9");
+    write_ok(ADDR_CTRL, 32'h7, "CTRL write in BUILD");
+    settle(tag, "packet 9 after a CTRL write in BUILD");
+    read_templates(9, 0, 64, "packet 9 templates after a CTRL write in BUILD");
+    read_expect(ADDR_CTRL, 32'h7, "CTRL written in BUILD");
+
+    // template reads that meet a tap transfer in IDLE
+    for (int d = 0; d < 8; d++) begin
+      fork
+        begin
+          apb_transfer(1'b0, ADDR_TEMPLATE + 12'(4 * d), '0, 1'b0, value, error, done, waits);
+          if (!error && value !== vectors[window_at[9] + d])
+            fail($sformatf("template read meeting a tap, offset %0d: word %0d reads %08h, old contents %08h",
+                           d, d, value, vectors[window_at[9] + d]));
+        end
+        begin
+          @(negedge pclk);
+          core_cycles(d * 3);
+          tag = queue_taps(10, 1, 0, 0);
+        end
+      join
+      abort_and_wait("abort after a template read met a tap");
+    end
+
+    // counters read while they count: taps in BUILD end packets and start new ones
+    tag = queue_taps(11, 8, 4, 0);
+    for (int i = 0; i < 12; i++) tag = queue_taps(11, 8, 4, tag);
+    while (last_tap < tag_last_tap[tag]) begin
+      low = packets_by_edge[int'((core_edge - 8) % 64)];
+      read_ok(ADDR_PACKETS, value, "PACKETS while counting");
+      high = exp_packets;
+      if (value < 32'(low) || value > 32'(high))
+        fail($sformatf("PACKETS read %0d while counting, outside the old %0d and new %0d", value, low, high));
+      low = errors_by_edge[int'((core_edge - 8) % 64)];
+      read_ok(ADDR_ERRORS, value, "ERRORS while counting");
+      high = exp_errors;
+      if (value < 32'(low) || value > 32'(high))
+        fail($sformatf("ERRORS read %0d while counting, outside the old %0d and new %0d", value, low, high));
+    end
+    abort_and_wait("abort after the tap chain");
+
+    // SYMBOLS read while decisions come
+    set_shift(shift_of[15]);
+    tag = queue_packet(15);
+    wait_chip_sent(tag_first_chip[tag], 4000, "packet 15");
+    while (pending(tag)) begin
+      low = symbols_by_edge[int'((core_edge - 8) % 64)];
+      read_ok(ADDR_SYMBOLS, value, "SYMBOLS while counting");
+      high = decisions_seen;
+      if (value < 32'(low) || value > 32'(high))
+        fail($sformatf("SYMBOLS read %0d while counting, outside the old %0d and new %0d", value, low, high));
+    end
+    settle(tag, "packet 15");
+
+    // ABORT pending with run_en low in IDLE
+    run_en_low = 1'b1;
+    core_cycles(10);
+    write_ok(ADDR_ABORT, 32'h1, "ABORT with run_en low");
+    core_cycles(40);
+    read_expect(ADDR_ABORT, 32'h1, "ABORT pending while run_en is low");
+    write_ok(ADDR_ABORT, 32'h1, "second ABORT while pending");
+    read_expect(ADDR_ABORT, 32'h1, "ABORT pending while run_en is low");
+    run_en_low = 1'b0;
+    core_cycles(20);
+    read_expect(ADDR_ABORT, 32'h0, "ABORT after run_en rose");
+    expect_state(IDLE, "after the pending abort");
+    check_counters("end of the APB run");
+    $display("apb: reset values, CTRL field, error responses, every packet state, two template windows, counters while counting, %0d transfers, longest wait %0d pclk",
+             apb_transfers, apb_wait_max);
+  endtask
+
+  // TEST: PACKETS
+  task automatic test_packets();
+    int tag;
+    start_up();
+
+    // header phases, saturation, ties and one symbol, with stray chips around them
+    for (int p = 8; p <= 14; p++) begin
+      set_shift(shift_of[p]);
+      opt_tap_delay = 15;
+      opt_junk_early = 10;
+      opt_junk_before = 40;
+      opt_junk_after = 6;
+      tag = queue_packet(p);
+      settle(tag, $sformatf("packet %0d", p));
+    end
+    check_counters("after packets 8 to 14");
+    $display("packets: the one-symbol packet was decided %0d enabled cycles after its last chip", single_latency);
+
+    // chip_first one cycle under the minimum lead, which the build has long met
+    set_shift(shift_of[9]);
+    opt_lead = LEAD - 1;
+    tag = queue_packet(9);
+    settle(tag, "packet 9 at a lead of 1,199 cycles");
+
+    // chip_first in BUILD
+    set_shift(shift_of[10]);
+    opt_lead = 30;
+    opt_expect = 1'b0;
+    tag = queue_packet(10);
+    exp_errors++;
+    wait_chip_sent(tag_last_chip[tag], 20000, "packet 10 with chip_first in BUILD");
+    core_cycles(120);
+    expect_state(IDLE, "after chip_first in BUILD");
+    check_counters("after chip_first in BUILD");
+    tag = queue_packet(10);
+    settle(tag, "packet 10 after chip_first in BUILD");
+
+    // chip_first in IDLE
+    push_chip(0, 12'h041, 1'b1, 2'd1, 1'b0, 0, 0, 1'b0, 0);
+    exp_errors++;
+    wait_chip_sent(next_chip_id - 1, 200, "chip_first in IDLE");
+    core_cycles(20);
+    expect_state(IDLE, "after chip_first in IDLE");
+    check_counters("after chip_first in IDLE");
+    $display("packets: header phases 0 to 3, saturation, ties, one symbol, stray chips in TAPS, BUILD, READY and FLUSH, leads of 1,200 and 1,199, chip_first in BUILD and IDLE");
+  endtask
+
+  // TEST: ERRORS
+  task automatic test_errors();
+    int tag;
+    int next_tag;
+    start_up();
+
+    // a packet without chip_last, ended by the next packet's taps
+    set_shift(shift_of[15]);
+    opt_last_at = -2;
+    tag = queue_packet(15);
+    opt_taps_after = tag_last_chip[tag];
+    opt_tap_delay = 0;
+    wait_chip_sent(tag_last_chip[tag], 20000, "packet 15 without chip_last");
+    settle(tag, "packet 15 without chip_last");
+    core_cycles(200);
+    expect_state(RUN, "packet without chip_last");
+    set_shift(shift_of[16]);
+    opt_ends_tag = tag;
+    next_tag = queue_packet(16);
+    settle(next_tag, "packet 16 after a packet without chip_last");
+    check_counters("after a packet without chip_last");
+
+    // taps in BUILD
+    set_shift(shift_of[16]);
+    opt_expect = 1'b0;
+    tag = queue_packet(16);
+    clear_chips_of(tag);
+    wait_taps_taken(tag_last_tap[tag], 2000, "packet 16 taps");
+    core_cycles(10);
+    expect_state(BUILD, "taps in BUILD");
+    set_shift(shift_of[9]);
+    opt_ends_tag = tag;
+    next_tag = queue_packet(9);
+    settle(next_tag, "packet 9 after taps in BUILD");
+    read_templates(9, 0, 512, "templates after taps in BUILD");
+    check_counters("after taps in BUILD");
+
+    // taps late in BUILD
+    set_shift(shift_of[12]);
+    opt_expect = 1'b0;
+    tag = queue_packet(12);
+    clear_chips_of(tag);
+    wait_taps_taken(tag_last_tap[tag], 2000, "packet 12 taps");
+    core_cycles(300 + random_below(300));
+    set_shift(shift_of[11]);
+    opt_ends_tag = tag;
+    next_tag = queue_packet(11);
+    settle(next_tag, "packet 11 after taps late in BUILD");
+    read_templates(11, 0, 512, "templates after taps late in BUILD");
+    check_counters("after taps late in BUILD");
+
+    // taps in READY
+    set_shift(shift_of[10]);
+    opt_expect = 1'b0;
+    tag = queue_packet(10);
+    clear_chips_of(tag);
+    wait_ready(tag, "packet 10 built");
+    set_shift(shift_of[11]);
+    opt_ends_tag = tag;
+    next_tag = queue_packet(11);
+    settle(next_tag, "packet 11 after taps in READY");
+    check_counters("after taps in READY");
+
+    // taps in RUN
+    set_shift(shift_of[17]);
+    tag = queue_packet(17);
+    set_shift(shift_of[18]);
+    opt_ends_tag = tag;
+    opt_taps_after = tag_first_chip[tag] + 8 * 6 + 3;
+    next_tag = queue_packet(18);
+    settle(tag, "packet 17 ended by taps in RUN");
+    settle(next_tag, "packet 18 after taps in RUN");
+    check_counters("after taps in RUN");
+
+    // chip_first again in RUN
+    set_shift(shift_of[19]);
+    opt_first_again_at = 8 * 4 + 3;
+    tag = queue_packet(19);
+    exp_errors++;
+    settle(tag, "packet 19 with chip_first in RUN");
+    core_cycles(200);
+    expect_state(IDLE, "after chip_first in RUN");
+    check_counters("after chip_first in RUN");
+
+    // chip_last on a chip that is not the eighth
+    set_shift(shift_of[15]);
+    opt_last_at = 8 * 5 + 2;
+    tag = queue_packet(15);
+    exp_errors++;
+    settle(tag, "packet 15 with chip_last on a third chip");
+    core_cycles(200);
+    expect_state(IDLE, "after a misplaced chip_last");
+    check_counters("after a misplaced chip_last");
+
+    // chip_first in FLUSH ends the packet before its last two decisions
+    set_shift(shift_of[16]);
+    tag = queue_packet(16);
+    push_chip(0, 12'h7C1, 1'b1, 2'd0, 1'b0, 0, 0, 1'b0, 0);
+    wait_chip_sent(tag_last_chip[tag], 20000, "packet 16");
+    cut_packet(tag, core_edge + 100000);
+    wait_chip_sent(next_chip_id - 1, 100, "chip_first in FLUSH");
+    cut_packet(tag, chip_edge_at[(next_chip_id - 1) % RING] + 3);
+    cut_lo_enabled[tag] = chip_enabled_at[(next_chip_id - 1) % RING];
+    exp_errors++;
+    settle(tag, "packet 16 with chip_first in FLUSH");
+    core_cycles(100);
+    expect_state(IDLE, "after chip_first in FLUSH");
+    check_counters("after chip_first in FLUSH");
+
+    // a normal packet at the end
+    set_shift(shift_of[14]);
+    tag = queue_packet(14);
+    settle(tag, "packet 14 after the error cases");
+    check_counters("end of the error run");
+    $display("errors: no chip_last then taps, taps in BUILD, READY and RUN, chip_first in RUN and FLUSH, chip_last off the eighth chip");
+  endtask
+
+  // drop a packet's chips; what waits for them may go once nothing is left before
+  function automatic void clear_chips_of(input int tag);
+    for (int i = chip_queue.size() - 1; i >= 0; i--) begin
+      if (chip_queue[i].tag == tag) chip_queue.delete(i);
+    end
+    if (chip_queue.size() == 0) last_sent_chip = next_chip_id - 1;
+  endfunction
+
+  // TEST: ABORT
+  task automatic test_abort();
+    int tag;
+    int state;
+    longint last_chip_edge;
+    longint target;
+    longint write_end;
+    int offset_min;
+    int offset_max;
+    start_up();
+
+    // abort in IDLE
+    abort_and_wait("abort in IDLE");
+    expect_state(IDLE, "abort in IDLE");
+
+    // abort in TAPS, BUILD, READY and RUN, each followed by a whole packet
+    set_shift(shift_of[8]);
+    tag = queue_taps(8, 3, 0, 0);
+    wait_taps_taken(tag_last_tap[tag], 2000, "three taps");
+    expect_state(TAPS, "before abort in TAPS");
+    abort_and_wait("abort in TAPS");
+    expect_state(IDLE, "after abort in TAPS");
+    tag = queue_packet(8);
+    settle(tag, "packet 8 after abort in TAPS");
+
+    // with run_en low the builder is held and the tap buffer fills
+    set_shift(shift_of[9]);
+    tag = queue_taps(9, 6, 0, 0);
+    wait_taps_taken(tag_last_tap[tag] - 4, 2000, "taps before run_en falls");
+    run_en_low = 1'b1;
+    core_cycles(30);
+    if (tap_ready !== 1'b0) fail("tap_ready high with run_en held low and more taps offered than the buffer holds");
+    write_ok(ADDR_ABORT, 32'h1, "abort with the tap buffer full");
+    core_cycles(30);
+    read_expect(ADDR_ABORT, 32'h1, "abort pending with run_en low");
+    tap_queue.delete();
+    last_tap = next_tap_id - 1;
+    run_en_low = 1'b0;
+    core_cycles(30);
+    read_expect(ADDR_ABORT, 32'h0, "abort taken when run_en rose");
+    expect_state(IDLE, "after abort with the tap buffer full");
+    tag = queue_packet(9);
+    settle(tag, "packet 9 after abort with the tap buffer full");
+
+    // aborts early and late in BUILD; the next packet's templates must be whole
+    set_shift(shift_of[15]);
+    opt_expect = 1'b0;
+    tag = queue_packet(15);
+    clear_chips_of(tag);
+    wait_taps_taken(tag_last_tap[tag], 2000, "packet 15 taps");
+    core_cycles(5);
+    expect_state(BUILD, "before abort early in BUILD");
+    abort_and_wait("abort early in BUILD");
+    expect_state(IDLE, "after abort early in BUILD");
+    set_shift(shift_of[10]);
+    tag = queue_packet(10);
+    settle(tag, "packet 10 right after abort in BUILD");
+    read_templates(10, 0, 512, "templates after abort early in BUILD");
+
+    set_shift(shift_of[17]);
+    opt_expect = 1'b0;
+    tag = queue_packet(17);
+    clear_chips_of(tag);
+    wait_taps_taken(tag_last_tap[tag], 2000, "packet 17 taps");
+    core_cycles(300 + random_below(400));
+    read_state(state, "before abort late in BUILD");
+    if (state != BUILD && state != READY) fail($sformatf("packet state %0d before abort late in BUILD", state));
+    if (state == READY) $display("abort: the late abort met READY, the build took under %0d cycles", core_edge - last_tap_edge);
+    abort_and_wait("abort late in BUILD");
+    set_shift(shift_of[12]);
+    tag = queue_packet(12);
+    settle(tag, "packet 12 right after abort late in BUILD");
+    read_templates(12, 0, 512, "templates after abort late in BUILD");
+
+    set_shift(shift_of[11]);
+    opt_expect = 1'b0;
+    tag = queue_packet(11);
+    clear_chips_of(tag);
+    wait_ready(tag, "packet 11 built");
+    abort_and_wait("abort in READY");
+    expect_state(IDLE, "after abort in READY");
+
+    set_shift(shift_of[15]);
+    tag = queue_packet(15);
+    wait_chip_sent(tag_first_chip[tag] + 8 * 4 + 5, 20000, "packet 15");
+    abort_packet(tag, "abort in RUN");
+    expect_state(IDLE, "after abort in RUN");
+    clear_sources();
+    set_shift(shift_of[11]);
+    tag = queue_packet(11);
+    settle(tag, "packet 11 after abort in RUN");
+
+    // abort written so that it is taken around chip_last, before and in FLUSH
+    set_shift(shift_of[14]);
+    offset_min = 1000000;
+    offset_max = -1000000;
+    for (int d = 0; d < 16; d++) begin
+      tag = queue_packet(14);
+      wait_chip_sent(tag_first_chip[tag], 20000, "packet 14");
+      last_chip_edge = core_edge + 7 * CHIP_GAP;
+      target = last_chip_edge - 28 + 2 * d;
+      while (core_edge < target) @(negedge clk_core);
+      abort_packet(tag, $sformatf("abort around chip_last, point %0d", d));
+      write_end = cut_after[tag] - ABORT_SLACK;
+      settle(tag, $sformatf("packet 14 aborted around chip_last, point %0d", d));
+      core_cycles(120);
+      if (chip_id_at[tag_first_chip[tag] % RING] == tag_first_chip[tag] && chip_id_at[(tag_first_chip[tag] + 7) % RING] == tag_first_chip[tag] + 7) begin
+        if (int'(write_end - chip_edge_at[(tag_first_chip[tag] + 7) % RING]) < offset_min) offset_min = int'(write_end - chip_edge_at[(tag_first_chip[tag] + 7) % RING]);
+        if (int'(write_end - chip_edge_at[(tag_first_chip[tag] + 7) % RING]) > offset_max) offset_max = int'(write_end - chip_edge_at[(tag_first_chip[tag] + 7) % RING]);
+      end
+      if (tag_decided[tag] != 0) fail($sformatf("abort around chip_last, point %0d: the packet still decided", d));
+      expect_state(IDLE, $sformatf("abort around chip_last, point %0d", d));
+    end
+    check_counters("after aborts around chip_last");
+    $display("abort: ABORT writes ended from %0d to %0d cycles after chip_last", offset_min, offset_max);
+    if (offset_min > -6 || offset_max < 6) fail("abort sweep did not straddle chip_last");
+
+    // abort with run_en low in RUN, just ahead of a decision
+    set_shift(shift_of[16]);
+    tag = queue_packet(16);
+    wait_chip_sent(tag_first_chip[tag] + 8 * 5 + 7, 20000, "packet 16");
+    core_cycles(72);
+    run_en_low = 1'b1;
+    cut_packet(tag, core_edge);
+    core_cycles(4);
+    write_ok(ADDR_ABORT, 32'h1, "abort with run_en low");
+
+    // a tap waits in the buffer when the abort is taken, and is dropped with it
+    push_tap(0, vectors[taps_at[17]][15:0], 0, 0, 1'b0, 0);
+    wait_taps_taken(next_tap_id - 1, 200, "tap with an abort pending");
+    core_cycles(60);
+    read_expect(ADDR_ABORT, 32'h1, "abort pending with run_en low");
+    expect_state(RUN, "abort pending with run_en low");
+    run_en_low = 1'b0;
+    core_cycles(200);
+    read_expect(ADDR_ABORT, 32'h0, "abort taken after run_en rose");
+    expect_state(IDLE, "after abort with run_en low");
+    settle(tag, "packet 16 aborted with run_en low");
+    clear_sources();
+    check_counters("after an abort that met a buffered tap");
+
+    // presetn after clk_core has seen the abort: the abort is still taken
+    set_shift(shift_of[18]);
+    tag = queue_packet(18);
+    wait_chip_sent(tag_first_chip[tag] + 8 * 3 + 2, 20000, "packet 18");
+    run_en_low = 1'b1;
+    cut_packet(tag, core_edge);
+    core_cycles(4);
+    write_ok(ADDR_ABORT, 32'h1, "abort before presetn");
+    core_cycles(40);
+    read_expect(ADDR_ABORT, 32'h1, "abort pending before presetn");
+    hold_reset(1'b0, 1'b1);
+    read_expect(ADDR_ABORT, 32'h0, "ABORT after presetn");
+    expect_state(RUN, "abort pending across presetn");
+    run_en_low = 1'b0;
+    core_cycles(30);
+    expect_state(IDLE, "abort seen by clk_core before presetn");
+    settle(tag, "packet 18 aborted across presetn");
+    clear_sources();
+
+    // core reset with an abort pending: it is acted on in IDLE after the release
+    set_shift(shift_of[19]);
+    tag = queue_packet(19);
+    wait_chip_sent(tag_first_chip[tag] + 8 * 2 + 6, 20000, "packet 19");
+    run_en_low = 1'b1;
+    cut_packet(tag, core_edge);
+    core_cycles(4);
+    write_ok(ADDR_ABORT, 32'h1, "abort before core reset");
+    core_cycles(20);
+    @(posedge clk_core);
+    #0.3;
+    hold_reset(1'b1, 1'b0);
+    clear_sources();
+    run_en_low = 1'b0;
+    wait_tap_ready("core reset with an abort pending");
+    for (int i = 0; i < 40; i++) begin
+      logic [31:0] value;
+      read_ok(ADDR_ABORT, value, "abort pending across core reset");
+      if (value == 32'h0) break;
+    end
+    read_expect(ADDR_ABORT, 32'h0, "abort pending across core reset");
+    expect_state(IDLE, "after core reset with an abort pending");
+    check_counters("after core reset with an abort pending");
+
+    // a whole packet after all aborts, none of which counts as an error
+    set_shift(shift_of[17]);
+    tag = queue_packet(17);
+    settle(tag, "packet 17 after the aborts");
+    check_counters("end of the abort run");
+    $display("abort: in IDLE, TAPS, TAPS with a full buffer, BUILD, READY, RUN, 16 points around chip_last, RUN with run_en low and a buffered tap, across presetn and across core reset");
+  endtask
+
+  // MAIN
+  initial begin
+    for (int t = 0; t < TAGS; t++) cut_after[t] = -1;
+    for (int i = 0; i < RING; i++) begin
+      chip_id_at[i] = 0;
+      chip_edge_at[i] = 0;
+      chip_enabled_at[i] = 0;
+      chip_time_at[i] = 0.0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      packets_by_edge[i] = 0;
+      errors_by_edge[i] = 0;
+      symbols_by_edge[i] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    load_vectors();
+    check_template_model();
+    case (test_name)
+      "workload": test_workload();
+      "run_enable": test_run_enable();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "apb": test_apb();
+      "packets": test_packets();
+      "errors": test_errors();
+      "abort": test_abort();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    core_cycles(200);
+    drop_cut_entries();
+    if (expect_queue.size() != 0)
+      fail($sformatf("%0d expected decisions never came, first packet %0d symbol %0d",
+                     expect_queue.size(), expect_queue[0].packet, expect_queue[0].symbol));
+    $display("%0d decisions and %0d APB transfers checked", decisions_total, apb_transfers);
+    $display("FIGURE cycles %0d", core_edge);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  end
+
+endmodule
