@@ -44,7 +44,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j $(FUNCTION_CORES) --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/ci-function
 
 ci-layout: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
