@@ -64,12 +64,23 @@ check-xprop  RTL after the change to correlator_array       iverilog could not c
 check-xprop  1_2_yosys.v                                    dec_data is xxxxxxxx from the first decision on,            1
                                                             62 unknown samples
 check-xprop  netlist written from 3_place.odb               the same, 62 unknown samples                                1
+check-xprop  RTL at a0d465d (packed half-row operands)      XPROP PASS, 1 decision                                      0
+check-xprop  1_2_yosys.v at a0d465d (builder energy reset)  XPROP PASS, 1 decision, dec_data 10010100                   0
+check-scan   3_place.odb at 4f0caf6 (scan_out gated)        8 chains of 403 and 404 flops, one lockup latch, PASS       0
+check-clock  4_cts.odb at 4f0caf6                           SRAM clocks 0.054 to 0.066 ns ahead at slow, FAIL           1
 check-power  netlist from 3_place.odb, ideal clocks,        busy 12.4013 mW, idle 1.0463 mW, ratio 8.44%, PASS          0
              no parasitics
 check-clock  default (4_cts.odb)                            4_cts.odb is missing; the clock tree is not built yet       1
 check-scan   3_place.odb                                    8 chains of 401 to 402 flops, one lockup latch, PASS        0
 flat-timing  default (6_final.v)                            6_final.v is missing; the design is not routed yet          1
 ===========  =============================================  ==========================================================  ====
+
+The first netlist failures came from the builder's energy register, which
+had no reset: its next state after synthesis is ``NOR(e, NOR(e, 0))``, which
+is 0 in hardware but unknown in a four-state simulation, and the unknown
+reached the SRAM words and the decisions. The register now has a reset. The
+Icarus failure on the RTL came from an unpacked array as a function argument
+in the half-row sums, now a packed vector.
 
 Idle power in detail, from the workload's windows of 9,622 to 214,266 ns
 (29,263 clk_core cycles, run enable high throughout) and 215,063 to
