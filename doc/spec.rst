@@ -360,8 +360,8 @@ Floorplan
 The outline is an L whose bounding box is 1.5 wide by 1 high, with the
 south-west quarter notched out for the receive ADC's clock and reference block.
 The notch holds no row, wire, pin or fill. Its size is fixed by the first
-synthesis at 52% utilisation of the L's core and never grows. The derivation is
-in the section on the outline below, filled in from the first synthesis.
+synthesis at 52% utilisation of the L's core and never grows. Its
+derivation from the synthesised area is in the section on the outline below.
 
 - The four SRAMs form a column in the north arm, flush with the west core edge,
   in R0 and MX only: M0 (R0, pins down) at the top, channel A, M1 (MX, pins
@@ -376,6 +376,39 @@ in the section on the outline below, filled in from the first synthesis.
 - The correlator array sits east of the channel mouths, columns in chip order.
   The search, survivors and decision unit sit south of it around the inner
   corner. APB sits in the north-east corner under its pins.
+
+Outline
+~~~~~~~
+
+``flow/floorplan.py`` sizes the outline from the synthesised netlist. The
+standard-cell area counts the logic without ABC's buffers, one tie cell for
+each tied pin and the scan flops' extra area (64 against 49 um2 a flop). With
+the box W by H = W/1.5, margins mx and my between die and core, and the notch
+W/2 by H/2, the L core is ``(W - 2mx)(H - 2my) - WH/4``, and W follows from
+setting that equal to the cell and SRAM area over 0.52. The figures below are
+from the netlist of commit a0d465d; the outline is frozen with the RTL.
+
+================================  =====================================
+Figure                            Value
+================================  =====================================
+standard cells                    434,366 um2 (3,230 scan flops)
+SRAMs                             201,957 um2 (4 x 784.48 x 64.36 um)
+L core needed at 52%              1,223,696 um2
+L core drawn                      1,221,334 um2 (52.10%)
+die box                           1,599.36 x 1,065.96 um
+notch                             799.68 x 532.98 um
+margins                           10.08 um (21 sites), 11.34 um (3 rows)
+north arm core                    1,579.20 x 510.30 um
+channel A                         124.64 um high
+channel B                         120.96 um high
+================================  =====================================
+
+The arm's core holds four SRAMs of 64.36 um (257.44 um), 3.58 um between M1
+and M2 and 3.68 um below M3 (15.02 um above the notch edge), which leaves
+245.60 um for the two channels, about 120 um each and twice the 60 um
+minimum. Rows start on multiples of the
+3.78 um row height, so the channel edges move by up to one row from half the
+spare height.
 
 Power grid
 ~~~~~~~~~~

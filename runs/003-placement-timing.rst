@@ -25,18 +25,25 @@ re(C) - im(C) and re(C) + im(C). The metric unit now registers that order,
 and the cycle stage merges S sorted lists with the same merge as the running
 set.
 
-=====================================  ==========  ==========  ==========
-Figure                                 run 002     round 1     round 2
-=====================================  ==========  ==========  ==========
-worst setup slack, func (ns)           -1.465      -0.539      -0.097
-total negative slack, func (ns)        -114.5      -1.6        -0.31
-worst hold slack, fast, ideal (ns)                             -0.714
-standard cells placed                  30,189                  31,036
-utilisation of the L core at floorplan 52.06%                  52.04%
-=====================================  ==========  ==========  ==========
+======================================  ==========  ==========  ==========
+Figure                                  run 002     round 1     round 2
+======================================  ==========  ==========  ==========
+worst setup slack, func (ns)            -1.465      -0.539      -0.097
+total negative slack, func (ns)         -114.5      -1.6        -0.31
+worst hold slack, fast, ideal (ns)                              -0.714
+standard cells placed                   30,189                  31,036
+utilisation of the L core at floorplan  52.06%                  52.04%
+======================================  ==========  ==========  ==========
 
 The remaining worst paths are best_select's cycle merge (-0.10 ns) and the
-builder's tap sum (-0.06 ns), within the 0.35 ns allowed before routing. Hold
+builder's tap sum (-0.06 ns), within the 0.35 ns allowed before routing::
+
+    Endpoint                                              Required  Actual   Slack
+    u_best_select.new_list[41]$_DFF_P_/D                    6.25     6.35    -0.10
+    u_template_builder.tree_re[11]$_DFF_P_/D                6.28     6.34    -0.06
+    u_template_builder.tree_re[10]$_DFF_P_/D                6.25     6.30    -0.06
+    u_best_select.new_list[1]$_DFF_P_/D                     6.20     6.25    -0.05
+    u_best_select.new_list[43]$_DFF_P_/D                    6.26     6.30    -0.04 Hold
 is left to the repair after the clock tree, and the SRAM input hold times make
 most of the -0.71 ns.
 

@@ -64,6 +64,8 @@ check-xprop  RTL after the change to correlator_array       iverilog could not c
 check-xprop  1_2_yosys.v                                    dec_data is xxxxxxxx from the first decision on,            1
                                                             62 unknown samples
 check-xprop  netlist written from 3_place.odb               the same, 62 unknown samples                                1
+floorplan    3_place.odb with M2 turned to MX               5 failures: orientation, back-to-back, channel B 52.82 um,  1
+check        (``scripts/check_floorplan.py``)               18 west pins off their band, check_placement DPL-0033
 check-xprop  RTL at a0d465d (packed half-row operands)      XPROP PASS, 1 decision                                      0
 check-xprop  1_2_yosys.v at a0d465d (builder energy reset)  XPROP PASS, 1 decision, dec_data 10010100                   0
 check-scan   3_place.odb at 4f0caf6 (scan_out gated)        8 chains of 403 and 404 flops, one lockup latch, PASS       0
