@@ -43,8 +43,9 @@ builder's tap sum (-0.06 ns), within the 0.35 ns allowed before routing::
     u_template_builder.tree_re[11]$_DFF_P_/D                6.28     6.34    -0.06
     u_template_builder.tree_re[10]$_DFF_P_/D                6.25     6.30    -0.06
     u_best_select.new_list[1]$_DFF_P_/D                     6.20     6.25    -0.05
-    u_best_select.new_list[43]$_DFF_P_/D                    6.26     6.30    -0.04 Hold
-is left to the repair after the clock tree, and the SRAM input hold times make
+    u_best_select.new_list[43]$_DFF_P_/D                    6.26     6.30    -0.04
+
+Hold is left to the repair after the clock tree, and the SRAM input hold times make
 most of the -0.71 ns.
 
 The arithmetic changes were checked against the model (all 20 packets, 279
