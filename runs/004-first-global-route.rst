@@ -49,7 +49,16 @@ What was tried and what follows:
   column fell from about 45 to 14, but global routing still failed with 1,240
   overflow (Metal2 337, Metal3 226, Metal4 562, Metal5 115), the data nets
   above still crossing.
-- Still open: placing the capture and write registers directly at their SRAM
-  pins by query before global placement, and one set of SRAM address and
-  control registers for each channel, so that only the builder's write data
-  and the tail words go round the column's east end.
+- Every register on an SRAM pin placed under its pin before global placement
+  and held there through it (403 registers), with one set of address and
+  control registers for each channel. Placement still met timing (-0.079 ns,
+  tree -0.02 ns, hold +0.05 ns), but global routing did not converge: after
+  rounds of 30 overflow iterations the crossing nets had grown to 108 (scan
+  links and the registers' own fan-out now span the channels), and the run
+  was stopped. The change was taken out again.
+
+What the next attempt needs is a partition of the logic by channel, not of
+single registers: scan chains stitched after the pin registers have moved,
+the head transport and tail paths kept on their channel's side, and the
+builder's write data taken round the east end by registers placed there, so
+that no net has pins on both sides of the column west of its east end.

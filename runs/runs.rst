@@ -17,6 +17,8 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 (failed)            (tree)                (tree)
 004b  4f0caf6   global route        -0.00      -0.00      +0.05     1,240     -                 ``004-first-global-route.rst``
       + tree    (failed)            (tree)                (tree)
+004c  203d33b   global route        -0.02      -0.03      +0.05     stopped   -                 ``004-first-global-route.rst``
+      + pins    (not converging)    (tree)                (tree)
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
 No run has reached detailed routing, so there is no DRC count and no
