@@ -21,9 +21,13 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 # CORNERS
 # Repair sees both corners, with the SRAM's own views at each.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
-export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+# The kit's own Liberty (revision 0.1.4), which sign-off reads. The platform's
+# copy is older, and its footprints name each size apart, so that repair with
+# matched footprints can never resize a cell.
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 # synthesis maps at the slow corner, which binds sign-off
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -52,7 +56,10 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# the hooks source their helpers from here
+export CCK_FLOW_DIR = $(FLOW_DIR)
 
 # CTS
 # the IHP fanout limit of 8 binds clock nets too
@@ -63,6 +70,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_size 8 -sink_clustering_max_diameter 40 -obstruction_aware
 # POST_CTS_TCL repairs once port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # the flow no longer sets SDC_FILE at the tree stage
 export CCK_SDC_FILE = $(FLOW_DIR)/cck_demod.sdc

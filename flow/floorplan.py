@@ -157,9 +157,9 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
-    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram"
-    areas = liberty_areas(platform / "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+    libs = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+    kit = libs / "sg13g2_sram"
+    areas = liberty_areas(libs / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
     sram_width, sram_height = lef_size(kit / f"lef/{SRAM_MASTER}.lef", SRAM_MASTER)
 
     # AREA

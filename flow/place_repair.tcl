@@ -29,7 +29,15 @@ if {[llength $chained] > 0} {
   repair_timing -setup -repair_tns 100 -skip_buffering
 }
 
+# COLUMN CROSSINGS
+# Repair can put repeaters on a straight line over the column; those nets are
+# split again at the channel mouths (flow/column.tcl).
+source $::env(FLOORPLAN_GEOMETRY)
+source $::env(CCK_FLOW_DIR)/column.tcl
+column_split "after setup repair" {SIGNAL}
+
 detailed_placement
 estimate_parasitics -placement
+column_report "at the end of placement"
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -358,7 +358,7 @@ def check_setup(odb):
     """Endpoints that the flow's own constraints leave untimed. The reset ports
     have no input delay on purpose (they are bounded by set_max_delay), so
     missing input delays are not asked for."""
-    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
+    platform = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
     script = f"""
 read_liberty {platform}/sg13g2_stdcell_slow_1p08V_125C.lib

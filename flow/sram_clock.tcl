@@ -1,0 +1,167 @@
+# EARLY SRAM CLOCK BRANCH
+# The SRAM clocks arrive 0.6 to 0.9 ns ahead of the register tree, which pays
+# for the SRAM access and most of the SRAM input hold times (specification,
+# Clock). The tree builder balances every sink, so the SRAM clock pins are
+# taken off their net before the tree is built and hung after it on a short
+# branch of their own: from the same gated net, one buffer at each channel's
+# mouth drives that channel's two SRAM clock pins, and delay stages in front
+# of it bring the arrival into the planned window.
+
+set ::sram_clock_early {0.6 0.9}
+set ::sram_clock_aim 0.75
+
+proc sram_clock_detach {} {
+  set block [ord::get_db_block]
+  set ::sram_clock_pins {}
+  set net_name ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::floorplan(sram_master)} {
+      continue
+    }
+    set iterm [$inst findITerm A_CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 920 "[$inst getName] A_CLK is not connected"
+    }
+    if {$net_name eq ""} {
+      set net_name [$net getName]
+    } elseif {[$net getName] ne $net_name} {
+      utl::error FLW 921 "SRAM clocks on two nets: $net_name and [$net getName]"
+    }
+    $iterm disconnect
+    lappend ::sram_clock_pins [$inst getName]
+  }
+  if {[llength $::sram_clock_pins] != 4} {
+    utl::error FLW 922 "found [llength $::sram_clock_pins] SRAM clock pins"
+  }
+  set ::sram_clock_net $net_name
+  utl::report "SRAM clock pins taken off $net_name before the tree"
+}
+
+# Side of each SRAM by its slot in the column.
+proc sram_clock_side {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 926 "no instance $inst_name"
+  }
+  return [sram_clock_inst_side $inst]
+}
+
+proc sram_clock_inst_side {inst} {
+  lassign [$inst getLocation] x y
+  set y [ord::dbu_to_microns $y]
+  lassign $::floorplan(channel,A) ax0 ay0
+  return [expr {$y >= $ay0 - 70.0 ? "A" : "B"}]
+}
+
+proc sram_clock_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk_core]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early {}
+  set block [ord::get_db_block]
+  foreach cell [get_cells -filter "ref_name == $::floorplan(sram_master)"] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      utl::error FLW 925 "SRAM clock pin [get_full_name $pin] is not timed"
+    }
+    set side [sram_clock_inst_side [sta::sta_to_db_inst $cell]]
+    if {![dict exists $early $side] || $mean - $arrival < [dict get $early $side]} {
+      dict set early $side [expr {$mean - $arrival}]
+    }
+  }
+  return [list $mean $early]
+}
+
+proc sram_clock_place {inst x y} {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc sram_clock_connect {inst input output} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $input
+    } else {
+      $iterm connect $output
+    }
+  }
+}
+
+proc sram_clock_branch {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set root [$block findNet $::sram_clock_net]
+  if {$root eq "NULL"} {
+    utl::error FLW 923 "net $::sram_clock_net is gone after the tree"
+  }
+  set driver_master [$db findMaster sg13g2_buf_8]
+  set stage_master [$db findMaster sg13g2_dlygate4sd1_1]
+  lassign [column_bounds] east ay0 ay1 by0 by1
+  foreach side {A B} {
+    set y0 [expr {$side eq "A" ? $ay0 : $by0}]
+    set y1 [expr {$side eq "A" ? $ay1 : $by1}]
+    set ::sram_clock_y($side) [expr {round((($y0 + $y1) / 2.0) / 3.78) * 3.78}]
+    set net [odb::dbNet_create $block "sram_clock_$side"]
+    $net setSigType CLOCK
+    set driver [odb::dbInst_create $block $driver_master "sram_clock_${side}_drv"]
+    sram_clock_connect $driver $root $net
+    sram_clock_place $driver [expr {$east + 2.0}] $::sram_clock_y($side)
+    foreach name $::sram_clock_pins {
+      if {[sram_clock_side $name] eq $side} {
+        [[$block findInst $name] findITerm A_CLK] connect $net
+      }
+    }
+    set ::sram_clock_stages($side) 0
+  }
+
+  # DELAY STAGES
+  # Each stage goes between the root and the chain's first cell, beside the
+  # mouth driver.
+  set lo [lindex $::sram_clock_early 0]
+  set hi [lindex $::sram_clock_early 1]
+  for {set round 0} {$round < 16} {incr round} {
+    lassign [sram_clock_arrivals] mean early
+    set added 0
+    foreach side {A B} {
+      set ahead [dict get $early $side]
+      utl::report [format "SRAM clock %s: %.3f ns ahead of the register mean %.3f, %d stages" \
+        $side $ahead $mean $::sram_clock_stages($side)]
+      if {$ahead <= $::sram_clock_aim + 0.08} {
+        continue
+      }
+      set first [$block findInst [expr {$::sram_clock_stages($side) == 0 ? \
+        "sram_clock_${side}_drv" : "sram_clock_${side}_dly$::sram_clock_stages($side)"}]]
+      set index [incr ::sram_clock_stages($side)]
+      set net [odb::dbNet_create $block "sram_clock_${side}_n$index"]
+      $net setSigType CLOCK
+      set stage [odb::dbInst_create $block $stage_master "sram_clock_${side}_dly$index"]
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $net
+      sram_clock_connect $stage $root $net
+      sram_clock_place $stage [expr {$east + 2.0 + 3.0 * $index}] $::sram_clock_y($side)
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  lassign [sram_clock_arrivals] mean early
+  foreach side {A B} {
+    set ahead [dict get $early $side]
+    if {$ahead < $lo || $ahead > $hi} {
+      utl::warn FLW 924 [format "SRAM clock %s %.3f ns ahead, outside %.1f to %.1f" $side $ahead $lo $hi]
+    }
+  }
+}
