@@ -38,20 +38,18 @@ foreach channel {A B} {
   $blockage setSoft
 }
 
-# CHANNEL MOUTHS
-# Every net of a channel leaves by its mouth, and the split buffers of
-# flow/column.tcl stand just east of it. Run 005 placed 74% there and 94% east
-# of channel B's mouth, and global routing overflowed across the mouth, so
-# both get a density limit.
+# CHANNELS
+# Every net of a channel leaves it by its mouth, whose height holds about
+# 28 routes a gcell. Run 005 let the placer fill channel B with other units'
+# logic, which took 435 nets across its mouth, so the channels outside their
+# far ends are held to 50%.
 lassign $::floorplan(channel,A) ax0 ay0 column_east ay1
 lassign $::floorplan(channel,B) bx0 by0 bx1 by1
-foreach {x0 y0 x1 y1 density} [list \
-  [expr {$column_east - 200.0}] $ay0 $column_east $ay1 55.0 \
-  [expr {$column_east - 200.0}] $by0 $column_east $by1 55.0 \
-  $column_east $by0 [expr {$column_east + 150.0}] $ay1 50.0] {
+foreach channel {A B} {
+  lassign $::floorplan(far_end,$channel) x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block \
-    [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-  $blockage setMaxDensity $density
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $column_east] [ord::microns_to_dbu $y1]]
+  $blockage setMaxDensity 50.0
   $blockage setSoft
 }

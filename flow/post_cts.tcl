@@ -16,6 +16,8 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
+source $::env(CCK_FLOW_DIR)/rebuffer.tcl
+remove_rebuffer_chains
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

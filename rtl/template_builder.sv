@@ -84,6 +84,9 @@ module template_builder (
   logic [11:0] assembly [15];     // samples 0 to 14 of the codeword being built
   logic [14:0] energy;
   logic [11:0] square_sum;
+  logic [11:0] square_held;
+  logic        energy_add;
+  logic        energy_start;
 
   // CLOCK GATES
   clock_gate u_unit_gate (
@@ -373,14 +376,31 @@ module template_builder (
     assembly[14] <= {round_re, round_im};
   end
 
+  // The square sum is registered before the accumulation, because both in
+  // one cycle are too slow. The energy is complete one edge after the last
+  // head sample, seven edges before the word is written.
+  always_ff @(posedge build_clk) begin
+    square_held <= square_sum;
+  end
+
+  always_ff @(posedge build_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_add   <= 1'b0;
+      energy_start <= 1'b0;
+    end else begin
+      energy_add   <= round_valid && !round_barker && round_head;
+      energy_start <= round_first;
+    end
+  end
+
   // The energy is reset although every codeword starts it afresh, so that a
   // four-state netlist simulation does not carry an unknown start value into
   // the template memory.
   always_ff @(posedge build_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy <= '0;
-    end else if (round_valid && !round_barker && round_head) begin
-      energy <= (round_first ? 15'd0 : energy) + {3'd0, square_sum};
+    end else if (energy_add) begin
+      energy <= (energy_start ? 15'd0 : energy) + {3'd0, square_held};
     end
   end
 
