@@ -12,6 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 SIGNOFF = signoff run signoff/cck_demod.toml
 
 include scripts/checks.mk
+include scripts/views.mk
 
 .PHONY: synth floorplan place cts route gds check-floorplan ci ci-function ci-layout
 
@@ -49,3 +50,16 @@ ci-function:
 ci-layout: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --work $(WORK_HOME) --chains --logs
+
+# SIGN-OFF
+# From a clean checkout: every stage to GDS, the hand-off views, the whole
+# sign-off run and the project's own checks. It takes hours, so CI runs only
+# the function checks and the flow through placement.
+.PHONY: signoff
+signoff: gds
+	$(MAKE) --no-print-directory views
+	status=0; \
+	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
+	$(MAKE) --no-print-directory -k check-clock check-xprop check-power check-scan flat-timing \
+		XPROP_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	exit $$status

@@ -210,3 +210,111 @@ Scan chains are added after synthesis: eight chains of equal length within one
 flop, with lockup latches where a chain passes from one clock to the other,
 shifted at 25 MHz with both clocks from the tester. Every clock gate passes the
 clock while ``scan_en`` is high.
+
+Hand-off views
+--------------
+
+The block goes to chip integration as the views below. ``make views`` writes
+them into ``build/views`` from the final routed database (``6_final.odb``) and
+ends by running ``scripts/check_views.py`` on them.
+
+=========================  ==========================================  ==============================================
+File                       Contents                                    Made by
+=========================  ==========================================  ==============================================
+``cck_demod.gds``          layout, SRAMs merged                        the flow's final GDS, copied
+``cck_demod.lef``          abstract: outline, pins, obstructions       ``write_abstract_lef``, obstructions clipped
+``cck_demod_slow.lib``     timing model, 1.08 V, 125 C                 ``write_timing_model``, slow Liberty alone
+``cck_demod_fast.lib``     timing model, 1.32 V, -40 C                 ``write_timing_model``, fast Liberty alone
+``cck_demod.v``            gate netlist, no supply ports               ``write_verilog``, physical-only cells removed
+``cck_demod_slow.spef``    parasitics for the slow model               ``extract_parasitics``
+``cck_demod_fast.spef``    parasitics for the fast model               ``extract_parasitics``
+``cck_demod.sdc``          constraints, mode func                      ``write_sdc``
+``cck_demod_shift.sdc``    constraints, mode shift                     ``write_sdc``
+=========================  ==========================================  ==============================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is an L, a 1604.16 x 1069.74 um box with its south-west 802.08 x
+536.76 um cut away, and the notch holds nothing. The abstract's SIZE is the
+box, and two OBS rectangles on the OVERLAP layer give the L, so that the
+integrator's tools treat the notch as free. The technology LEF, in the kit and
+in the platform alike, declares OVERLAP as a layer of type OVERLAP.
+
+The database holds obstructions over the notch on every layer. The
+floorplan's own are removed in the session that writes the abstract, and odb
+refuses to delete the ones it creates for a polygonal die, so every
+obstruction rectangle of the abstract is clipped to the L afterwards. No
+obstruction covers the notch. The obstructions are the block's own shapes,
+merged, rather than whole layers, because ``-bloat_occupied_layers`` would
+also obstruct TopMetal2 over the whole box. The top must therefore time the
+coupling of any wire that it routes over the block.
+
+Signal pins are on Metal2 and Metal3 at the die's edge. VDD and VSS are pins
+on their TopMetal1 stripes, where the top joins them from TopMetal2.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session of its own, with only its
+corner's Liberty loaded (cells and SRAM), because a model written with several
+corners loaded gets the wrong clock-to-output. The session reads the routed
+parasitics of its corner and the project's SDC in mode func with the clock
+tree built, so clocks are propagated, and sets the source latency to 0. The
+SDC's ``set_driving_cell`` commands are skipped while it is read, because
+``write_timing_model`` would count the clock port's driving cell into every
+arc. The SDC itself is unchanged, and the constraint files keep the drivers.
+
+In mode func ``scan_en`` and ``test_mode`` are held at 0, so the models give
+them no arcs and give ``scan_out`` no clock-to-output arc. The models also
+list VDD and VSS as input pins without arcs.
+
+Note that the clock-to-output arcs were seen to leave out the wire inside the
+block between the output driver and the port. On the database after clock
+tree synthesis, ``dec_valid`` read 3.06 ns in the slow model at 1 fF, which is
+the flip-flop's arrival plus the unloaded buffer, against 3.81 ns at the port
+in flat timing, where its output buffer stands 750 um from the port. Output budgets
+at the top must therefore be checked against flat timing until the output
+buffers stand next to their ports.
+
+Parasitics
+~~~~~~~~~~
+
+The platform's OpenRCX rules hold a single model and no separate maximum and
+minimum corners. Both SPEF files are extracted with that model and carry the
+same values, and the two timing models differ only in their cells' corner.
+
+Netlist and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist leaves out physical-only cells (fill, decap and antenna diodes),
+as the flow's own final netlist does, and has no supply ports. The constraint
+files are OpenSTA's ``write_sdc`` after the project's SDC is read on the final
+database in each mode, with both corners and their parasitics loaded as in the
+flow. Each port budget names, by ``-reference_pin``, the register whose clock
+arrival is nearest the mean.
+
+Check
+~~~~~
+
+The check fails unless every file is present and not empty, and
+
+- the OVERLAP rectangles cover exactly the die polygon read from the database,
+  once each, and no obstruction or pin shape lies in the notch;
+- the abstract's signal pins equal the netlist's ports, and its supply pins
+  give POWER and GROUND on TopMetal1;
+- each timing model's pins equal the netlist's ports (VDD and VSS aside), at
+  its corner's voltage and temperature, with clock-to-output arcs and setup
+  checks;
+- each SPEF names the design and holds nets, and each constraint file creates
+  both clocks and holds ``scan_en`` and ``test_mode`` at its mode's value.
+
+For development, ``VIEWS_ODB`` and ``VIEWS_OUT`` select another database and
+folder. ``VIEWS_UNROUTED = 1`` accepts an unrouted database, estimates its
+parasitics from placement and allows a missing GDS, and the check then reports
+the views as unfit for hand-off. Without it, the target fails on a database
+that has unrouted nets or no GDS beside it.
+
+So far the target has run only on a copy of the database after clock tree
+synthesis, with ``VIEWS_UNROUTED = 1``. Extraction and the GDS copy have not
+yet run on the final database.

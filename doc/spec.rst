@@ -359,9 +359,9 @@ Floorplan
 
 The outline is an L whose bounding box is 1.5 wide by 1 high, with the
 south-west quarter notched out for the receive ADC's clock and reference block.
-The notch holds no row, wire, pin or fill. Its size is fixed by the first
-synthesis at 52% utilisation of the L's core and never grows. Its
-derivation from the synthesised area is in the section on the outline below.
+The notch holds no row, wire, pin or fill. The outline's size follows from the
+synthesised area at 52% utilisation of the L's core, derived in the section
+on the outline below, and is frozen with the RTL.
 
 - The four SRAMs form a column in the north arm, flush with the west core edge,
   in R0 and MX only: M0 (R0, pins down) at the top, channel A, M1 (MX, pins
@@ -386,19 +386,21 @@ each tied pin and the scan flops' extra area (64 against 49 um2 a flop). With
 the box W by H = W/1.5, margins mx and my between die and core, and the notch
 W/2 by H/2, the L core is ``(W - 2mx)(H - 2my) - WH/4``, and W follows from
 setting that equal to the cell and SRAM area over 0.52. The figures below are
-from the netlist of commit a0d465d; the outline is frozen with the RTL.
+from the netlist of commit 9260e40, at which the RTL and the outline are
+frozen.
 
 ================================  =====================================
 Figure                            Value
 ================================  =====================================
-standard cells                    434,366 um2 (3,230 scan flops)
+standard cells                    435,470 um2 (3,244 scan flops)
 SRAMs                             201,957 um2 (4 x 784.48 x 64.36 um)
-L core needed at 52%              1,223,696 um2
-L core drawn                      1,221,334 um2 (52.10%)
-die box                           1,599.36 x 1,065.96 um
-notch                             799.68 x 532.98 um
+L core needed at 52%              1,225,821 um2
+L core drawn                      1,228,019 um2 (51.91%)
+die box                           1,604.16 x 1,069.74 um
+notch                             802.08 x 536.76 um
+die area                          1,285,510 um2 (the box less the notch)
 margins                           10.08 um (21 sites), 11.34 um (3 rows)
-north arm core                    1,579.20 x 510.30 um
+north arm core                    1,584.00 x 510.30 um
 channel A                         124.64 um high
 channel B                         120.96 um high
 ================================  =====================================

@@ -84,3 +84,6 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl

@@ -1,5 +1,7 @@
 include = "signoff/cck_demod.limits.toml"
 design = "design.json"
+# about 34,000 cells and four SRAMs: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/cck_demod/base/1_2_yosys.v"

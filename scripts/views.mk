@@ -1,0 +1,26 @@
+# HAND-OFF VIEWS
+# VIEWS_ODB names the database, whose GDS lies beside it under the same stem.
+# VIEWS_UNROUTED = 1 accepts an unrouted database for development only: its
+# parasitics are then estimated from placement and a missing GDS is allowed.
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_OUT ?= build/views
+VIEWS_UNROUTED ?= 0
+VIEWS_THREADS ?= 2
+VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_UNROUTED=$(VIEWS_UNROUTED) \
+	openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS)
+
+.PHONY: views
+
+# The sessions run one after another: each timing model needs a session of
+# its own, and the constraints read the parasitics that those sessions write.
+views:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@test -f $(VIEWS_ODB) || { echo "views: $(VIEWS_ODB) is missing"; exit 1; }
+	rm -f $(VIEWS_OUT)/cck_demod*
+	mkdir -p $(VIEWS_OUT)/logs
+	VIEWS_STEP=layout $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/layout.log scripts/views.tcl
+	VIEWS_STEP=corner VIEWS_CORNER=slow $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/slow.log scripts/views.tcl
+	VIEWS_STEP=corner VIEWS_CORNER=fast $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/fast.log scripts/views.tcl
+	VIEWS_STEP=sdc VIEWS_MODE=func $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/sdc_func.log scripts/views.tcl
+	VIEWS_STEP=sdc VIEWS_MODE=shift $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/sdc_shift.log scripts/views.tcl
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_OUT) --odb $(VIEWS_ODB) $(if $(filter 1,$(VIEWS_UNROUTED)),--unrouted)
