@@ -167,6 +167,7 @@ module cck_demod_tb;
   // TEST VECTORS
   logic [31:0] vectors [0:VECTOR_WORDS-1];
   int packet_total = 0;
+  int tie_first = 0;             // first packet of the directed file
   int file_survivors = 0;
   int symbols_of [0:63];
   int phase_of [0:63];
@@ -213,7 +214,39 @@ module cck_demod_tb;
       fail("tests/cases/packets.hex: words after the last packet");
       $finish;
     end
-    $display("vectors: %0d packets, %0d words, expectations for S = %0d", packet_total, position, file_survivors);
+
+    // directed packets, appended from their own file
+    tie_first = packet_total;
+    $readmemh("tests/cases/survivor_ties.hex", vectors, position);
+    if (vectors[position] !== 32'hCCD0_0001 || int'(vectors[position + 2]) != file_survivors
+        || vectors[position + 1] < 1 || int'(vectors[position + 1]) + packet_total > 64) begin
+      fail("tests/cases/survivor_ties.hex: bad header");
+      $finish;
+    end
+    packet_total += int'(vectors[position + 1]);
+    position += 3;
+    for (int p = tie_first; p < packet_total; p++) begin
+      symbols_of[p] = int'(vectors[position]);
+      phase_of[p] = int'(vectors[position + 1][1:0]);
+      shift_of[p] = int'(vectors[position + 2][2:0]);
+      header_of[p] = int'(vectors[position + 3]);
+      taps_at[p] = position + 4;
+      header_at[p] = taps_at[p] + 8;
+      chips_at[p] = header_at[p] + header_of[p];
+      decisions_at[p] = chips_at[p] + 8 * symbols_of[p];
+      window_at[p] = decisions_at[p] + symbols_of[p];
+      position = window_at[p] + 512;
+      if (symbols_of[p] < 1 || symbols_of[p] > 64 || position > VECTOR_WORDS) begin
+        fail($sformatf("tests/cases/survivor_ties.hex: packet %0d does not parse", p));
+        $finish;
+      end
+    end
+    if (position < VECTOR_WORDS && vectors[position] !== 32'hFFFF_FFFF) begin
+      fail("tests/cases/survivor_ties.hex: words after the last packet");
+      $finish;
+    end
+    $display("vectors: %0d packets (%0d directed), %0d words, expectations for S = %0d",
+             packet_total, packet_total - tie_first, position, file_survivors);
   endtask
 
   function automatic logic [127:0] packet_taps(input int p);
@@ -1459,6 +1492,41 @@ module cck_demod_tb;
     end
     $display("core reset over a CTRL transfer: 32 points, shift 4 taken %0d times", seen[4]);
 
+    // presetn over a CTRL transfer from 5 to 4, with the packet started inside
+    // presetn, before the default value can cross again
+    for (int s = 0; s < 8; s++) seen[s] = 0;
+    for (int d = 0; d < 32; d++) begin
+      set_shift(5);
+      fork
+        begin
+          apb_transfer(1'b1, ADDR_CTRL, 32'h4, 1'b0, value, error, done, waits);
+          if (done && error) fail("CTRL write ended with apb_slverr");
+        end
+        begin
+          @(negedge pclk);
+          #(real'(d) * core_period + 0.37);
+          fork
+            hold_reset(1'b0, 1'b1);
+            begin
+              core_cycles(14);
+              tag = queue_sweep_taps(0);
+              wait_taps_taken(tag_last_tap[tag] - 7, 100, $sformatf("presetn sweep from 5, point %0d", d));
+              if (presetn !== 1'b0)
+                fail($sformatf("presetn sweep from 5, point %0d: tap 0 was not taken inside presetn", d));
+            end
+          join
+        end
+      join
+      sweep_packet_shift(tag, shift, $sformatf("presetn sweep from 5, point %0d", d));
+      read_expect(ADDR_CTRL, 32'h3, $sformatf("CTRL after presetn sweep from 5, point %0d", d));
+      if (shift != 5 && shift != 4)
+        fail($sformatf("presetn sweep from 5, point %0d: the packet started inside presetn used template shift %0d, neither the old 5 nor the new 4",
+                       d, shift));
+      else seen[shift]++;
+    end
+    $display("presetn over a CTRL transfer from 5: 32 points, first tap inside presetn, shift 5 taken %0d times, shift 4 taken %0d times",
+             seen[5], seen[4]);
+
     // distinct counter values: one decoded packet and a chain of taps in BUILD
     set_shift(shift_of[14]);
     tag = queue_packet(14);
@@ -1520,7 +1588,7 @@ module cck_demod_tb;
       expect_state(IDLE, $sformatf("core reset counter sweep point %0d", d));
     end
     $display("FIGURE build_cycles %0d", build_upper_max);
-    $display("reset sweeps: presetn and core_rst_n over 32 points of a CTRL transfer and of a counter read");
+    $display("reset sweeps: presetn and core_rst_n over 32 points of a CTRL transfer and of a counter read, presetn over 32 points of a CTRL transfer from 5 to 4");
   endtask
 
   // TEST: APB
@@ -1668,6 +1736,29 @@ module cck_demod_tb;
     end
     abort_and_wait("abort after the tap chain");
 
+    // PACKETS and ERRORS past 8,192: an unbroken tap stream in which every
+    // tap 0 after the first meets BUILD
+    tag = new_tag(11);
+    for (int i = 0; i < 8192; i++)
+      for (int l = 0; l < 8; l++)
+        push_tap(tag, vectors[taps_at[11] + l][15:0], 0, 0, l == 0, (i > 0 && l == 0) ? tag : 0);
+    tag_last_tap[tag] = next_tap_id - 1;
+    while (last_tap < tag_last_tap[tag]) begin
+      low = packets_by_edge[int'((core_edge - 8) % 64)];
+      read_ok(ADDR_PACKETS, value, "PACKETS in the tap stream");
+      high = exp_packets;
+      if (value < 32'(low) || value > 32'(high))
+        fail($sformatf("PACKETS read %0d in the tap stream, outside the old %0d and new %0d", value, low, high));
+      low = errors_by_edge[int'((core_edge - 8) % 64)];
+      read_ok(ADDR_ERRORS, value, "ERRORS in the tap stream");
+      high = exp_errors;
+      if (value < 32'(low) || value > 32'(high))
+        fail($sformatf("ERRORS read %0d in the tap stream, outside the old %0d and new %0d", value, low, high));
+    end
+    abort_and_wait("abort after the tap stream");
+    check_counters("after the tap stream");
+    if (exp_packets < 8192) fail($sformatf("the tap stream left PACKETS at %0d, under 8,192", exp_packets));
+
     // SYMBOLS read while decisions come
     set_shift(shift_of[15]);
     tag = queue_packet(15);
@@ -1694,7 +1785,7 @@ module cck_demod_tb;
     read_expect(ADDR_ABORT, 32'h0, "ABORT after run_en rose");
     expect_state(IDLE, "after the pending abort");
     check_counters("end of the APB run");
-    $display("apb: reset values, CTRL field, error responses, every packet state, two template windows, counters while counting, %0d transfers, longest wait %0d pclk",
+    $display("apb: reset values, CTRL field, error responses, every packet state, two template windows, counters while counting, PACKETS and ERRORS past 8,192, %0d transfers, longest wait %0d pclk",
              apb_transfers, apb_wait_max);
   endtask
 
@@ -1715,6 +1806,14 @@ module cck_demod_tb;
     end
     check_counters("after packets 8 to 14");
     $display("packets: the one-symbol packet was decided %0d enabled cycles after its last chip", single_latency);
+
+    // both survivors tie in every search, and the lower hypothesis index must win
+    for (int p = tie_first; p < packet_total; p++) begin
+      set_shift(shift_of[p]);
+      tag = queue_packet(p);
+      settle(tag, $sformatf("survivor tie packet %0d", p));
+    end
+    check_counters("after the survivor tie packets");
 
     // chip_first one cycle under the minimum lead, which the build has long met
     set_shift(shift_of[9]);
@@ -1742,7 +1841,8 @@ module cck_demod_tb;
     core_cycles(20);
     expect_state(IDLE, "after chip_first in IDLE");
     check_counters("after chip_first in IDLE");
-    $display("packets: header phases 0 to 3, saturation, ties, one symbol, stray chips in TAPS, BUILD, READY and FLUSH, leads of 1,200 and 1,199, chip_first in BUILD and IDLE");
+    $display("packets: header phases 0 to 3, saturation, ties, one symbol, %0d survivor tie packets, stray chips in TAPS, BUILD, READY and FLUSH, leads of 1,200 and 1,199, chip_first in BUILD and IDLE",
+             packet_total - tie_first);
   endtask
 
   // TEST: ERRORS
@@ -1854,12 +1954,50 @@ module cck_demod_tb;
     expect_state(IDLE, "after chip_first in FLUSH");
     check_counters("after chip_first in FLUSH");
 
+    // A tap at 16 consecutive cycles in the build of packet 12, then an abort
+    // in TAPS. Every codeword must then read as packet 12's template or as the
+    // one before it, never as a mix. Word 6 holds u6, which differs between
+    // packets 12 and 9 and between shifts 2 and 5.
+    set_shift(shift_of[9]);
+    opt_expect = 1'b0;
+    tag = queue_packet(9);
+    clear_chips_of(tag);
+    wait_ready(tag, "packet 9 built before the tap sweep");
+    abort_and_wait("abort in READY before the tap sweep");
+    for (int d = 0; d < 16; d++) begin
+      longint eighth_edge;
+      int newer;
+      logic [31:0] value;
+      set_shift(shift_of[12]);
+      tag = queue_taps(12, 8, 0, 0);
+      wait_taps_taken(tag_last_tap[tag], 2000, $sformatf("tap sweep point %0d", d));
+      eighth_edge = last_tap_edge;
+      set_shift(5);
+      next_tag = queue_taps(9, 1, 300 + d, tag);
+      wait_taps_taken(tag_last_tap[next_tag], 2000, $sformatf("tap sweep point %0d", d));
+      if (last_tap_edge - eighth_edge != longint'(300 + d))
+        fail($sformatf("tap sweep point %0d: the tap came %0d cycles after the eighth, not %0d",
+                       d, last_tap_edge - eighth_edge, 300 + d));
+      abort_and_wait($sformatf("abort in TAPS, tap sweep point %0d", d));
+      expect_state(IDLE, $sformatf("tap sweep point %0d", d));
+      newer = 0;
+      for (int c = 0; c < 64; c++) begin
+        read_ok(ADDR_TEMPLATE + 12'(32 * c + 24), value, $sformatf("tap sweep point %0d", d));
+        if (value === vectors[window_at[12] + 8 * c + 6]) newer++;
+        else if (value !== vectors[window_at[9] + 8 * c + 6])
+          fail($sformatf("tap sweep point %0d: codeword %0d word 6 reads %08h, neither packet 12's %08h nor the old %08h",
+                         d, c, value, vectors[window_at[12] + 8 * c + 6], vectors[window_at[9] + 8 * c + 6]));
+      end
+      if (d == 0 || d == 15) $display("errors: tap sweep point %0d left %0d codewords of packet 12", d, newer);
+    end
+    check_counters("after the tap sweep in BUILD");
+
     // a normal packet at the end
     set_shift(shift_of[14]);
     tag = queue_packet(14);
     settle(tag, "packet 14 after the error cases");
     check_counters("end of the error run");
-    $display("errors: no chip_last then taps, taps in BUILD, READY and RUN, chip_first in RUN and FLUSH, chip_last off the eighth chip");
+    $display("errors: no chip_last then taps, taps in BUILD, READY and RUN, chip_first in RUN and FLUSH, chip_last off the eighth chip, a tap at 16 cycles of a build with the template window read after");
   endtask
 
   // drop a packet's chips; what waits for them may go once nothing is left before
