@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/cck_demod.toml
 include scripts/checks.mk
 include scripts/views.mk
 
-.PHONY: synth floorplan place cts route gds check-floorplan ci ci-function ci-layout
+.PHONY: synth floorplan place cts route gds eco check-floorplan ci ci-function ci-layout
 
 # FLOW
 synth:
@@ -36,6 +36,17 @@ route: cts
 gds: route
 	$(ORFS) finish
 
+# ECO
+# A scripted round on the routed block (flow/eco.tcl), then the flow's final
+# report and GDS for the eco variant.
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cck_demod/eco
+eco: gds
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_SOURCE=$(RESULTS)
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # CHECKS
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --work $(WORK_HOME) --chains
@@ -56,10 +67,10 @@ ci-layout: place
 # sign-off run and the project's own checks. It takes hours, so CI runs only
 # the function checks and the flow through placement.
 .PHONY: signoff
-signoff: gds
+signoff: eco
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
 	$(MAKE) --no-print-directory -k check-clock check-xprop check-power check-scan flat-timing \
-		XPROP_NETLIST=$(RESULTS)/6_final.v || status=1; \
+		XPROP_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status

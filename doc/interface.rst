@@ -211,6 +211,23 @@ flop, with lockup latches where a chain passes from one clock to the other,
 shifted at 25 MHz with both clocks from the tester. Every clock gate passes the
 clock while ``scan_en`` is high.
 
+Integration
+-----------
+
+The block's supply pins are its TopMetal1 stripes, 2.2 um wide, VSS at
+x = 23.68 um and VDD at x = 61.48 um and every 75.6 um after, 21 of each. In
+the north arm's west half they run from the notch's top (538.4 um) to the
+north core edge, and east of the notch over the whole height. We assume that
+the chip's TopMetal2 straps cross the block east to west every 100 um,
+alternating, VDD at y = 100, 300, 500, 700 and 900 um and VSS at y = 200, 400,
+600, 800 and 1000 um, and join each stripe of their net where they cross it.
+Sign-off's static IR drop feeds the grid at exactly those 75 VDD and 83 VSS
+points (``[power]`` in the sign-off configuration, written by
+``scripts/power_sources.py``). Straps at a wider pitch raise the drop.
+
+TopMetal2 belongs to the chip. Signals route on Metal2 to Metal5 only, and the
+notch holds nothing of the block.
+
 Hand-off views
 --------------
 

@@ -387,7 +387,8 @@ the box W by H = W/1.5, margins mx and my between die and core, and the notch
 W/2 by H/2, the L core is ``(W - 2mx)(H - 2my) - WH/4``, and W follows from
 setting that equal to the cell and SRAM area over 0.52. The figures below are
 from the netlist of commit 9260e40, at which the RTL and the outline are
-frozen.
+frozen. From there on, an RTL change needs a reason from a report, a review or
+a failing test, named in its commit, and the outline does not change.
 
 ================================  =====================================
 Figure                            Value

@@ -54,8 +54,10 @@ proc sram_clock_inst_side {inst} {
   return [expr {$y >= $ay0 - 70.0 ? "A" : "B"}]
 }
 
-proc sram_clock_arrivals {} {
-  estimate_parasitics -placement
+proc sram_clock_arrivals {{estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk_core]] {
     set arrival [get_property $pin arrival_max_rise]
@@ -123,41 +125,59 @@ proc sram_clock_branch {} {
         [[$block findInst $name] findITerm A_CLK] connect $net
       }
     }
-    set ::sram_clock_stages($side) 0
   }
 
-  # DELAY STAGES
-  # Each stage goes between the root and the chain's first cell, beside the
-  # mouth driver.
+  sram_clock_tune 1
+}
+
+# DELAY STAGES
+# Each stage goes between the chain's first cell and the net that feeds it.
+# With estimate 0 the parasitics already loaded (an extraction) are kept.
+proc sram_clock_tune {estimate} {
+  set block [ord::get_db_block]
+  set stage_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  foreach side {A B} {
+    set stages($side) 0
+    while {[$block findInst "sram_clock_${side}_dly[expr {$stages($side) + 1}]"] ne "NULL"} {
+      incr stages($side)
+    }
+  }
   set lo [lindex $::sram_clock_early 0]
   set hi [lindex $::sram_clock_early 1]
   for {set round 0} {$round < 16} {incr round} {
-    lassign [sram_clock_arrivals] mean early
+    lassign [sram_clock_arrivals $estimate] mean early
     set added 0
     foreach side {A B} {
       set ahead [dict get $early $side]
       utl::report [format "SRAM clock %s: %.3f ns ahead of the register mean %.3f, %d stages" \
-        $side $ahead $mean $::sram_clock_stages($side)]
+        $side $ahead $mean $stages($side)]
       if {$ahead <= $::sram_clock_aim + 0.08} {
         continue
       }
-      set first [$block findInst [expr {$::sram_clock_stages($side) == 0 ? \
-        "sram_clock_${side}_drv" : "sram_clock_${side}_dly$::sram_clock_stages($side)"}]]
-      set index [incr ::sram_clock_stages($side)]
+      set first [$block findInst [expr {$stages($side) == 0 ? \
+        "sram_clock_${side}_drv" : "sram_clock_${side}_dly$stages($side)"}]]
+      set root [[$first findITerm A] getNet]
+      set index [incr stages($side)]
       set net [odb::dbNet_create $block "sram_clock_${side}_n$index"]
       $net setSigType CLOCK
       set stage [odb::dbInst_create $block $stage_master "sram_clock_${side}_dly$index"]
       [$first findITerm A] disconnect
       [$first findITerm A] connect $net
       sram_clock_connect $stage $root $net
-      sram_clock_place $stage [expr {$east + 2.0 + 3.0 * $index}] $::sram_clock_y($side)
+      if {[info exists ::sram_clock_y($side)]} {
+        lassign [column_bounds] east
+        sram_clock_place $stage [expr {$east + 2.0 + 3.0 * $index}] $::sram_clock_y($side)
+      } else {
+        lassign [$first getLocation] x y
+        sram_clock_place $stage [expr {[ord::dbu_to_microns $x] + 3.0}] [ord::dbu_to_microns $y]
+      }
       incr added
     }
     if {$added == 0} {
       break
     }
   }
-  lassign [sram_clock_arrivals] mean early
+  lassign [sram_clock_arrivals $estimate] mean early
   foreach side {A B} {
     set ahead [dict get $early $side]
     if {$ahead < $lo || $ahead > $hi} {
