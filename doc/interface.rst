@@ -332,6 +332,5 @@ parasitics from placement and allows a missing GDS, and the check then reports
 the views as unfit for hand-off. Without it, the target fails on a database
 that has unrouted nets or no GDS beside it.
 
-So far the target has run only on a copy of the database after clock tree
-synthesis, with ``VIEWS_UNROUTED = 1``. Extraction and the GDS copy have not
-yet run on the final database.
+The target has run on the final database of run 008 (the ECO round's), with
+extraction and the GDS, and its check passed for every file.

@@ -32,10 +32,12 @@ if {[info exists ::env(FLAT_CORNER)]} {
   read_verilog $::env(FLAT_NETLIST)
   link_design cck_demod
 
+  # The port budgets count from the register nearest the mean clock arrival,
+  # which the SDC finds when it is read, so the parasitics come first.
+  read_spef $::env(FLAT_SPEF)
   set ::MODE $::env(FLAT_MODE)
   set ::clock_tree_built 1
   read_sdc flow/cck_demod.sdc
-  read_spef $::env(FLAT_SPEF)
   report_parasitic_annotation
 
   report_worst_slack -max -digits 4
