@@ -58,3 +58,35 @@ The port skew of ``assembly[9][0]`` is still 0.80 ns at the slow corner and
 that its clock pin moved onto. It stays open.
 
 .. image:: 008-eco.png
+
+Whole sign-off run
+------------------
+
+After the third round, with antenna repair added to the script (the first
+whole run of that round found six nets over the antenna ratio, up to 1,162 on
+``tap_q[1]``), ``signoff run signoff/cck_demod.toml --record`` judged the
+eco variant: SIGNOFF FAIL with 27 groups passed and ``rtl`` and ``clocks``
+failed, the two misses that the pending list now carries (RTL comparison of
+renamed registers, and the port skew above). DRC took 25 minutes and passed,
+as did LVS, routing, antennas, the grid, IR drop, electrical rules, slack in
+both modes at all three corners, crossings, equivalence, the bench on RTL
+and on the final netlist, coverage and mutants. Its figures are in
+``runs/signoff.csv``.
+
+=================================  ====================
+Figure                             Value
+=================================  ====================
+placed cells                       34,059
+cell area                          532,924 um2
+setup slack (worst of all)         +0.003 ns
+hold slack (worst of all)          +0.003 ns
+clock latency, clk_core            2.70 ns
+port skew                          0.80 ns
+power, typical corner              35.7 mW
+IR drop, worst rail                0.17% (2.0 mV)
+wire length                        1,566,685 um
+=================================  ====================
+
+Sign-off's utilisation figure (44.3%) and core area (1,658,543 um2) count the
+core's bounding box; over the L core the block stands at 59.8% after the
+tree, repair and ECO (own clock report).

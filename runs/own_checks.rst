@@ -75,6 +75,12 @@ check-power  netlist from 3_place.odb, ideal clocks,        busy 12.4013 mW, idl
 check-clock  default (4_cts.odb)                            4_cts.odb is missing; the clock tree is not built yet       1
 check-scan   3_place.odb                                    8 chains of 401 to 402 flops, one lockup latch, PASS        0
 flat-timing  default (6_final.v)                            6_final.v is missing; the design is not routed yet          1
+check-clock  eco 6_final.odb, sign-off SPEF (run 007 base)  SRAM clocks 1.13 to 1.14 ns ahead at slow, FAIL             1
+check-clock  eco 6_final.odb, sign-off SPEF (run 008)       SRAM clocks 0.721 to 0.733 ns ahead at slow, PASS           0
+check-scan   sign-off final.v (run 008)                     8 chains of 405 to 406 flops, one lockup latch, PASS        0
+check-xprop  RTL and eco 6_final.v (run 008)                XPROP PASS on both                                          0
+flat-timing  sign-off final.v and SPEF (run 008)            func slow WNS -0.1978, shift fast hold -0.0254, FAIL        1
+check-power  sign-off final.v, tree, typ SPEF (run 008)     busy 30.1983 mW, idle 4.7369 mW, ratio 15.69%, FAIL         1
 ===========  =============================================  ==========================================================  ====
 
 The first netlist failures came from the builder's energy register, which
@@ -141,19 +147,23 @@ flat-timing  placed netlist, SPEF cut short                      Error: 1670 tru
 flat-timing  placed netlist with estimated SPEF, no clock tree   table of four runs, WNS -9.8094 ns (func, slow), FAIL          1
 ===========  ==================================================  =============================================================  ====
 
+Routed block
+------------
+
+From run 008 on, the checks read sign-off's own netlist and extraction of
+the ECO round's database. Idle power is over its limit with the clock tree in
+place: 3.56 of the 4.74 mW with run enable low is clock power, because the
+unit clock gates stand at their units, deep in the tree, and every buffer
+above them keeps switching. The plan puts them next to the root. Flat timing
+reads the best-S loop 0.20 ns worse than sign-off's timing on the same netlist
+and parasitics, and the cause is not found; both stay on the pending list.
+The X check now passes on the final netlist, since the builder's energy
+register has its reset.
+
 What was not run
 ----------------
 
-- The X check cannot run on the current RTL. The function ``half_row`` in
-  ``correlator_array`` takes an unpacked array argument, which Icarus 13 does
-  not support, so the check fails at compilation until the RTL passes the
-  operands another way.
-
-- The clock report has not run on a clock tree, since 4_cts.odb did not exist
-  yet. Its figures were read once from 3_place.odb, whose unbuffered clock
-  net makes them meaningless except the utilization of 53.47% (cells
-  451,127 um2, macros 201,956 um2, L core 1,221,334 um2).
-- Flat timing has not run on a routed netlist. Its four sessions were
-  exercised on the placed netlist with parasitics estimated from placement.
-- Idle power has not run with a clock tree or parasitics.
-- Scan shift ran on the placed database, not on the final netlist.
+- The bad inputs above were fed at placement. None of the checks was fed a
+  bad input again on the routed block.
+- Idle power leaves the SRAMs out, and its activity comes from a run
+  without cell delays, so glitches are not counted.

@@ -19,8 +19,21 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
       + tree    (failed)            (tree)                (tree)
 004c  203d33b   global route        -0.02      -0.03      +0.05     stopped   -                 ``004-first-global-route.rst``
       + pins    (not converging)    (tree)                (tree)
+005   83390e9   global route        -0.07      -0.12      +0.05     689       -                 ``005-column-split.rst``
+      (before   (probe only)        (tree)                (tree)    (probe)
+      mouth
+      limits)
+006   83390e9   global route        -1.45      -24.1      +0.05     1,405     -                 ``006-mouth-density.rst``
+                (probe only)        (tree)                (tree)    (probe)
+007   9260e40   GDS, whole          -0.156     -0.42      -1.893    0         0    528,678      ``007-first-route.rst``
+                sign-off run                              (shift)
+008   27163f1   GDS after ECO,      +0.003     0          +0.003    0         0    532,924      ``008-eco.rst``
+                whole sign-off run
+
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
-No run has reached detailed routing, so there is no DRC count and no
-extracted timing yet. The project's own checks are recorded in
-``own_checks.rst``.
+Runs 005 and 006 judged global routing with a probe of five overflow rounds
+on the tree database, not the flow's stage. From run 007 on, timing is
+sign-off's, on its own extraction: the slow corner at the maximum RC, hold
+over both modes and all three corners. The project's own checks are recorded
+in ``own_checks.rst``.
