@@ -71,7 +71,9 @@ renamed registers, and the port skew above). DRC took 25 minutes and passed,
 as did LVS, routing, antennas, the grid, IR drop, electrical rules, slack in
 both modes at all three corners, crossings, equivalence, the bench on RTL
 and on the final netlist, coverage and mutants. Its figures are in
-``runs/signoff.csv``.
+``runs/signoff.csv``. A second whole run with those two rows in
+``signoff/pending`` gave SIGNOFF OPEN (27 passed, ``rtl`` and ``clocks``
+open) and recorded the same figures.
 
 =================================  ====================
 Figure                             Value
