@@ -7,8 +7,12 @@ import sys
 from pathlib import Path
 
 # TARGETS
+# The outline was frozen with the RTL (specification, Outline). A new netlist
+# only changes the utilization, which is reported against the target.
+WIDTH = 1604.16
+HEIGHT = 1069.74
+NOTCH = (802.08, 536.76)     # south-west, width and height
 UTILIZATION = 0.52
-ASPECT = 1.5                  # bounding box, width over height
 MARGIN_X = 10.08              # die edge to core edge, 21 sites
 MARGIN_Y = 11.34              # three rows, since rows start on a multiple of the row height
 SITE_WIDTH = 0.48
@@ -96,22 +100,11 @@ def cell_area(instances, areas):
     }
 
 
-def outline(core_target):
-    """Die box width and height and the notch, such that the L core inside the
-    margins holds core_target. Core area = (W - 2mx)(H - 2my) - W H / 4."""
-    a = ASPECT - ASPECT / 4
-    b = -2 * (MARGIN_X + ASPECT * MARGIN_Y)
-    c = 4 * MARGIN_X * MARGIN_Y - core_target
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-
-    # Rows start on multiples of the row height, so the die's height and the
-    # notch's are whole rows too.
-    height = snap_nearest(height, ROW_HEIGHT)
-    width = snap_nearest(ASPECT * height, 2 * SITE_WIDTH)
-    notch_width = width / 2
-    notch_height = snap_nearest(height / 2, ROW_HEIGHT)
-    core_area = (width - 2 * MARGIN_X) * (height - 2 * MARGIN_Y) - notch_width * notch_height
-    return width, height, notch_width, notch_height, core_area
+def outline():
+    """The frozen outline: box, notch and the L core inside the margins."""
+    notch_width, notch_height = NOTCH
+    core_area = (WIDTH - 2 * MARGIN_X) * (HEIGHT - 2 * MARGIN_Y) - notch_width * notch_height
+    return WIDTH, HEIGHT, notch_width, notch_height, core_area
 
 
 def sram_column(width, height, notch_width, notch_height, sram_width, sram_height):
@@ -172,7 +165,7 @@ def main():
     core_target = (cells["cells_um2"] + sram_area) / UTILIZATION
 
     # OUTLINE
-    width, height, notch_width, notch_height, core_area = outline(core_target)
+    width, height, notch_width, notch_height, core_area = outline()
     die = [(0, notch_height), (notch_width, notch_height), (notch_width, 0),
            (width, 0), (width, height), (0, height)]
     core = [(MARGIN_X, notch_height + MARGIN_Y), (notch_width + MARGIN_X, notch_height + MARGIN_Y),
@@ -220,17 +213,15 @@ def main():
         tcl.append(f"set ::floorplan(pin,{name}) {{{clock_x:.3f} {y:.3f}}}")
     (out / "geometry.tcl").write_text("\n".join(tcl) + "\n")
 
-    report = f"""Floorplan derived from {args.netlist}
+    report = f"""Floorplan of the frozen outline for {args.netlist}
 
 Standard cells                 {cells['cells_um2']:12,.0f} um2
   logic without ABC buffers    {cells['logic_um2']:12,.0f} um2 ({cells['buffers_removed']} buffers left out)
   tie cells, one a tied pin    {cells['tie_um2']:12,.0f} um2 ({cells['tied_pins']} pins)
   scan flops over plain flops  {cells['scan_um2']:12,.0f} um2 ({cells['flops']} flops)
 SRAMs                          {sram_area:12,.0f} um2 ({srams} x {sram_width} x {sram_height} um)
-Utilization target             {UTILIZATION:12.0%}
-L core needed                  {core_target:12,.0f} um2
-L core drawn                   {core_area:12,.0f} um2
-Utilization drawn              {utilization:12.2%}
+L core (frozen outline)        {core_area:12,.0f} um2
+Utilization                    {utilization:12.2%} (target {UTILIZATION:.0%}, {core_target:,.0f} um2 of core at the target)
 
 Die box                        {width:.2f} x {height:.2f} um
 Notch (south-west)             {notch_width:.2f} x {notch_height:.2f} um

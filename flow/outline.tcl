@@ -1,5 +1,5 @@
-# The outline is derived here from the netlist that this stage loads, so a
-# new netlist can never meet an old outline.
+# flow/floorplan.py writes the frozen L, the SRAM column, the channels and the
+# pin bands, and reports the utilization of the netlist that this stage loads.
 set geometry_dir [file dirname $::env(FLOORPLAN_GEOMETRY)]
 exec python3 [file join [file dirname [info script]] floorplan.py] \
   --netlist $::env(RESULTS_DIR)/1_2_yosys.v --out $geometry_dir >@ stdout 2>@ stderr

@@ -86,3 +86,8 @@ max = 104
 [[goal]]
 figure = "bench_decision_latency"  # last chip of symbol k+1 to symbol k's decision, run enable high
 max = 80
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # the L's 1,604.16 x 1,069.74 um bounding box, fixed at RTL freeze; it never grows
+max = 1716040
