@@ -434,6 +434,7 @@ module cck_demod_tb;
   int apb_transfers = 0;
   int apb_wait_max = 0;
   int build_upper_max = 0;
+  int build_lower = 0;                  // the last build's known part, from its last STATUS read of BUILD
   int single_latency = 0;
 
   function automatic int new_tag(input int p);
@@ -754,6 +755,7 @@ module cck_demod_tb;
       return;
     end
     if (tap_ready !== 1'b0 && tap_ready !== 1'b1) fail("tap_ready unknown");
+    check_tap_ready_release();
     if (dec_valid === 1'b1) begin
       decision_now = 1'b1;
       check_decision(edge_enabled);
@@ -998,6 +1000,117 @@ module cck_demod_tb;
     if (differ > 4) fail($sformatf("%s: %0d template words differ", what, differ));
   endtask
 
+  // RESET RELEASE
+  // Rising edges are counted from 1 at the first one after each event. An
+  // edge of one clock that comes within EDGE_MARGIN of an edge of the other
+  // leaves their order open, and such a release is not timed.
+  localparam real PCLK_PERIOD = 25.0;
+  localparam real EDGE_MARGIN = 0.1;
+  localparam int CORE_SYNC_EDGES = 2;    // clk_core, core_rst_n to the core out of reset
+  localparam int CORE_SEEN_EDGES = 2;    // pclk, to the pclk side seeing the core
+  localparam int APB_READY_EDGE = 4;     // pclk, presetn to the first transfer end
+  localparam int CTRL_ARRIVE_EDGES = 5;  // clk_core, CTRL sent to tap_ready high
+
+  int release_step = 0;                  // 0 none, 1 core synchroniser, 2 pclk side, 3 CTRL crossing
+  int release_edges = 0;
+  int core_since_release = 0;
+  int pclk_since_presetn = 1000;
+  int tap_ready_due = -1;                // clk_core edge after core_rst_n rose
+  bit release_open = 1'b0;
+  bit release_timed = 1'b1;
+  bit release_access = 1'b0;             // a CTRL or ABORT setup phase at pclk edge 1 after presetn
+  realtime last_core_rise = -100.0;
+  realtime last_pclk_rise = -100.0;
+  int releases_timed = 0;
+  int releases_open = 0;
+  int apb_releases_timed = 0;
+
+  function automatic bit near_core_edge(input realtime now);
+    return now - last_core_rise < EDGE_MARGIN || core_period - (now - last_core_rise) < EDGE_MARGIN;
+  endfunction
+
+  function automatic bit near_pclk_edge(input realtime now);
+    return now - last_pclk_rise < EDGE_MARGIN || PCLK_PERIOD - (now - last_pclk_rise) < EDGE_MARGIN;
+  endfunction
+
+  // A test where an abort waits across a core reset turns the timing off,
+  // because tap_ready then also waits for the abort.
+  function automatic void time_releases(input bit on);
+    release_timed = on;
+    release_step = 0;
+    tap_ready_due = -1;
+  endfunction
+
+  always @(posedge core_rst_n) begin
+    release_step = 1;
+    release_edges = 0;
+    core_since_release = 0;
+    release_open = 1'b0;
+    tap_ready_due = -1;
+  end
+
+  always @(negedge core_rst_n) begin
+    release_step = 0;
+    tap_ready_due = -1;
+  end
+
+  always @(posedge clk_core) begin
+    last_core_rise = $realtime;
+    if (core_since_release < 1000000) core_since_release++;
+    if (release_step == 1) begin
+      release_edges++;
+      if (release_edges == CORE_SYNC_EDGES) begin
+        release_step = 2;
+        release_edges = 0;
+        if (near_pclk_edge($realtime)) release_open = 1'b1;
+      end
+    end else if (release_step == 3) begin
+      release_edges++;
+      if (release_edges == CTRL_ARRIVE_EDGES) begin
+        release_step = 0;
+        tap_ready_due = core_since_release;
+      end
+    end
+  end
+
+  // CTRL goes out at the edge after the core is seen, and no earlier than the
+  // pclk side's own reset allows
+  always @(posedge pclk) begin
+    last_pclk_rise = $realtime;
+    if (!presetn) pclk_since_presetn = 0;
+    else if (pclk_since_presetn < 1000) pclk_since_presetn++;
+    if (pclk_since_presetn == 1)
+      release_access = apb_sel && !apb_enable && ((apb_addr == ADDR_CTRL && !apb_write) || apb_addr == ADDR_ABORT);
+    if (release_step == 2) begin
+      release_edges++;
+      if (release_edges > CORE_SEEN_EDGES && pclk_since_presetn >= APB_READY_EDGE) begin
+        release_step = 3;
+        release_edges = 0;
+        if (near_core_edge($realtime)) release_open = 1'b1;
+      end
+    end
+  end
+
+  // called at the falling clk_core edge, with core_rst_n high
+  function automatic void check_tap_ready_release();
+    if (!release_timed || (release_step == 0 && tap_ready_due < 0)) return;
+    if (tap_ready_due == core_since_release) begin
+      if (release_open) releases_open++;
+      else begin
+        releases_timed++;
+        if (tap_ready !== 1'b1)
+          fail($sformatf("tap_ready low at clk_core edge %0d after core_rst_n rose, the release latency gives that edge",
+                         core_since_release));
+      end
+      tap_ready_due = -1;
+    end else if (tap_ready !== 1'b0 && !release_open) begin
+      fail($sformatf("tap_ready high at clk_core edge %0d after core_rst_n rose, before the edge that the release latency gives",
+                     core_since_release));
+      release_step = 0;
+      tap_ready_due = -1;
+    end
+  endfunction
+
   // APB CHECKER
   // Outputs are judged just after the falling pclk edge, where they hold what
   // the master will sample at the next rising edge.
@@ -1010,6 +1123,14 @@ module cck_demod_tb;
       end else if (presetn) begin
         if (!(apb_sel && apb_enable && !apb_write && apb_ready === 1'b1 && apb_slverr === 1'b0) && apb_rdata !== '0)
           fail($sformatf("apb_rdata %08h outside the end of a good read", apb_rdata));
+        if (pclk_since_presetn + 1 < APB_READY_EDGE && apb_ready !== 1'b0)
+          fail($sformatf("apb_ready high at pclk edge %0d after presetn rose", pclk_since_presetn + 1));
+        if (pclk_since_presetn + 1 == APB_READY_EDGE && release_access) begin
+          apb_releases_timed++;
+          if (apb_ready !== 1'b1)
+            fail($sformatf("apb_ready low at pclk edge %0d after presetn rose, for an access set up at edge 1",
+                           APB_READY_EDGE));
+        end
       end
     end
     presetn_was_low = !presetn;
@@ -1088,6 +1209,7 @@ module cck_demod_tb;
         return;
       end
     end
+    build_lower = int'(previous_start - last_tap_edge);
     if (previous_start - last_tap_edge > BUILD_LIMIT + 4)
       fail($sformatf("%s: BUILD lasted at least %0d cycles", what, previous_start - last_tap_edge));
     if (int'(core_edge - last_tap_edge) > build_upper_max) build_upper_max = int'(core_edge - last_tap_edge);
@@ -1356,6 +1478,9 @@ module cck_demod_tb;
     tag = queue_packet(15);
     wait_chip_sent(tag_first_chip[tag] + 29 + random_below(20), 20000, "presetn after one abort");
     hold_reset(1'b0, 1'b1);
+    apb_transfer(1'b0, ADDR_ABORT, '0, 1'b1, value, error, done, waits);
+    if (!done || error || value !== 32'h0)
+      fail($sformatf("ABORT read in the first cycle after presetn: done %b slverr %b value %08h", done, error, value));
     settle(tag, "packet through presetn after one abort");
     read_expect(ADDR_ABORT, 32'h0, "ABORT after presetn");
 
@@ -1792,6 +1917,7 @@ module cck_demod_tb;
   // TEST: PACKETS
   task automatic test_packets();
     int tag;
+    int late_lead;
     start_up();
 
     // header phases, saturation, ties and one symbol, with stray chips around them
@@ -1819,7 +1945,26 @@ module cck_demod_tb;
     set_shift(shift_of[9]);
     opt_lead = LEAD - 1;
     tag = queue_packet(9);
+    wait_ready(tag, "packet 9 at a lead of 1,199 cycles");
     settle(tag, "packet 9 at a lead of 1,199 cycles");
+
+    // The same packet with chip_first late in BUILD. The lead is set just
+    // under the part of the build that the STATUS reads above saw, so the
+    // chip must meet BUILD, count an error and end the packet undecided.
+    if (build_lower < 2 * 64) fail($sformatf("the build was seen for only %0d cycles, too few to place chip_first in it", build_lower));
+    set_shift(shift_of[9]);
+    opt_lead = build_lower - 2;
+    opt_expect = 1'b0;
+    late_lead = opt_lead;
+    tag = queue_packet(9);
+    exp_errors++;
+    wait_chip_sent(tag_first_chip[tag], 20000, "packet 9 with chip_first late in BUILD");
+    core_cycles(30);
+    expect_state(IDLE, "after chip_first late in BUILD");
+    check_counters("after chip_first late in BUILD");
+    wait_chip_sent(tag_last_chip[tag], 20000, "packet 9 with chip_first late in BUILD");
+    core_cycles(120);
+    check_counters("after the chips of the packet ended in BUILD");
 
     // chip_first in BUILD
     set_shift(shift_of[10]);
@@ -1841,8 +1986,8 @@ module cck_demod_tb;
     core_cycles(20);
     expect_state(IDLE, "after chip_first in IDLE");
     check_counters("after chip_first in IDLE");
-    $display("packets: header phases 0 to 3, saturation, ties, one symbol, %0d survivor tie packets, stray chips in TAPS, BUILD, READY and FLUSH, leads of 1,200 and 1,199, chip_first in BUILD and IDLE",
-             packet_total - tie_first);
+    $display("packets: header phases 0 to 3, saturation, ties, one symbol, %0d survivor tie packets, stray chips in TAPS, BUILD, READY and FLUSH, leads of 1,200, 1,199 and %0d (late in BUILD), chip_first in BUILD and IDLE",
+             packet_total - tie_first, late_lead);
   endtask
 
   // TEST: ERRORS
@@ -2179,10 +2324,12 @@ module cck_demod_tb;
     core_cycles(20);
     @(posedge clk_core);
     #0.3;
+    time_releases(1'b0);
     hold_reset(1'b1, 1'b0);
     clear_sources();
     run_en_low = 1'b0;
     wait_tap_ready("core reset with an abort pending");
+    time_releases(1'b1);
     for (int i = 0; i < 40; i++) begin
       logic [31:0] value;
       read_ok(ADDR_ABORT, value, "abort pending across core reset");
@@ -2237,6 +2384,8 @@ module cck_demod_tb;
     if (expect_queue.size() != 0)
       fail($sformatf("%0d expected decisions never came, first packet %0d symbol %0d",
                      expect_queue.size(), expect_queue[0].packet, expect_queue[0].symbol));
+    $display("release latency: %0d core resets timed, %0d with clock edges too close to order, %0d APB accesses at presetn release",
+             releases_timed, releases_open, apb_releases_timed);
     $display("%0d decisions and %0d APB transfers checked", decisions_total, apb_transfers);
     $display("FIGURE cycles %0d", core_edge);
     if (failures == 0) $display("BENCH PASS");
