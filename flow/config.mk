@@ -33,6 +33,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
+# Arrays become flip-flops before the memory passes, which would otherwise
+# widen each shift-register array into two words and name its flops by word,
+# so that sign-off's RTL comparison paired the wrong entries (run 008).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 # this script maps for delay and gives faster logic on IHP
 export ABC_AREA = 1
 # the SDC's period is a variable, which the platform cannot parse
@@ -48,6 +52,7 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_place_post.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACE
@@ -62,12 +67,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export CCK_FLOW_DIR = $(FLOW_DIR)
 
 # CTS
-# the IHP fanout limit of 8 binds clock nets too
-# Clusters stay under 40 um so that none spans an SRAM, and the tree keeps
-# off the SRAM column, which no signal layer crosses upright. CTS_ARGS
-# replaces the flow's own flags, so they are repeated here.
+# The IHP fanout limit of 8 binds clock nets too. Clusters stay under 40 um
+# so that none spans an SRAM. The builder's own latency balancing is off: it
+# puts chains of its root buffer on the trunk ahead of the unit gates, which
+# then run while run enable is low (1.4 mW of the idle figure in run 008), so
+# flow/clock_tree.tcl balances the branches after the gates. CTS_ARGS replaces
+# the flow's own flags, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 40 -obstruction_aware
+  -sink_clustering_size 8 -sink_clustering_max_diameter 40 -no_insertion_delay \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
 # POST_CTS_TCL repairs once port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
