@@ -128,6 +128,15 @@ set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # CLOCK CROSSINGS
+if {$mode eq "shift" || !$test_pins_held} {
+  # In shift both clocks come from the tester in phase and are timed as one
+  # pair. The chip keeps their pins within 0.2 ns of each other (interface
+  # description, Integration), which the crossing paths take as hold
+  # uncertainty. The flow times them so too, so that its hold repair covers
+  # them.
+  set_clock_uncertainty -hold 0.2 -from [get_clocks clk_core] -to [get_clocks pclk]
+  set_clock_uncertainty -hold 0.2 -from [get_clocks pclk] -to [get_clocks clk_core]
+}
 if {$mode eq "func"} {
   # clk_core and pclk are asynchronous in function, and every crossing ends in
   # a synchronizer or in data held under a handshake. Bound each path within
@@ -135,8 +144,10 @@ if {$mode eq "func"} {
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
   # the same bound from the APB side
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-  # Asynchronous clocks have no hold relation, and the synchronizers absorb it.
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
-  # the same from the APB side
-  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+  if {$test_pins_held} {
+    # Asynchronous clocks have no hold relation, and the synchronizers absorb it.
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+    # the same from the APB side
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+  }
 }

@@ -18,10 +18,12 @@ source $::env(CCK_FLOW_DIR)/column.tcl
 source $::env(CCK_FLOW_DIR)/global_route.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Sign-off's cell views and RC corners (run 009). The port budgets count from
+# the mean clock arrival, so the parasitics come first.
+source $::env(CCK_FLOW_DIR)/signoff_timing.tcl
+read_signoff_spef $results/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(CCK_SDC_FILE)
-read_spef -corner slow $results/6_final.spef
-read_spef -corner fast $results/6_final.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -45,147 +47,19 @@ foreach net [$block getNets] {
   }
 }
 
-# PCLK TREE DELAY
-# In mode shift both clocks come from the tester in phase, and pclk's tree is
-# about 2.2 ns shorter than clk_core's, so every path from pclk into clk_core
-# misses hold there (-1.89 ns, synchroniser first stages and scan_out[7]).
-# Delay cells at pclk's root bring its registers to clk_core's mean arrival.
-# Mode func times the two clocks apart, and its port budgets follow the mean.
-proc clock_mean {clock} {
-  set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend arrivals $arrival
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-set pclk_port [$block findBTerm pclk]
-set pclk_net [$pclk_port getNet]
-set root_sinks {}
-foreach iterm [$pclk_net getITerms] {
-  lappend root_sinks [$iterm getInst]
-}
-lassign [$pclk_port getBBox] px py
-set stage 0
-set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set fine [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-while {$stage < 16} {
-  set gap [expr {[clock_mean clk_core] - [clock_mean pclk]}]
-  utl::report [format "pclk mean %.3f ns behind clk_core's, %d delay stages" $gap $stage]
-  if {$gap < -0.05} {
-    break
-  }
-  # each stage goes between the port net and the tree, coarse ones first
-  incr stage
-  set master [expr {$gap > 0.7 ? $coarse : $fine}]
-  set inst [odb::dbInst_create $block $master "eco_pclk_delay_$stage"]
-  set net [odb::dbNet_create $block "eco_pclk_delay_net_$stage"]
-  $net setSigType CLOCK
-  foreach iterm [$pclk_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$inst findITerm A] connect $pclk_net
-  [$inst findITerm X] connect $net
-  set first [lindex $root_sinks 0]
-  lassign [$first getLocation] fx fy
-  $inst setLocation [expr {$fx + 2000 * $stage}] $fy
-  $inst setPlacementStatus PLACED
-  detailed_placement
-}
-
-# PORT REGISTER CLOCKS
-# Port registers must clock within 0.5 ns of the mean. The builder's tree is
-# eight buffers deep over a small area, and the first flop of chain 0, behind
-# scan_in[0], clocked 1.0 ns late. Such a register's clock pin moves up its
-# branch, one buffer at a time, until it is within 0.35 ns.
-set mean [clock_mean clk_core]
-set port_registers {}
-# Port registers are found through the logic between them and the ports with
-# a budget; the test pins and resets, which reach every flop, are left out.
-proc is_register {inst} {
-  return [regexp {^sg13g2_(s?dfr|dll|sdf)} [[$inst getMaster] getName]]
-}
-proc port_reach {net forward} {
-  set found {}
-  set queue [list $net]
-  set seen [dict create [$net getName] 1]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue here]
-    foreach iterm [$here getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] == $forward || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      if {[is_register $inst]} {
-        dict set found [$inst getName] 1
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set next [$other getNet]
-        if {$next eq "NULL" || [$other isOutputSignal] != $forward || [$next getSigType] ni {SIGNAL}} {
-          continue
-        }
-        if {![dict exists $seen [$next getName]]} {
-          dict set seen [$next getName] 1
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^(chip_|tap_|run_en|dec_|apb_|scan_in|scan_out)} $name] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach register [port_reach [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
-    dict set port_registers $register 1
-  }
-}
-utl::report "port registers: [dict size $port_registers]"
-set pulled 0
-foreach name [dict keys $port_registers] {
-  set cell [get_cells -quiet $name]
-  if {$cell eq ""} {
-    continue
-  }
-  set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
-  if {[llength $clock_pin] != 1} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  for {set level 0} {$level < 6} {incr level} {
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival - $mean <= 0.35} {
-      break
-    }
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      break
-    }
-    set upstream [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $upstream
-    incr pulled
-    utl::report [format "port register %s: clock %.3f ns after the mean, moved above %s" $name [expr {$arrival - $mean}] [$driver getName]]
-  }
-}
-utl::report "port register clock pins moved: $pulled"
+# BRANCH BALANCE
+# On extracted wires the register groups drift apart again. The tree stage's
+# balance runs once more on the loaded parasitics, before the SRAM branch is
+# retuned to the new mean (flow/clock_tree.tcl).
+source $::env(CCK_FLOW_DIR)/clock_tree.tcl
+clock_report "on extracted wires"
+clock_balance "on extracted wires" 0
+detailed_placement
 
 # SRAM CLOCK BRANCH
 # On extracted wires the register tree is later than the tree stage estimated,
-# and the SRAM clocks stood 1.13 ns ahead of its mean at the slow corner
-# (plan 0.6 to 0.9). More delay stages go in front of the mouth drivers.
+# and the SRAM clocks stood 1.13 ns ahead of its mean at the slow corner in
+# run 008 (plan 0.6 to 0.9). More delay stages go in front of the mouth drivers.
 source $::env(CCK_FLOW_DIR)/sram_clock.tcl
 sram_clock_tune 0
 detailed_placement
@@ -294,9 +168,11 @@ detailed_placement
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-column_split "after the ECO" {SIGNAL CLOCK}
+column_split "after the ECO" {SIGNAL}
 detailed_placement
 column_report "after the ECO"
+clock_crossings_check "after the ECO"
+clock_report "after the ECO"
 
 # ROUTE
 set rerouted 0

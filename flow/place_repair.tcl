@@ -1,6 +1,8 @@
 # SETUP REPAIR AT PLACEMENT
 # The resizer's fanout trees use the smallest buffers, so setup is repaired
-# here, once, before the clock tree is built on the placed cells.
+# here, once, before the clock tree is built on the placed cells. Timing uses
+# sign-off's cell views and RC corners (run 009).
+source $::env(CCK_FLOW_DIR)/signoff_timing.tcl
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 

@@ -2,14 +2,22 @@
 # that the tree is built. The flow no longer knows the SDC by this stage.
 set ::clock_tree_built 1
 read_sdc $::env(CCK_SDC_FILE)
+source $::env(CCK_FLOW_DIR)/signoff_timing.tcl
 estimate_parasitics -placement
 
-# EARLY SRAM BRANCH AND COLUMN CROSSINGS
-# The SRAM clock pins, taken off before the tree (pre_cts.tcl), get their
-# early branch, and tree nets with sinks in both channels are split at the
-# channel mouths like the signal nets at placement.
+# BRANCH BALANCE AND EARLY SRAM BRANCH
+# Delay stages after the gates bring every register group to the latest mean
+# (flow/clock_tree.tcl). The SRAM clock pins, taken off before the tree
+# (pre_cts.tcl), then get their early branch.
+source $::env(CCK_FLOW_DIR)/clock_tree.tcl
+clock_report "after the tree"
+clock_balance "after the tree"
 sram_clock_branch
-column_split "after the tree" {CLOCK SIGNAL}
+detailed_placement
+clock_report "balanced"
+sram_clock_tune 1
+clock_crossings_check "after the tree"
+column_split "after the tree" {SIGNAL}
 detailed_placement
 column_report "after the tree"
 estimate_parasitics -placement

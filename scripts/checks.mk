@@ -5,7 +5,7 @@ CHECK_THREADS ?= 3
 PYTHON ?= python3
 XPROP_NETLIST ?=
 
-.PHONY: check-xprop check-power check-clock check-scan flat-timing
+.PHONY: check-xprop check-power check-clock check-scan
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -19,6 +19,3 @@ check-clock:
 
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
-
-flat-timing:
-	sta -no_init -exit scripts/flat_timing.tcl
