@@ -178,11 +178,10 @@ reset to end or restart a crossing.
   control value has crossed again after the release. The pclk side sends it
   again when it sees the core come out of reset.
 - The pclk side keeps running. A pending or new access to STATUS, a counter
-  or the template window ends with ``apb_slverr``, also until the release has
-  reached the pclk side, about 2 clk_core and 2 pclk cycles after
-  ``core_rst_n`` rises. CTRL and ABORT accesses end
-  normally. An abort request that was not yet acknowledged is acted on after
-  the release, in IDLE, where it only empties the tap buffer.
+  or the template window ends with ``apb_slverr``, also until the pclk side
+  sees the core out of reset (see Release latency below). CTRL and ABORT
+  accesses end normally. An abort request that was not yet acknowledged is
+  acted on after the release, in IDLE, where it only empties the tap buffer.
 - The template memory keeps its contents.
 
 ``presetn`` alone
@@ -202,6 +201,41 @@ Both together
 Both domains start as from power-up. The first tap is accepted after the
 control value has crossed.
 
+Release latency
+~~~~~~~~~~~~~~~
+
+Edges here are rising edges, numbered from 1 at the first edge of the named
+clock after the named event. The counts are exact while no edge of one clock
+coincides with an edge of the other. In silicon a synchroniser whose input
+changes at its sampling edge may resolve one edge later.
+
+========================================  ==============================================
+Step                                      Edge
+========================================  ==============================================
+core out of reset                         clk_core edge 2 after ``core_rst_n`` rises
+pclk side sees the core                   pclk edge 2 after the core is out of reset
+control value sent again                  the next pclk edge, and not before pclk edge 4
+                                          after ``presetn`` rises
+``tap_ready`` rises                       clk_core edge 5 after the pclk edge that sends
+                                          the control value
+first APB transfer end after ``presetn``  pclk edge 4 after ``presetn`` rises
+========================================  ==============================================
+
+With ``core_rst_n`` alone, ``tap_ready`` therefore rises 14 to 17 clk_core
+edges after ``core_rst_n``, depending on the phase of pclk. It keeps to these
+edges only with no abort pending, because a pending abort also holds it low.
+
+``apb_ready`` is low at pclk edges 1 to 3 after ``presetn`` rises. A CTRL read
+or an ABORT access whose setup phase is sampled at edge 1 ends at edge 4. A
+CTRL write set up at edge 1 waits longer, for the default value to cross, and
+STATUS, counter and template reads wait for their own crossing.
+
+As an example, the testbench releases ``presetn`` at a falling pclk edge and
+``core_rst_n`` at the next falling clk_core edge, 4.0 ns later. The pclk side
+sees the core at pclk edge 3 after ``presetn`` rises, sends the control value
+at edge 4, and ``tap_ready`` rises at clk_core edge 17 after ``core_rst_n``
+rises.
+
 Test ports
 ----------
 
@@ -214,7 +248,60 @@ clock while ``scan_en`` is high.
 Integration
 -----------
 
-The block's supply pins are its TopMetal1 stripes, 2.2 um wide, VSS at
+The block is placed on the chip as a hard macro. The LEF, the timing models
+at the slow, typical and fast corners and the integration constraints are
+kept in ``views/``. The GDS, the gate netlist and the parasitics are built by
+``make views`` (Hand-off views below). Figures that follow the layout are
+collected in the last table of this section, each with the run it comes
+from.
+
+Outline and keep-outs
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is an L in a 1604.16 x 1069.74 um box whose origin is the box's
+south-west corner. The south-west 802.08 x 536.76 um is a notch left for the
+receive ADC's clock and reference block. The block has no row, wire, pin or
+fill there, and the LEF's OVERLAP rectangles give the L so that the chip's
+tools treat the notch as free.
+
+TopMetal2 is free over the whole block and belongs to the chip. Metal1 to
+TopMetal1 are obstructed wherever the block uses them, and the block's signals
+route on Metal2 to Metal5 only. The obstructions are the block's own shapes
+rather than whole layers, so the chip must time the coupling of any TopMetal2
+wire that it runs over the block.
+
+Pins
+~~~~
+
+Every signal pin is a 1.0 x 0.3 um shape at the die edge, on Metal3 on the
+west and east edges and on the notch's east edge, and on Metal2 on the north
+and south edges. The pins of the groups below interleave along their edge,
+and the LEF gives each position.
+
+==========  ======  =======================================  ===================================  ==========================
+Edge        Layer   Pins                                     Position (um)                        Faces
+==========  ======  =======================================  ===================================  ==========================
+west        Metal3  ``tap_i``, ``tap_q``, ``tap_valid``,     x = 0, y = 616.14 to 679.98          tap source
+                    ``tap_ready``
+west        Metal3  ``chip_i``, ``chip_q``, ``chip_valid``,  x = 0, y = 669.90 to 733.74          front end
+                    ``chip_first``, ``chip_phase``,
+                    ``chip_last``
+west        Metal3  ``run_en``                               x = 0, y = 693.42                    receive controller
+east        Metal3  ``dec_data``, ``dec_valid``              x = 1604.16, y = 386.82 to 420.42    descrambler
+north       Metal2  ``apb_*``, ``pclk``, ``presetn``         y = 1069.74, x = 1203.36 to 1518.24  APB
+south       Metal2  ``scan_in``, ``scan_out``, ``scan_en``,  y = 0, x = 976.32 to 1041.60         chip test pins
+                    ``test_mode``
+notch east  Metal3  ``core_rst_n``, ``clk_core``             x = 802.08, y = 496.44 and 516.60    notch, by the inner corner
+==========  ======  =======================================  ===================================  ==========================
+
+The west pins sit at the height of the lower SRAM channel, where their port
+registers are. The ``run_en`` source is across the die, and its budget of
+3.5 ns allows for that.
+
+Supply
+~~~~~~
+
+The supply pins are the block's TopMetal1 stripes, 2.2 um wide, VSS at
 x = 23.68 um and VDD at x = 61.48 um and every 75.6 um after, 21 of each. In
 the north arm's west half they run from the notch's top (538.4 um) to the
 north core edge, and east of the notch over the whole height. We assume that
@@ -223,10 +310,145 @@ alternating, VDD at y = 100, 300, 500, 700 and 900 um and VSS at y = 200, 400,
 600, 800 and 1000 um, and join each stripe of their net where they cross it.
 Sign-off's static IR drop feeds the grid at exactly those 75 VDD and 83 VSS
 points (``[power]`` in the sign-off configuration, written by
-``scripts/power_sources.py``). Straps at a wider pitch raise the drop.
+``scripts/power_sources.py``), and the drop is in the table below. Straps at a
+wider pitch raise the drop.
 
-TopMetal2 belongs to the chip. Signals route on Metal2 to Metal5 only, and the
-notch holds nothing of the block.
+Clocks
+~~~~~~
+
+``clk_core`` enters at the notch's east edge and ``pclk`` at the north edge
+over the APB corner, which is all that ``pclk`` clocks. The port budgets count
+from each clock's mean arrival at the block's registers, not from its pin. The
+chip's tree must therefore reach the block's clock pins early by that mean
+insertion delay, so that the block's registers are clocked with the chip
+registers that face them. The timing models give the insertion delay as
+minimum and maximum clock tree paths, which the chip's tree builder can take
+as the pin's delay. The SRAM clocks take an early branch that leads the
+register mean, which pays for the SRAM access. It is part of the block's
+tree, and the chip has nothing to match for it.
+
+In function ``clk_core`` (143 MHz) and ``pclk`` (40 MHz) are asynchronous.
+Every crossing between them lies inside the block and ends in a synchroniser
+or in data held under a handshake, so the chip needs no phase relation
+between them and must not time paths between them. The integration
+constraints declare them asynchronous.
+
+``run_en`` is registered at its port. A low at edge n holds every gated stage
+at edge n+1, and a high at edge n releases them at edge n+1. It may change at
+any edge.
+
+Reset release latencies are given in the table below.
+
+Shift mode
+~~~~~~~~~~
+
+The tester drives both clocks in phase at 25 MHz, and the block is timed with
+them as one pair. Hold between the two domains is timed with 0.2 ns of
+inter-clock uncertainty, which is the skew that the block takes between its
+``clk_core`` and ``pclk`` pins. The chip's test clock distribution must keep
+the two pins within 0.2 ns of each other, in either order, at every corner.
+The hold slack of the crossing paths with that skew is in the table below.
+
+Test
+~~~~
+
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 3,244
+scan flops.
+
+=====  =====  ==========================================================  =========================================================
+Chain  Flops  Head                                                        Tail
+=====  =====  ==========================================================  =========================================================
+0      406    ``u_template_builder.assembly[9][0]``                       ``u_template_memory.write_word[134]``
+1      406    ``u_template_builder.assembly[5][11]``                      ``u_template_builder.barker_tail[63]``
+2      406    ``u_template_memory.capture_m1[0]``                         ``u_survivor_store.g_survivor[0].tail[45]``
+3      406    ``u_survivor_store.g_survivor[1].tail[45]``                 array ``g_row[0].g_column[7].u_cell.product_re_sum[2]``
+4      405    array ``g_row[0].g_column[7].u_cell.product_re_sum[1]``     array ``out_energy[16]``
+5      405    array ``out_energy[12]``                                    array ``g_row[1].g_column[4].u_cell.product_re_carry[4]``
+6      405    array ``g_row[0].g_column[5].u_cell.product_im_carry[11]``  array ``g_row[0].g_column[4].u_cell.product_re_sum[3]``
+7      405    array ``g_row[0].g_column[6].u_cell.product_im_sum[0]``     ``u_apb_regs.apb_rdata[27]``
+=====  =====  ==========================================================  =========================================================
+
+In the table ``array`` stands for ``u_correlator_array``. Chains 0 to 6 are
+clocked by ``clk_core`` alone. Chain 7 passes from
+``clk_core`` to ``pclk`` through the one lockup latch, ``scan_lockup_7``
+(``sg13g2_dllrq_1``, open while ``clk_core`` is low), and ends in the APB
+registers. The chains were traced on the sign-off netlist of run 008, and the
+stitching comes from placement.
+
+- ``test_mode`` is 0 in function. At 1 the raw ``core_rst_n`` and ``presetn``
+  drive the resets, past their synchronisers.
+- ``scan_en`` is 0 in function. At 1 every scan flop takes its scan input,
+  every clock gate passes the clock, and ``scan_out`` carries the chain's last
+  flop. ``scan_out`` is the last flop ANDed with ``scan_en``, so it is low in
+  function.
+- Both are static in each mode and are held by case analysis in the
+  integration constraints.
+
+The SRAMs' BIST pins are tied inside the block and none reaches a port.
+``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and
+``A_BIST_CLK`` are tied low and the BIST address, data and mask to 0.
+``A_BM`` is all ones, since every write is a full word, and ``A_DLY`` is tied
+high as the macro's datasheet asks. The SRAM contents can be read over APB
+through the template window in IDLE.
+
+Power
+~~~~~
+
+Standard-cell power at the typical corner (1.20 V, 25 C), from the
+testbench's workload with the clock tree and the extracted parasitics, is in
+the table below for the busy window (run enable high) and the idle window
+(run enable low). The SRAMs are left out of those two figures, and their share
+is given from sign-off's power of the whole workload. Activity comes from a
+simulation without cell delays, so glitch power is not counted.
+
+Budgets as met
+~~~~~~~~~~~~~~
+
+The worst slack of each port group in mode func is in the table below, with
+the project's SDC on sign-off's database and parasitics at each corner.
+``python3 scripts/port_slack.py`` prints it, for both modes, from the whole
+sign-off run in ``build/signoff/cck_demod``, and fails on a negative slack or
+a group without a path. The reset ports have a bound of one period of their
+clock and no hold check. ``scan_en`` and ``test_mode`` are held in every mode,
+and ``scan_out`` has no path in function.
+
+Figures to update
+~~~~~~~~~~~~~~~~~
+
+Values by corner are given slow, typical and fast. Arrivals are the mean at
+the block's registers, and a clock tree path is the timing models' minimum to
+maximum. The SRAM lead is over the ``clk_core`` register mean. Port slack is
+setup / hold in ns in mode func, against the budget named, and shift hold is
+with 0.2 ns of skew between the clock pins. Power is at the typical corner.
+
+============================  ====================================================  ======================
+Figure                        Value                                                 Run
+============================  ====================================================  ======================
+``clk_core`` mean arrival     2.54, 1.62, 1.10 ns                                   008, sign-off
+``clk_core`` clock tree path  1.70 to 3.62, 1.08 to 2.39, 0.73 to 1.68 ns           008, timing models
+``pclk`` mean arrival         2.70, 1.70, 1.15 ns                                   008, sign-off
+``pclk`` clock tree path      2.61 to 2.81, 1.65 to 1.78, 1.12 to 1.20 ns           008, timing models
+SRAM clock lead               0.72 to 0.73 ns slow, 0.37 to 0.38 ns fast            008, ``check-clock``
+Reset release latencies       to be entered                                         to be entered
+Chip inputs, 2.8 ns           +1.022 / +0.471, +2.292 / +0.236, +3.012 / +0.052     008, ``port_slack.py``
+Tap inputs, 3.1 ns            +0.300 / +0.410, +1.672 / +0.218, +2.446 / +0.056     008, ``port_slack.py``
+``tap_ready``, 3.1 ns         +2.083 / +1.290, +2.741 / +0.725, +3.047 / +0.486     008, ``port_slack.py``
+``run_en``, 3.5 ns            +1.581 / +0.743, +2.292 / +0.374, +2.735 / +0.137     008, ``port_slack.py``
+Decisions, 2.8 ns             +2.340 / +0.954, +3.026 / +0.541, +3.361 / +0.363     008, ``port_slack.py``
+APB inputs, 12.5 ns           +7.373 / +0.432, +9.327 / +0.226, +10.419 / +0.111    008, ``port_slack.py``
+APB outputs, 12.5 ns          +11.108 / +0.563, +11.595 / +0.319, +11.867 / +0.189  008, ``port_slack.py``
+Reset ports, one period       +6.544, +6.724, +6.821 (setup only)                   008, ``port_slack.py``
+Shift hold, pclk to clk_core  +0.092, -0.043, -0.147 ns                             008, ``port_slack.py``
+Shift hold, clk_core to pclk  +0.339, +0.133, +0.009 ns                             008, ``port_slack.py``
+Static IR drop                0.14% VDD, 0.17% VSS (2.0 mV)                         008, sign-off
+Cell power, busy and idle     30.20 and 4.74 mW, idle 15.69% of busy                008, ``check-power``
+SRAM power                    8.26 of 35.74 mW (23%)                                008, sign-off
+============================  ====================================================  ======================
+
+Run 008 was signed off with 0.05 ns of hold uncertainty between the two
+clocks in mode shift. With 0.2 ns of pin skew its crossing from ``pclk`` to
+``clk_core`` misses hold at the typical and fast corners, and it takes only
+0.053 ns of skew at the fast corner with ``clk_core`` the later.
 
 Hand-off views
 --------------

@@ -10,7 +10,12 @@ VIEWS_THREADS ?= 2
 VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_UNROUTED=$(VIEWS_UNROUTED) \
 	openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 
-.PHONY: views
+# The views under views/ in the repository, copied from VIEWS_OUT by
+# views-commit once they pass the check.
+VIEWS_COMMITTED = cck_demod.lef cck_demod_slow.lib cck_demod_typ.lib cck_demod_fast.lib \
+	cck_demod_integration_func.sdc cck_demod_integration_shift.sdc
+
+.PHONY: views views-check views-commit
 
 # The sessions run one after another: each timing model needs a session of
 # its own, and the constraints read the parasitics that those sessions write.
@@ -21,7 +26,20 @@ views:
 	mkdir -p $(VIEWS_OUT)/logs
 	VIEWS_STEP=layout $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/layout.log scripts/views.tcl
 	VIEWS_STEP=corner VIEWS_CORNER=slow $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/slow.log scripts/views.tcl
+	VIEWS_STEP=corner VIEWS_CORNER=typ $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/typ.log scripts/views.tcl
 	VIEWS_STEP=corner VIEWS_CORNER=fast $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/fast.log scripts/views.tcl
 	VIEWS_STEP=sdc VIEWS_MODE=func $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/sdc_func.log scripts/views.tcl
 	VIEWS_STEP=sdc VIEWS_MODE=shift $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/sdc_shift.log scripts/views.tcl
+	VIEWS_STEP=integration VIEWS_MODE=func $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/integration_func.log scripts/views.tcl
+	VIEWS_STEP=integration VIEWS_MODE=shift $(VIEWS_RUN) -log $(VIEWS_OUT)/logs/integration_shift.log scripts/views.tcl
+	$(MAKE) --no-print-directory views-check
+
+views-check:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_OUT) --odb $(VIEWS_ODB) $(if $(filter 1,$(VIEWS_UNROUTED)),--unrouted)
+
+# Only views of a routed database pass to the repository.
+views-commit:
+	@test "$(VIEWS_UNROUTED)" != 1 || { echo "views-commit: views of an unrouted database are not committed"; exit 1; }
+	$(MAKE) --no-print-directory views-check
+	mkdir -p views
+	cp $(addprefix $(VIEWS_OUT)/,$(VIEWS_COMMITTED)) views/
