@@ -6,13 +6,14 @@ source $::env(CCK_FLOW_DIR)/signoff_timing.tcl
 estimate_parasitics -placement
 
 # BRANCH BALANCE AND EARLY SRAM BRANCH
-# Delay stages after the gates bring every register group to the latest mean
-# (flow/clock_tree.tcl). The SRAM clock pins, taken off before the tree
-# (pre_cts.tcl), then get their early branch.
+# The SRAM clock pins, taken off before the tree (pre_cts.tcl), get their
+# early branch first, so that the balance sees its load. Delay stages after
+# the gates then bring every register group to the latest mean
+# (flow/clock_tree.tcl), and the SRAM branch is tuned to that mean.
 source $::env(CCK_FLOW_DIR)/clock_tree.tcl
 clock_report "after the tree"
-clock_balance "after the tree"
 sram_clock_branch
+clock_balance "after the tree"
 detailed_placement
 clock_report "balanced"
 sram_clock_tune 1

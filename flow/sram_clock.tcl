@@ -111,6 +111,19 @@ proc sram_clock_branch {} {
   set driver_master [$db findMaster sg13g2_buf_8]
   set stage_master [$db findMaster sg13g2_dlygate4sd1_1]
   lassign [column_bounds] east ay0 ay1 by0 by1
+
+  # The gate is a size-1 cell beside the clock root: the branch takes one
+  # buffer there, since the mouth drivers and their wires would slow the
+  # template memory's whole tree behind it (0.45 ns in run 011).
+  set gate [[$root getFirstOutput] getInst]
+  set branch [odb::dbNet_create $block sram_clock_root_net]
+  $branch setSigType CLOCK
+  set branch_driver [odb::dbInst_create $block $driver_master sram_clock_root]
+  sram_clock_connect $branch_driver $root $branch
+  lassign [$gate getLocation] gate_x gate_y
+  $branch_driver setLocation [expr {$gate_x + 19200}] $gate_y
+  $branch_driver setPlacementStatus PLACED
+  set root $branch
   foreach side {A B} {
     set y0 [expr {$side eq "A" ? $ay0 : $by0}]
     set y1 [expr {$side eq "A" ? $ay1 : $by1}]

@@ -1,5 +1,5 @@
 set results build/flow/results/ihp-sg13g2/cck_demod/base
-set corners {slow fast}
+set corners {slow typ fast}
 set clocks {clk_core pclk}
 set sram_count 4
 set sram_early_plan {0.6 0.9}
@@ -28,6 +28,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
   set views {
     slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
   }
   lassign [dict get $views $corner] cell_view sram_view
@@ -52,6 +53,9 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set arrivals {}
     set untimed 0
     foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         incr untimed
@@ -73,6 +77,39 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     puts [format "FIGURE %s_insertion_max_ns %.4f" $clock [lindex $sorted end]]
     puts [format "FIGURE %s_skew_ns %.4f" $clock [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
   }
+
+  # TREE CELLS AND LEVELS
+  # Cells that drive a clock net, and the most cells between a clock port and
+  # a register.
+  set tree_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        incr tree_cells
+        break
+      }
+    }
+  }
+  set levels 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set depth 0
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && $depth < 100} {
+      set inst [[$net getFirstOutput] getInst]
+      incr depth
+      set net NULL
+      foreach input {A CLK} {
+        set iterm [$inst findITerm $input]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+          break
+        }
+      }
+    }
+    set levels [expr {max($levels, $depth)}]
+  }
+  puts "FIGURE tree_cells $tree_cells"
+  puts "FIGURE tree_levels $levels"
 
   # SRAM clocks
   set srams 0
@@ -181,7 +218,7 @@ foreach corner $corners {
   close $handle
 
   # figures each corner must give
-  set wanted {srams core_area_um2 cell_area_um2 macro_area_um2 utilization_pct}
+  set wanted {srams tree_cells tree_levels core_area_um2 cell_area_um2 macro_area_um2 utilization_pct}
   foreach clock $clocks {
     foreach figure {registers untimed_clock_pins insertion_mean_ns insertion_min_ns insertion_max_ns skew_ns} {
       lappend wanted ${clock}_$figure
@@ -204,6 +241,8 @@ foreach corner $corners {
       [dict get $figures ${clock}_insertion_min_ns] [dict get $figures ${clock}_insertion_max_ns] \
       [dict get $figures ${clock}_skew_ns]]
   }
+  puts [format "clock_report: %s tree: %d cells drive clock nets, at most %d cells from a clock port to a register" \
+    $corner [dict get $figures tree_cells] [dict get $figures tree_levels]]
   if {[dict get $figures srams] != $sram_count} {
     fail "$corner: [dict get $figures srams] SRAMs found, $sram_count expected"
   }
