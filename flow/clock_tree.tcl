@@ -425,10 +425,21 @@ proc clock_insert_stage {driver master} {
       $iterm connect $net
     }
   }
+  # The stage stands at its loads, usually the root buffer of the tree below,
+  # so that the driver, not the weak stage, drives the long wire to them
+  # (run 011: a buf_2 stage beside its gate drove 134 fF at 0.43 ns slew).
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_delay_${index}_cell"]
   clock_connect $stage $output $net
-  lassign [$driver getLocation] x y
-  $stage setLocation [expr {$x + [ord::microns_to_dbu [expr {0.96 * ($index % 12)}]]}] $y
+  $stage setLocation [expr {$x + [ord::microns_to_dbu 4.8]}] $y
   $stage setPlacementStatus PLACED
   return $stage
 }

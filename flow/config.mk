@@ -37,7 +37,9 @@ export SYNTH_HDL_FRONTEND = slang
 # widen each shift-register array into two words and name its flops by word,
 # so that sign-off's RTL comparison paired the wrong entries (run 008).
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
-# this script maps for delay and gives faster logic on IHP
+# The area script maps with ABC's delay-driven map and gives 13% less logic
+# area than the speed script, whose netlist is the slower one once the ABC
+# buffers are removed at floorplan (run 010).
 export ABC_AREA = 1
 # the SDC's period is a variable, which the platform cannot parse
 export ABC_CLOCK_PERIOD_IN_PS = 6993
@@ -56,8 +58,9 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_place_post.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACE
-# timing-driven placement fails on IHP once flops are scan flops
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement ends placement at -0.025 ns against
+# -0.142 ns without it, on the scan netlist (run 010).
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
