@@ -425,8 +425,19 @@ cross our TopMetal1 stripes.
 Clocks
 ~~~~~~
 
-The clk_core root enters by the inner corner. The SRAM clocks take a short
-early branch and arrive 0.6 to 0.9 ns ahead of the register tree, which pays
+The clk_core root enters by the inner corner. The nine unit gates stand next
+to it, fixed before placement, so that only the short trunk to them runs while
+run enable is low. Below each gate the tree is built per net, and every clock
+net is split by SRAM channel before the tree, since no signal layer crosses the
+column upright. The free-running registers and the pclk registers hang on
+branch roots of their own. After the tree, delay stages right after the gates,
+channel buffers and branch roots bring each register group to the latest
+group's mean arrival, so the free-running registers meet the port band and
+hold into the gated logic, and pclk arrives with clk_core as mode shift needs.
+The spread of register arrivals is aimed at 0.5 ns or less at the slow corner.
+
+The SRAM clocks take a short early branch, buffered once beside the template
+memory's gate, and arrive 0.6 to 0.9 ns ahead of the register mean, which pays
 for the 5.2 ns SRAM access and covers most of the SRAM input hold. pclk serves
 only the APB corner.
 

@@ -95,6 +95,12 @@ if {$mode eq "func"} {
   set_input_delay {*}$core_clock -max [expr {0.25 * $core_period}] $test_inputs
   set_output_delay {*}$core_clock -min 0.0 $test_outputs
   set_output_delay {*}$core_clock -max [expr {0.25 * $core_period}] $test_outputs
+  if {!$test_pins_held} {
+    # In the flow only, the test pins' hold is also timed against pclk, as in
+    # shift, so that repair sees the inter-clock hold uncertainty on them.
+    set_input_delay {*}$apb_clock -min 0.0 -add_delay $test_inputs
+    set_output_delay {*}$apb_clock -min 0.0 -add_delay $test_outputs
+  }
 } else {
   # every port under the tester
   set tester_delay [expr {0.25 * $core_period}]

@@ -126,7 +126,10 @@ dict for {name net} $drivers {
 utl::report "clock repeaters added: $repeaters, drivers sized up: $upsized"
 detailed_placement
 
-# SRAM OUTPUTS AND SETUP
+# SRAM OUTPUTS, SETUP AND HOLD
+# Hold is repaired to 0.1 ns: run 012's sign-off missed hold by up to 0.04 ns
+# on paths that this session read at 0.05, through clock stages that the
+# balance above added without extracted wires.
 # repair_design buffers the SRAM outputs whose extracted load is over the
 # macro's 64 fF, with a margin for the maximum RC corner; setup is repaired with
 # the same margin. Nets without wires are estimated.
@@ -166,7 +169,7 @@ foreach cell [get_cells -filter "ref_name == $::floorplan(sram_master)"] {
 utl::report "SRAM outputs buffered at the pin: $pin_buffers"
 detailed_placement
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 column_split "after the ECO" {SIGNAL}
 detailed_placement

@@ -179,12 +179,17 @@ puts "clock_report: database $odb"
 
 # PARASITICS
 # Routed databases are read with their extracted parasitics, sign-off's
-# for each corner when a sign-off run exists, else the flow's.
+# for each corner when a sign-off run exists (CLOCK_SIGNOFF names its folder,
+# which must be of the same database), else the flow's.
 proc spef_for {odb corner} {
   if {[file tail $odb] ne "6_final.odb"} {
     return ""
   }
-  set extracted [glob -nocomplain build/signoff/cck_demod/parasitics/${corner}*.spef]
+  set signoff build/signoff/cck_demod
+  if {[info exists ::env(CLOCK_SIGNOFF)]} {
+    set signoff $::env(CLOCK_SIGNOFF)
+  }
+  set extracted [glob -nocomplain $signoff/parasitics/${corner}*.spef]
   if {[llength $extracted]} {
     return [lindex $extracted 0]
   }
