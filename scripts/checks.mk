@@ -5,7 +5,7 @@ CHECK_THREADS ?= 3
 PYTHON ?= python3
 XPROP_NETLIST ?=
 
-.PHONY: check-xprop check-power check-clock check-scan
+.PHONY: check-xprop check-power check-clock check-scan glitch-power
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -19,3 +19,6 @@ check-clock:
 
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
+
+glitch-power:
+	$(PYTHON) scripts/glitch_power.py --threads $(CHECK_THREADS)

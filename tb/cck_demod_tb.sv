@@ -635,8 +635,10 @@ module cck_demod_tb;
   // RUN ENABLE POLICY
   bit run_en_low = 1'b0;        // a test holds run_en low
   int drop_left = 0;
-  int drop_permille = 0;
-  int drop_max = 1;
+  bit drop_random = 1'b0;       // alternate random high and low intervals
+  int low_max = 1;
+  int high_max = 1;
+  int high_left = 0;
   bit drop_on_tap = 1'b0;
   bit drop_after_decision = 1'b0;
   bit drop_targeted = 1'b0;
@@ -645,7 +647,7 @@ module cck_demod_tb;
   int target_turn = 0;
   int since_chip = 1000;
   int since_tap = 1000000;
-  int since_eighth = 0;
+  int since_eighth = 1000000;
   longint run_en_change_edge = 0;
   bit decision_now = 1'b0;
   int run_en_lows = 0;
@@ -653,6 +655,15 @@ module cck_demod_tb;
   // targets around the decision and the tail fetch, and a few others
   int target_phases [0:19] = '{1, 2, 7, 13, 40, 64, 70, 72, 73, 74, 75, 76, 77, 78, 79, 80, 81, 96, 103, 104};
   int target_lengths [0:5] = '{1, 2, 3, 1, 5, 9};
+
+  // a third single cycles, a third 2 to 8, a third up to longest
+  function automatic int random_length(input int longest);
+    case (random_below(3))
+      0: return 1;
+      1: return 2 + random_below(7);
+      default: return longest > 9 ? 9 + random_below(longest - 8) : 1 + random_below(longest);
+    endcase
+  endfunction
 
   function automatic bit choose_run_en(input bit tap_moves);
     if (run_en_low) return 1'b0;
@@ -670,11 +681,67 @@ module cck_demod_tb;
       target_phase = 0;
       return 1'b0;
     end
-    if (drop_permille > 0 && random_below(1000) < drop_permille) begin
-      drop_left = random_below(drop_max);
+    if (drop_random) begin
+      if (high_left > 0) begin
+        high_left--;
+        return 1'b1;
+      end
+      drop_left = random_length(low_max) - 1;
+      high_left = random_length(high_max);
       return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // RUN ENABLE STATISTICS
+  // Each cycle is counted against the pipeline cycle that it enables or, when
+  // run_en is low, delays. The build issues 967 samples one an enabled cycle,
+  // so the first 960 enabled cycles after the eighth tap lie inside it.
+  localparam int BUILD_SURE = 960;
+  localparam int OTHER = 0;
+  localparam int IN_BUILD = 1;
+  localparam int IN_SEARCH = 2;
+  localparam int IN_TAIL = 3;
+  string activity_name [0:3] = '{"elsewhere", "builds", "searches", "tail fetches"};
+  bit run_en_counting = 1'b0;
+  int since_eighth_tap = 1000000;
+  int low_cycles [0:3] = '{0, 0, 0, 0};
+  int single_lows [0:3] = '{0, 0, 0, 0};
+  int single_highs [0:3] = '{0, 0, 0, 0};
+  int level_intervals = 0;
+  int level_length = 0;
+  int level_activity = OTHER;
+  bit level_value = 1'b1;
+
+  function automatic int activity_at(input bit value);
+    int cycle;
+    if (since_eighth_tap + (value ? 1 : 2) < BUILD_SURE) return IN_BUILD;
+    cycle = since_eighth + (value ? 1 : 2);
+    if (cycle <= 74) return IN_SEARCH;
+    if (cycle <= 79) return IN_TAIL;
+    return OTHER;
+  endfunction
+
+  function automatic void close_level();
+    if (level_length == 1 && level_value) single_highs[level_activity]++;
+    if (level_length == 1 && !level_value) single_lows[level_activity]++;
+    if (level_length > 0) level_intervals++;
+    level_length = 0;
+  endfunction
+
+  function automatic void count_run_en(input bit value);
+    int activity;
+    if (!run_en_counting) return;
+    activity = activity_at(value);
+    if (!value) low_cycles[activity]++;
+    if (level_length > 0 && value == level_value) begin
+      level_length++;
+    end else begin
+      close_level();
+      level_value = value;
+      level_length = 1;
+      level_activity = activity;
+    end
   endfunction
 
   // CORE SIDE DRIVER AND MONITOR
@@ -839,18 +906,21 @@ module cck_demod_tb;
       since_eighth += next_run_en ? 1 : 0;
     end
     since_tap = tap_count > 1000000 ? 1000000 : tap_count;
+    if (next_run_en && since_eighth_tap < 1000000) since_eighth_tap++;
 
     // tap transfer at the coming edge
     if (tap_moves) begin
       void'(tap_queue.pop_front());
       last_tap = tap.id;
       last_tap_edge = core_edge + 1;
+      if (tap.tag > 0 && tap.id == tag_last_tap[tap.tag]) since_eighth_tap = 0;
       if (tap.starts) exp_packets++;
       if (tap.ends_tag > 0) begin
         cut_packet(tap.ends_tag, core_edge + 5);
         exp_errors++;
       end
     end
+    count_run_en(next_run_en);
   endtask
 
   always @(negedge clk_core) begin
@@ -1346,17 +1416,20 @@ module cck_demod_tb;
     int order [0:5] = '{15, 16, 17, 0, 18, 19};
     int tags [0:5];
     int expected;
+    int lows;
     start_up();
     if (seed % 2 == 1) begin
-      drop_permille = 40;
-      drop_max = 6;
+      low_max = 6;
+      high_max = 24;
     end else begin
-      drop_permille = 6;
-      drop_max = 80;
+      low_max = 80;
+      high_max = 300;
     end
+    drop_random = 1'b1;
     drop_on_tap = 1'b1;
     drop_after_decision = 1'b1;
     drop_targeted = 1'b1;
+    run_en_counting = 1'b1;
     expected = 0;
     for (int i = 0; i < 6; i++) begin
       set_shift(shift_of[order[i]]);
@@ -1365,16 +1438,28 @@ module cck_demod_tb;
       wait_chip_sent(tag_first_chip[tags[i]], 40000, $sformatf("run enable packet %0d", order[i]));
     end
     for (int i = 0; i < 6; i++) settle(tags[i], $sformatf("run enable packet %0d", order[i]));
+    drop_random = 1'b0;
+    drop_on_tap = 1'b0;
+    drop_after_decision = 1'b0;
+    drop_targeted = 1'b0;
+    run_en_counting = 1'b0;
+    close_level();
     if (decisions_seen != expected) fail($sformatf("%0d decisions for %0d symbols", decisions_seen, expected));
     check_counters("after the run enable packets");
     expect_state(IDLE, "after the run enable packets");
     read_templates(order[5], 0, 64, "templates after run enable toggling");
-    drop_permille = 0;
-    drop_on_tap = 1'b0;
-    drop_after_decision = 1'b0;
-    drop_targeted = 1'b0;
-    $display("run enable: 6 packets, %0d decisions compared, run_en dropped %0d times (at every tap transfer, after every decision, %0d targeted symbol phases)",
-             decisions_seen, run_en_lows, target_turn);
+
+    lows = low_cycles[0] + low_cycles[1] + low_cycles[2] + low_cycles[3];
+    $display("run enable: 6 packets, %0d decisions compared, run_en low in %0d cycles, %0d intervals, %0d targeted symbol phases",
+             decisions_seen, lows, level_intervals, target_turn);
+    for (int a = 0; a < 4; a++) begin
+      $display("run enable: %s: %0d cycles low, %0d single-cycle lows, %0d single-cycle highs",
+               activity_name[a], low_cycles[a], single_lows[a], single_highs[a]);
+    end
+    for (int a = IN_BUILD; a <= IN_TAIL; a++) begin
+      if (single_lows[a] == 0 || single_highs[a] == 0)
+        fail($sformatf("run enable: the toggling missed single-cycle lows or highs in %s", activity_name[a]));
+    end
   endtask
 
   // TEST: RESETS IN TRAFFIC

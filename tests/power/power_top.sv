@@ -38,4 +38,30 @@ module power_top;
     end
   end
 
+  // STIMULUS RECORD
+  // For a replay on a netlist with delays: every change of the dut's inputs
+  // with its time in ps, and its outputs at every falling edge of either clock.
+  wire [95:0] dut_inputs = {bench.clk_core, bench.pclk, bench.core_rst_n, bench.presetn, bench.run_en,
+                            bench.chip_i, bench.chip_q, bench.chip_valid, bench.chip_first, bench.chip_phase,
+                            bench.chip_last, bench.tap_i, bench.tap_q, bench.tap_valid, bench.apb_sel,
+                            bench.apb_enable, bench.apb_write, bench.apb_addr, bench.apb_wdata,
+                            bench.test_mode, bench.scan_en, bench.scan_in};
+  wire [43:0] dut_outputs = {bench.tap_ready, bench.dec_valid, bench.dec_data, bench.apb_ready,
+                             bench.apb_slverr, bench.apb_rdata};
+  int stimulus = 0;
+  int expected = 0;
+  string stimulus_file;
+  string expected_file;
+
+  initial begin
+    if ($value$plusargs("stimulus_file=%s", stimulus_file)) stimulus = $fopen(stimulus_file, "w");
+    if ($value$plusargs("expected_file=%s", expected_file)) expected = $fopen(expected_file, "w");
+  end
+
+  always @(dut_inputs)
+    if (stimulus != 0) $fwrite(stimulus, "%0d %h\n", longint'($realtime * 1000.0 + 0.5), dut_inputs);
+
+  always @(negedge bench.clk_core or negedge bench.pclk)
+    if (expected != 0) $fwrite(expected, "%0d %h\n", longint'($realtime * 1000.0 + 0.5), dut_outputs);
+
 endmodule
