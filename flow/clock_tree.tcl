@@ -533,3 +533,54 @@ proc clock_balance {label {estimate 1}} {
   }
   utl::report "clock balance $label: $added delay stages after gates, channel buffers and the free root"
 }
+
+# CLOCK FANOUT
+# The builder can leave a root with more sinks than the kit's fanout limit of
+# 8 (run 013: clkbuf_0_clock_pclk drove 16 buffers). Its loads are split into
+# groups of at most 8 by position, each behind a new buffer at its centre.
+proc clock_fanout_repair {label} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set per_group [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+      set index [incr ::clock_fanout_index]
+      set group_net [odb::dbNet_create $block "clock_fanout_$index"]
+      $group_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master "clock_fanout_${index}_buf"]
+      set xs {}
+      set ys {}
+      foreach member $members {
+        lassign $member x y iterm
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      clock_connect $buffer $net $group_net
+      $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    utl::report "clock fanout $label: [$net getName] drove [llength $loads], now $groups buffers"
+  }
+  utl::report "clock fanout $label: $added buffers added"
+}
+set ::clock_fanout_index 0

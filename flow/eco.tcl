@@ -48,10 +48,12 @@ foreach net [$block getNets] {
 }
 
 # BRANCH BALANCE
-# On extracted wires the register groups drift apart again. The tree stage's
+# A clock root over the fanout limit is split first. On extracted wires the
+# register groups drift apart again. The tree stage's
 # balance runs once more on the loaded parasitics, before the SRAM branch is
 # retuned to the new mean (flow/clock_tree.tcl).
 source $::env(CCK_FLOW_DIR)/clock_tree.tcl
+clock_fanout_repair "on the routed tree"
 clock_report "on extracted wires"
 clock_balance "on extracted wires" 0
 detailed_placement
