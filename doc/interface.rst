@@ -358,21 +358,21 @@ scan flops.
 =====  =====  ==========================================================  =========================================================
 Chain  Flops  Head                                                        Tail
 =====  =====  ==========================================================  =========================================================
-0      406    ``u_template_builder.assembly[9][0]``                       ``u_template_memory.write_word[134]``
-1      406    ``u_template_builder.assembly[5][11]``                      ``u_template_builder.barker_tail[63]``
-2      406    ``u_template_memory.capture_m1[0]``                         ``u_survivor_store.g_survivor[0].tail[45]``
-3      406    ``u_survivor_store.g_survivor[1].tail[45]``                 array ``g_row[0].g_column[7].u_cell.product_re_sum[2]``
-4      405    array ``g_row[0].g_column[7].u_cell.product_re_sum[1]``     array ``out_energy[16]``
-5      405    array ``out_energy[12]``                                    array ``g_row[1].g_column[4].u_cell.product_re_carry[4]``
-6      405    array ``g_row[0].g_column[5].u_cell.product_im_carry[11]``  array ``g_row[0].g_column[4].u_cell.product_re_sum[3]``
-7      405    array ``g_row[0].g_column[6].u_cell.product_im_sum[0]``     ``u_apb_regs.apb_rdata[27]``
+0      406    ``u_template_memory.write_word[60]``                        ``u_template_memory.write_word[186]``
+1      406    ``u_template_memory.write_word[178]``                       array ``head[11]``
+2      406    array ``head[9]``                                           ``u_chip_window.g_survivor[0].g_chip[2].y_re[6]``
+3      406    ``u_chip_window.g_survivor[0].g_chip[2].y_re[5]``           array ``product_index[5]``
+4      405    array ``product_index[0]``                                  ``u_chip_window.g_survivor[1].g_chip[3].y_im[2]``
+5      405    array ``g_row[1].g_column[3].u_cell.product_re_sum[5]``     array ``g_row[0].g_column[2].u_cell.product_im_sum[9]``
+6      405    array ``g_row[0].g_column[2].u_cell.product_im_carry[9]``   array ``out_corr[20]``
+7      405    array ``out_corr[47]``                                      ``u_apb_regs.apb_rdata[11]``
 =====  =====  ==========================================================  =========================================================
 
 In the table ``array`` stands for ``u_correlator_array``. Chains 0 to 6 are
 clocked by ``clk_core`` alone. Chain 7 passes from
 ``clk_core`` to ``pclk`` through the one lockup latch, ``scan_lockup_7``
 (``sg13g2_dllrq_1``, open while ``clk_core`` is low), and ends in the APB
-registers. The chains were traced on the sign-off netlist of run 008, and the
+registers. The chains were traced on the sign-off netlist of run 016, and the
 stitching comes from placement.
 
 - ``test_mode`` is 0 in function. At 1 the raw ``core_rst_n`` and ``presetn``
@@ -424,31 +424,34 @@ with 0.2 ns of skew between the clock pins. Power is at the typical corner.
 ============================  ====================================================  ======================
 Figure                        Value                                                 Run
 ============================  ====================================================  ======================
-``clk_core`` mean arrival     2.54, 1.62, 1.10 ns                                   008, sign-off
-``clk_core`` clock tree path  1.70 to 3.62, 1.08 to 2.39, 0.73 to 1.68 ns           008, timing models
-``pclk`` mean arrival         2.70, 1.70, 1.15 ns                                   008, sign-off
-``pclk`` clock tree path      2.61 to 2.81, 1.65 to 1.78, 1.12 to 1.20 ns           008, timing models
-SRAM clock lead               0.72 to 0.73 ns slow, 0.37 to 0.38 ns fast            008, ``check-clock``
-Reset release latencies       to be entered                                         to be entered
-Chip inputs, 2.8 ns           +1.022 / +0.471, +2.292 / +0.236, +3.012 / +0.052     008, ``port_slack.py``
-Tap inputs, 3.1 ns            +0.300 / +0.410, +1.672 / +0.218, +2.446 / +0.056     008, ``port_slack.py``
-``tap_ready``, 3.1 ns         +2.083 / +1.290, +2.741 / +0.725, +3.047 / +0.486     008, ``port_slack.py``
-``run_en``, 3.5 ns            +1.581 / +0.743, +2.292 / +0.374, +2.735 / +0.137     008, ``port_slack.py``
-Decisions, 2.8 ns             +2.340 / +0.954, +3.026 / +0.541, +3.361 / +0.363     008, ``port_slack.py``
-APB inputs, 12.5 ns           +7.373 / +0.432, +9.327 / +0.226, +10.419 / +0.111    008, ``port_slack.py``
-APB outputs, 12.5 ns          +11.108 / +0.563, +11.595 / +0.319, +11.867 / +0.189  008, ``port_slack.py``
-Reset ports, one period       +6.544, +6.724, +6.821 (setup only)                   008, ``port_slack.py``
-Shift hold, pclk to clk_core  +0.092, -0.043, -0.147 ns                             008, ``port_slack.py``
-Shift hold, clk_core to pclk  +0.339, +0.133, +0.009 ns                             008, ``port_slack.py``
-Static IR drop                0.14% VDD, 0.17% VSS (2.0 mV)                         008, sign-off
-Cell power, busy and idle     30.20 and 4.74 mW, idle 15.69% of busy                008, ``check-power``
-SRAM power                    8.26 of 35.74 mW (23%)                                008, sign-off
+``clk_core`` mean arrival     2.31, 1.45, 0.96 ns                                   016, ``check-clock``
+``clk_core`` spread           0.37, 0.24, 0.17 ns                                   016, ``check-clock``
+``clk_core`` clock tree path  2.28, 1.46, 0.99 ns                                   016, timing models
+``pclk`` mean arrival         2.34, 1.47, 0.99 ns                                   016, ``check-clock``
+``pclk`` clock tree path      2.31, 1.46, 0.98 ns                                   016, timing models
+SRAM clock lead               0.752 to 0.753, 0.477 to 0.481, 0.325 to 0.329 ns     016, ``check-clock``
+Reset release latencies       ``tap_ready`` at clk_core edge 17 at start-up,        bench
+                              first APB transfer at pclk edge 4 (Resets)
+Chip inputs, 2.8 ns           +1.892 / +0.439, +2.759 / +0.230, +3.260 / +0.106     016, ``port_slack.py``
+Tap inputs, 3.1 ns            +0.715 / +0.643, +1.904 / +0.354, +2.586 / +0.182     016, ``port_slack.py``
+``tap_ready``, 3.1 ns         +2.399 / +1.029, +2.910 / +0.592, +3.185 / +0.374     016, ``port_slack.py``
+``run_en``, 3.5 ns            +1.714 / +0.767, +2.370 / +0.397, +2.737 / +0.199     016, ``port_slack.py``
+Decisions, 2.8 ns             +2.831 / +0.611, +3.307 / +0.335, +3.574 / +0.193     016, ``port_slack.py``
+APB inputs, 12.5 ns           +7.461 / +0.425, +9.367 / +0.229, +10.424 / +0.121    016, ``port_slack.py``
+APB outputs, 12.5 ns          +11.071 / +0.593, +11.567 / +0.340, +11.847 / +0.200  016, ``port_slack.py``
+Reset ports, one period       +6.501, +6.701, +6.808 (setup only)                   016, ``port_slack.py``
+Shift hold, pclk to clk_core  +0.709, +0.338, +0.137 ns                             016, ``port_slack.py``
+Shift hold, clk_core to pclk  +0.581, +0.262, +0.089 ns                             016, ``port_slack.py``
+Static IR drop                0.094% VDD, 0.150% VSS (1.8 mV)                       016, sign-off
+Cell power, busy and idle     23.23 and 2.72 mW, idle 11.69% of busy                016, ``check-power``
+SRAM power                    8.26 of 29.29 mW (28%)                                016, sign-off
 ============================  ====================================================  ======================
 
-Run 008 was signed off with 0.05 ns of hold uncertainty between the two
-clocks in mode shift. With 0.2 ns of pin skew its crossing from ``pclk`` to
-``clk_core`` misses hold at the typical and fast corners, and it takes only
-0.053 ns of skew at the fast corner with ``clk_core`` the later.
+The shift hold rows include the 0.2 ns of inter-clock hold uncertainty. The
+block therefore takes 0.2 ns of skew between its two clock pins in either
+direction at every corner. Glitch power is not in the cell power figures: one
+busy window timed from the final netlist's delays read the standard cells 21%
+higher (run 015).
 
 Hand-off views
 --------------
@@ -554,5 +557,5 @@ parasitics from placement and allows a missing GDS, and the check then reports
 the views as unfit for hand-off. Without it, the target fails on a database
 that has unrouted nets or no GDS beside it.
 
-The target has run on the final database of run 008 (the ECO round's), with
+The target has run on the final database of run 016 (the ECO round's), with
 extraction and the GDS, and its check passed for every file.

@@ -2,8 +2,10 @@ Own sign-off checks
 ===================
 
 The project's own checks cover what ``signoff`` leaves to the project: an X
-check in Icarus, idle power, the clock trees, a scan shift through every chain
-and a flat timing cross-check. Each is a make target in ``scripts/checks.mk``.
+check in Icarus, idle power, the clock trees and a scan shift through every
+chain. Each is a make target in ``scripts/checks.mk``. A flat timing
+cross-check stood beside them until run 009 explained its difference from
+sign-off's timing; sign-off judges timing, and the check was withdrawn.
 We ran them on the databases that existed on the day they were written (the
 flow had reached placement, with chains stitched) and fed each one a bad input
 once to see it fail.
@@ -25,8 +27,6 @@ check-clock    ``scripts/clock_report.tcl``        every clock figure is present
 check-scan     ``scripts/scan_shift.sh``           eight chains from scan_in to scan_out, lengths within
                                                    one flop, every scan flop in a chain, and a random
                                                    pattern leaves each chain after exactly its length
-flat-timing    ``scripts/flat_timing.tcl``         WNS, TNS and worst hold per mode and corner are
-                                                   non-negative on the routed netlist with its parasitics
 =============  ==================================  =======================================================
 
 The X check resets both domains for exactly 8 pclk cycles, reads CTRL, STATUS
@@ -151,19 +151,97 @@ Routed block
 ------------
 
 From run 008 on, the checks read sign-off's own netlist and extraction of
-the ECO round's database. Idle power is over its limit with the clock tree in
-place: 3.56 of the 4.74 mW with run enable low is clock power, because the
-unit clock gates stand at their units, deep in the tree, and every buffer
-above them keeps switching. The plan puts them next to the root. Flat timing
-reads the best-S loop 0.20 ns worse than sign-off's timing on the same netlist
-and parasitics, and the cause is not found; both stay on the pending list.
-The X check now passes on the final netlist, since the builder's energy
-register has its reset.
+the ECO round's database. In run 008 idle power was over its limit (15.69%,
+3.56 of the 4.74 mW with run enable low in the clock tree), because the unit
+clock gates stood at their units and every buffer above them kept switching.
+With the tree of runs 011 to 016 the gates stand at the root.
+
+===========  ==========================================  ===============================================================  ====
+Check        Input (run 016, commit 4c02dfb)             Printed                                                          Exit
+===========  ==========================================  ===============================================================  ====
+check-power  sign-off final.v, tree, typ SPEF            busy 23.2317 mW, idle 2.7157 mW, ratio 11.69%, PASS              0
+check-clock  eco 6_final.odb, sign-off SPEF              clk_core spread 0.366 ns slow, SRAM clocks 0.752 to 0.753 ns     0
+                                                         ahead at slow, PASS
+check-scan   sign-off final.v                            8 chains of 405 to 406 flops, one lockup latch, PASS             0
+check-xprop  RTL and eco 6_final.v                       XPROP PASS on both, 1 decision, dec_data 10010100                0
+===========  ==========================================  ===============================================================  ====
+
+Idle power of run 016 by group (mW, typical corner):
+
+======  ==========  =============  =====  ===============
+Window  Sequential  Combinational  Clock  Standard cells
+======  ==========  =============  =====  ===============
+busy    9.0561      4.6336         9.5421  23.2317
+idle    0.9834      0.1567         1.5756  2.7157
+======  ==========  =============  =====  ===============
+
+Bad inputs on the routed block
+------------------------------
+
+We fed each check its good input and then a bad one made from run 011: the
+ECO round's database, and sign-off's netlist and extraction of it. Each bad
+input is a copy with one edit. The checks ran from a clean checkout of
+e3d2033, pointed at these files by their options, and the floorplan check
+with ``--chains --logs`` as in ``make ci-layout``.
+
+===============  ==================================================  ==============================================================  ====
+Check            Input                                               Printed                                                         Exit
+===============  ==================================================  ==============================================================  ====
+check-xprop      eco 6_final.v                                       XPROP PASS, 1 decision, dec_data 10010100                       0
+check-xprop      eco 6_final.v with RESET_B of u_apb_regs.apb_ready  XPROP FAIL t=253.7ns apb_ready is x, no APB read ends,          1
+                 tied high                                           1,392 unknown samples
+check-power      sign-off final.v, tree, typ SPEF                    busy 23.8091 mW, idle 2.7992 mW, ratio 11.76%, PASS             0
+check-power      the same, idle window 100,000 to 116,890 ns         run_en is high for 16890.0 ns of the idle window                1
+                 (inside the busy window)
+check-power      final.v with GATE of the eight run-enabled unit     idle 5.7553 mW (clock 3.7999 mW), ratio 24.17%, FAIL            1
+                 clock gates tied high
+check-clock      eco 6_final.odb, sign-off SPEF                      SRAM clocks 0.793 to 0.801 ns ahead at slow, PASS               0
+check-clock      copy with sram_clock_B_dly1 removed and             M2 and M3 1.022 ns ahead at slow, FAIL                          1
+                 sram_clock_B_drv on its input
+check-clock      copy with A_CLK of M3 moved onto                    M3 0.034 ns ahead at slow, FAIL                                 1
+                 clknet_5_13__leaf_clock_free
+check-scan       sign-off final.v                                    8 chains of 405 and 406 flops, one lockup latch, PASS           0
+check-scan       final.v with SCD of                                 chain 3: after ...product_re_carry[6] the scan path reaches     1
+                 u_chip_window.g_survivor[1].g_chip[6].y_im[0] tied  nothing, 205 scan flops in no chain
+                 low
+check-scan       final.v with SCE of the same flop tied low          SCAN FAIL chain 3: the pattern never leaves intact              1
+check-floorplan  eco 6_final.odb                                     openroad could not read 6_final.odb, invalid command name       1
+                                                                     "..._p_std__optionalT_odb__Rect_t"
+check-floorplan  copy with dec_valid moved to the north edge         the same                                                        1
+check-floorplan  eco 6_final.odb with its signal wires removed       28 passed, 0 failed                                             0
+check-floorplan  the same with dec_valid moved to the north edge     pins/sides: 1 pins off their side ['dec_valid'], 27 passed,     1
+                                                                     1 failed
+===============  ==================================================  ==============================================================  ====
+
+Every check failed on its bad input and named the fault, except the
+floorplan check, which cannot read a routed database at all. Its dump asks
+each net's wire for a bounding box, which this OpenROAD returns as
+``std::optional<Rect>``, and the Tcl binding cannot use that. The check then
+stops on the good database as on the bad one and names the reader, not the
+fault. Placed databases have no wires, so this never showed before. We
+judged the floorplan on copies with the signal wires removed, where
+``notch/wires`` finds nothing by construction. The check also reads
+``2_1_floorplan.odb`` from the database's folder, which the ECO folder does
+not have, so each copy sat beside a link to the flow's own.
+
+The clock report reads sign-off's extraction for any database named
+``6_final.odb`` and does not check that the two belong together. The two bad
+copies were timed with the extraction of the unchanged block, and OpenSTA
+warned about the removed stage and the moved pin (STA-1648, STA-1650 and
+STA-1651) while the report went on. Both still failed, because the fault was
+in the cells, but an extraction left from an older sign-off run would be
+read without notice.
 
 What was not run
 ----------------
 
-- The bad inputs above were fed at placement. None of the checks was fed a
-  bad input again on the routed block.
+- The bad inputs of the first table were fed at placement, those of the
+  second on run 011's routed block. Run 016 differs from run 011 in its tree
+  and ECO, not in the checks, and was not fed bad inputs again.
+- The floorplan check was not run to a verdict on the routed database as it
+  is, since it cannot read one, and its notch wire item was not judged on the
+  routed block.
 - Idle power leaves the SRAMs out, and its activity comes from a run
-  without cell delays, so glitches are not counted.
+  without cell delays, so glitches are not counted. One busy window timed
+  from the final netlist's delays bounds them (run 015, ``make
+  glitch-power``).

@@ -8,72 +8,89 @@ decides 8 bits a symbol at 11 Mbit/s. It is hardened as one flat block on IHP
 SG13G2 at 143 MHz, with four 64x64 SRAMs, in an L-shaped outline whose
 south-west quarter is left to the receive ADC.
 
-![routed block](runs/008-eco.png)
+![routed block](runs/016-eco.png)
 
-Routed block of run 008: SRAM column in the north arm with its two channels,
-correlator array at the channel mouths, TopMetal1 stripes in green.
+Routed block of run 016: SRAM column in the north arm with its two channels,
+correlator array at the channel mouths, scan flops in orange, TopMetal1
+stripes in green.
 
 ## Status
 
-Not signed off. The block is routed to GDS from committed scripts, with no
-router, DRC, LVS or antenna violation, and a whole `signoff run` has been made
-on it. The RTL and the outline are frozen at commit 9260e40 (the
-specification's Outline section gives the outline and its derivation). From
-there on, an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. Figures below are from commit 27163f1 (run 008, the ECO round's database,
-judged by the whole sign-off run recorded in `runs/signoff.csv`) unless a row
-says otherwise. Sign-off's own utilisation figure (44.3%) counts the core's
-bounding box; the rows below count the L.
+Signed off. Release 1.0: a whole `signoff run` on the ECO round's database of
+run 016 gave SIGNOFF PASS (30 groups passed) and was recorded in
+`runs/signoff.csv`, `signoff run --release` on the same database gave SIGNOFF
+PASS with `signoff/pending` empty, and the project's own checks pass. The
+database was built from commit 4c02dfb; the figures below are from that run.
+The RTL and the outline are frozen at commit 9260e40 (the specification's
+Outline section); the floorplan reads the frozen outline. Sign-off's own
+utilisation figure counts the core's bounding box; the rows below count the L.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at the slow corner (1.08 V, 125 C, maximum RC), 5% OCV | 6.993 ns, slack >= 0 | +0.003 ns, mode func (sign-off) | 008 |
-| Hold, every mode and corner | >= 0 | +0.003 ns (sign-off); shift mode was -1.89 ns before the ECO's pclk delay | 007, 008 |
-| Setup and hold uncertainty | 210 ps, 50 ps | in the SDC; sign-off's clock and port items pass | 008 |
-| Port budgets | chips 2.8, taps 3.1, run enable 3.5, decisions 2.8, APB 12.5 ns | met in sign-off's slack; port skew fails at one register (0.80 ns against 0.5) | 008 |
-| Throughput | 104 cycles a symbol | 104 (`bench_symbol_cycles`) | bench |
-| Decision latency | <= 80 cycles | 75 (`bench_decision_latency`) | bench |
-| Bit-exact to the model | every decision | every decision of ten bench runs, on RTL and on the final netlist (`gatesim`) | bench |
-| Run enable toggled during packets | decisions unchanged | passes (`test=run_enable`, two seeds) | bench |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.5% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants |
-| Starting utilisation | 52% of the L core | 51.91% drawn from the synthesised area; 59.8% of the L core after tree, repair and ECO | spec, own checks |
-| Placed cells | about 30,000 | 34,059 (sign-off count, tree, repair and ECO buffers included; 25,063 logic cells) | 008 |
-| Routing | no violation | 0 router violations, 0 antenna violations, DRC and LVS pass | 008 |
-| Static IR drop | 3% per rail | 0.14% VDD, 0.17% VSS, fed at the chip straps' crossings | 008 |
-| Idle power | <= 15% of full load | 15.69% with the clock tree and extracted parasitics, over the limit: the unit clock gates stand deep in the tree, not at its root | own checks |
-| Scan | eight chains within one flop | 8 chains of 405 and 406, shift simulation passes | own checks |
-| SRAM clocks early | 0.6 to 0.9 ns | 0.72 to 0.73 ns at the slow corner (0.37 to 0.38 ns at the fast one) | own checks |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 groups passed, `rtl` and `clocks` open in `signoff/pending` (whole run, recorded in `runs/signoff.csv`) | 008 |
+| Clock, setup at the slow corner (1.08 V, 125 C, maximum RC), 5% OCV | 6.993 ns, slack >= 0 | +0.152 ns (sign-off) | 016 |
+| Hold, every mode and corner | >= 0 | +0.074 ns (sign-off), shift with 0.2 ns of inter-clock hold uncertainty | 016 |
+| Setup and hold uncertainty | 210 ps, 50 ps | in the SDC; 0.2 ns between clk_core and pclk in shift | 016 |
+| Port budgets | chips 2.8, taps 3.1, run enable 3.5, decisions 2.8, APB 12.5 ns | met at every corner, worst tap inputs +0.715 ns setup (slow); port skew passes | 016 |
+| Register clock spread | 0.5 ns or less at the slow corner | 0.37 ns slow, 0.24 typical, 0.17 fast (SRAM branch aside) | 016 |
+| SRAM clocks early | 0.6 to 0.9 ns | 0.752 to 0.753 ns at the slow corner | 016 |
+| Throughput | 104 cycles a symbol | 104 (`bench_symbol_cycles`) | 016 |
+| Decision latency | <= 80 cycles | 75 (`bench_decision_latency`) | 016 |
+| Bit-exact to the model | every decision | every decision of ten bench runs, on RTL and on the final netlist (`gatesim`) | 016 |
+| Run enable toggled during packets | decisions unchanged | random intervals through builds, searches and tail fetches, 84 decisions a seed, RTL and netlist | 014, 016 |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.5% branches | 016 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 016 |
+| Starting utilisation | 52% of the L core | 51.86% of the frozen L from the synthesised area; 57.35% after tree, repair and ECO | 016 |
+| Placed cells | about 30,000 | 25,001 logic cells, 502,543 um2 of standard cells with tree, repair and ECO | 016 |
+| Die area | at most 1,716,040 um2 | 1,716,030 um2 (the frozen box) | 016 |
+| Routing | no violation | 0 router violations, 0 antenna violations, DRC and LVS pass | 016 |
+| Static IR drop | 3% per rail | 0.094% VDD, 0.150% VSS, fed at the chip straps' crossings | 016 |
+| Idle power | <= 15% of full load | 11.69% (2.72 of 23.23 mW, clock 1.58 mW idle) with the tree and extracted parasitics | 016 |
+| Power, workload | | 29.29 mW typical, SRAMs 8.26 mW | 016 |
+| Scan | eight chains within one flop | 8 chains of 405 and 406, shift simulation passes | 016 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, whole run and release run | 016 |
 
-Open items, each in `signoff/pending` with its figure and cause:
+Nothing is open in `signoff/pending`. Weaknesses that stay listed:
 
-- sign-off's port skew at `assembly[9][0]`, the first flop of scan chain 0,
-  0.80 ns at the slow corner against 0.5 ns (run 008);
-- sign-off's RTL comparison, which reports 111 renamed or merged registers as
-  different although the netlist is proved equal to the synthesised one and
-  passes every bench run (cause not found);
-- idle power at 15.69% of full load against 15%, with the clock tree above
-  the unit gates switching while run enable is low (own check);
-- the own flat timing cross-check, which reads 0.20 ns of setup and 0.025 ns
-  of hold worse than sign-off on the same netlist and parasitics (cause not
-  found);
-- two surviving mutants (draws 17 and 95), for which the specification states
-  no port behaviour that a test could check (`doc/verification.rst`);
-- the lead of 1,199 cycles decodes normally rather than counting an error
-  (the specification counts an error only for a `chip_first` before READY);
-- the power figures rest on activity from a run without cell delays, so
-  glitch power is left out.
+- surviving mutant draw 95 (`sample_search` is never reset), which no port
+  can show (`doc/verification.rst` gives the argument);
+- the run enable test misses a fault in which `metric_unit` and `best_select`
+  ignore run enable in 7 of 10 seeds (run 014);
+- power figures come from activity without cell delays; one busy window
+  timed from the final netlist read standard-cell power 21% higher (run 015);
+- the floorplan check cannot read a routed database (its wire query returns
+  a type the Tcl binding cannot use), so on the routed block it was judged on
+  copies with the wires removed (`runs/own_checks.rst`);
+- the clock report and the idle power check do not verify that the
+  parasitics they read belong to the database;
+- 20 of 11,291 points of sign-off's RTL comparison rest on random runs, not
+  proofs (the builder's template sums and two survivor bits).
+
+## Release 1.0
+
+Release 1.0 is the `cck_demod` hard macro of run 016: GDS, LEF, Liberty at the
+slow, typical and fast corners, gate netlist, SPEF, the integration
+constraints of both modes, the model and the testbench. It was signed off
+against the locked limits in `signoff/cck_demod.limits.toml` with `signoff`
+1.6d, in a whole run and a release run on the same database, both SIGNOFF
+PASS. Nothing is open in the pending list; the weaknesses above stay listed.
+The integration notes are in `doc/interface.rst`, section Integration.
 
 ## Required tools
 
 - `signoff` 1.6, the project's sign-off command. Only SIGNOFF PASS is signed
   off.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 platform, and the
-  IHP SG13G2 PDK in `$PDK_ROOT`. The flow reads the kit's own cell Liberty
-  (revision 0.1.4), not the platform's older copy.
+  IHP SG13G2 PDK in `$PDK_ROOT`. The flow links the kit's own cell Liberty
+  (revision 0.1.4); its repair and ECO sessions time with the platform's copy
+  (revision 0.1.3) and the RC corners that sign-off uses (run 009).
 - yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator 5, Icarus
-  Verilog, Python 3 with NumPy.
+  Verilog, Python 3.11 or later with NumPy, and PyYAML for the flow's Python.
+  `.ci/run` installs Icarus, Verilator, g++, NumPy and PyYAML when they are
+  missing; OpenROAD, yosys, OpenSTA and `signoff` must already be present.
+
+Set the environment before any target:
+
+    export FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk TMPDIR=/tmp
 
 ## Use
 
@@ -82,9 +99,12 @@ Open items, each in `signoff/pending` with its figure and cause:
 | `make ci` | the test command, run by `.ci/run`: `signoff` lock, design, bench, coverage and mutants beside the flow through placement, then `signoff --early` on the placed database and the floorplan check |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, under `build/flow` |
 | `make eco` | the scripted ECO round on the routed block (`flow/eco.tcl`), then its final report and GDS (variant `eco`, which sign-off reads) |
-| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC), with their check |
-| `make signoff` | every stage from a clean checkout, the views, the whole sign-off run and the own checks; it takes about two hours |
-| `make check-xprop`, `check-power`, `check-clock`, `check-scan`, `flat-timing` | the project's own checks |
+| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, SDC, integration SDCs), with their check |
+| `make views-commit` | copies the checked LEF, Liberty and integration SDCs into `views/`, which sign-off compares with the built ones |
+| `make signoff` | every stage from a clean checkout, the views, the whole sign-off run and the own checks; it takes about two and a half hours |
+| `make check-xprop`, `check-power`, `check-clock`, `check-scan` | the project's own checks; all but the X check on the RTL need the ECO database and a whole sign-off run |
+| `make glitch-power` | one busy window of the final netlist replayed with its delays, against the zero-delay activity |
+| `python3 scripts/port_slack.py` | worst slack of each port group at each corner and mode, from the whole sign-off run |
 | `python3 model/test_model.py` | the model's self-check |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/packets.hex`; with `--directed`, `tests/cases/survivor_ties.hex` |
 | `python3 scripts/power_sources.py` | prints the supply feed points of the sign-off configuration |
@@ -101,4 +121,5 @@ Open items, each in `signoff/pending` with its figure and cause:
 | `flow/` | ORFS configuration, SDC, the stage scripts and the ECO |
 | `scripts/` | own checks, hand-off views and the layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `views/` | the committed hand-off views, made by `make views` and `make views-commit` |
 | `runs/` | the run table, a record of each run that decided something, and the sign-off record |
