@@ -101,3 +101,61 @@ Fixes for the next run: delay stages stand at their loads, so the driver
 drives the long wire; the flow times the test pins' hold against pclk as
 well; the ECO repairs hold to 0.1 ns; timing-driven global placement is on
 (run 010).
+
+Runs 013 and 016
+----------------
+
+Run 013 (commit 1b71bb0, from synthesis, since the SDC changed) took all of
+those fixes. The tree stage balanced to 0.34 ns and the ECO round added only
+two stages on extracted wires. Its whole sign-off run passed ``slack`` (39 of
+39), ``clocks``, ``rtl`` and every group it reached but ``electrical``: the
+builder had left ``clkbuf_0_clock_pclk`` driving 16 buffers against the
+kit's fanout limit of 8. Its DRC was stopped once the cause was known. Run 016
+(commit 4c02dfb) is run 013's routed database with the ECO round rerun from
+its start, which now splits such a root into groups of eight before it
+balances. Its whole sign-off run gave SIGNOFF PASS.
+
+Tree of run 016, on sign-off's extraction (``make check-clock``), with the
+clock power of the project's idle power check at the typical corner:
+
+======  ==============  ==============  ===============  ========  =====
+Corner  clk_core mean   Spread, SRAM    Spread with the  pclk      Lead
+        insertion (ns)  aside (ns)      SRAM branch      mean      SRAM
+======  ==============  ==============  ===============  ========  =====
+slow    2.309           0.366           0.900            2.335     0.752
+typ     1.449           0.241           0.583            1.468     0.477
+fast    0.964           0.167           0.401            0.992     0.325
+======  ==============  ==============  ===============  ========  =====
+
+- 1,197 cells drive clock nets, at most 15 from a clock port to a register
+  (run 011: 1,286 and 22; run 008's tree had 128 ``buf_16`` delay buffers).
+- Clock power 9.54 mW busy and 1.58 mW idle (run 011: 9.99 and 1.64; run
+  008: 16.26 and 3.56).
+- The gating check from the run-enable copies to the unit gates, which see
+  their clock about 2 ns before the copies do, has +3.549 ns of slack at the
+  slow corner on sign-off's extraction (template memory, the worst of nine;
+  sequencer +3.866 ns).
+- The SRAM branch has two delay stages a side; the balance added 61 stages
+  at the tree stage and two in the ECO round, and the ECO round two fanout
+  buffers on pclk's root. No other buffer went onto a clock branch after the
+  tree.
+
+Before and after, whole sign-off runs:
+
+===================  ===========  ===========  ===========
+Figure               Run 008      Run 011      Run 016
+===================  ===========  ===========  ===========
+Setup (ns)           +0.003       +0.178       +0.152
+Hold (ns)            +0.003       -0.110       +0.074
+Port skew            0.80 ns      pass         pass
+rtl                  111 differ   pass         pass
+Idle power           15.69%       11.76%       11.69%
+Power, workload      35.7 mW      29.8 mW      29.3 mW
+Cell area (um2)      532,924      506,740      502,543
+Wire length (um)     1,566,685    1,498,200    1,467,950
+Verdict              OPEN         FAIL         PASS
+===================  ===========  ===========  ===========
+
+Not checked: the spread with the SRAM branch is measured from each SRAM pin
+to the latest register, not judged against a limit; the trials on run 008's
+placement used the kit's Liberty, the later runs sign-off's views.

@@ -29,6 +29,21 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 sign-off run                              (shift)
 008   27163f1   GDS after ECO,      +0.003     0          +0.003    0         0    532,924      ``008-eco.rst``
                 whole sign-off run
+009   27163f1   timing analysis     +0.0034    (path)     +0.0032                          ``009-flow-timing.rst``
+                of run 008
+010   5b76fcc   placement           -0.025     -0.055     -0.702                   454,032      ``010-flow-settings.rst``
+                (settings trials)
+011   fd7e604   GDS after ECO,      +0.178                -0.110    0         0    506,740      ``011-clock-tree.rst``
+                whole sign-off run
+012   1138bd1   GDS after ECO,      +0.222                -0.092    0         -                 ``011-clock-tree.rst``
+                slack and clocks
+013   1b71bb0   GDS after ECO,      pass                  pass      0         -                 ``011-clock-tree.rst``
+                sign-off to LVS
+014   e3d2033   bench and gatesim                                                               ``014-run-enable.rst``
+015   e3d2033   glitch power                                                                    ``015-glitch-power.rst``
+016   4c02dfb   GDS after ECO,      +0.152     0          +0.074    0         0    502,543      ``011-clock-tree.rst``
+                whole sign-off run,
+                release run
 
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
