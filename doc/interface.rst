@@ -298,6 +298,20 @@ The west pins sit at the height of the lower SRAM channel, where their port
 registers are. The ``run_en`` source is across the die, and its budget of
 3.5 ns allows for that.
 
+Each signal pin in the LEF carries its antenna areas: ``ANTENNAGATEAREA``, the
+gate area of the cells that the pin's net reaches inside the block, and
+``ANTENNADIFFAREA``, the diffusion area of the cell that drives an output pin
+and of any diode on the pin's net. They are summed from the cells' own values
+in the kit's cell LEF, so the chip's antenna check counts the gates behind
+each pin against the chip's wire into it. The block's own wire from the pin to
+those cells is not given (the LEF has no ``ANTENNAPARTIALMETALAREA``), so the
+chip's check leaves that wire out of each pin's ratio; the block's own antenna
+check counted it alone.
+``apb_wdata[31:3]`` reach no cell (CTRL takes bits 2 to 0 and ABORT bit 0),
+so their pins carry no antenna area; ``make views`` lists them and its check
+accepts a missing gate area only on an input that no cell of the netlist
+reads.
+
 Supply
 ~~~~~~
 

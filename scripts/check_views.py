@@ -205,7 +205,7 @@ def read_lef(path, unit):
             elif key == "ORIGIN" and (float(words[1]), float(words[2])) != (0.0, 0.0):
                 raise ValueError(f"line {number}: origin is not 0 0")
             elif key == "PIN":
-                pin = {"use": "SIGNAL", "shapes": []}
+                pin = {"use": "SIGNAL", "shapes": [], "direction": None, "antenna": {}}
                 macro["pins"][words[1]] = pin
                 state = "pin"
             elif key == "OBS":
@@ -227,7 +227,13 @@ def read_lef(path, unit):
                 state = "pin"
             elif key == "END":
                 state = "macro"
-            elif key not in ("DIRECTION", "SHAPE"):
+            elif key == "DIRECTION":
+                pin["direction"] = words[1]
+            elif key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and state == "pin":
+                if words[2] != ";" or key in pin["antenna"]:
+                    raise ValueError(f"line {number}: {raw.strip()}")
+                pin["antenna"][key] = float(words[1])
+            elif key != "SHAPE":
                 raise ValueError(f"line {number}: {raw.strip()}")
         elif state == "obs":
             if key == "LAYER":
@@ -245,7 +251,9 @@ def read_lef(path, unit):
 
 
 def netlist_ports(path):
-    ports, in_module, instances = {}, False, {}
+    """The top module's ports, its instance count by master, and the ports
+    that some instance pin connects to."""
+    ports, in_module, instances, connected = {}, False, {}, set()
     for raw in path.read_text().splitlines():
         if re.match(rf"^module {DESIGN}\b", raw):
             in_module = True
@@ -264,7 +272,9 @@ def netlist_ports(path):
             found = re.match(r"^\s*(\w+)\s+\S+\s*\(", raw)
             if found:
                 instances[found.group(1)] = instances.get(found.group(1), 0) + 1
-    return ports, instances
+            for found in re.finditer(r"\.\w+\(\s*([^()\s]+)\s*\)", raw):
+                connected.add(found.group(1))
+    return ports, instances, {port for port in ports if port in connected}
 
 
 def main():
@@ -297,10 +307,10 @@ def main():
     notch = [cell for cell in cells(xs, ys) if not inside(die, (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)]
 
     # NETLIST
-    ports, instances = {}, {}
+    ports, instances, connected = {}, {}, set()
     name = f"{DESIGN}.v"
     if present[name]:
-        ports, instances = netlist_ports(views / name)
+        ports, instances, connected = netlist_ports(views / name)
         problems = []
         if not ports:
             problems.append(f"no ports found in module {DESIGN}")
@@ -399,6 +409,22 @@ def main():
             if ports and signals != set(ports):
                 problems.append(f"pins not in the netlist: {sorted(signals - set(ports))[:10]}, "
                                 f"ports not in the LEF: {sorted(set(ports) - signals)[:10]}")
+            # antenna areas, so that the chip's antenna check sees the gates behind each pin
+            # an input that no cell of the netlist reads has no gate behind it
+            inputs = [pin_name for pin_name in signals if macro["pins"][pin_name]["direction"] == "INPUT"]
+            unread = sorted(pin_name for pin_name in inputs if ports and pin_name not in connected)
+            no_gate = sorted(pin_name for pin_name in inputs if pin_name not in unread
+                             and not macro["pins"][pin_name]["antenna"].get("ANTENNAGATEAREA", 0) > 0)
+            gate_unread = sorted(pin_name for pin_name in unread if "ANTENNAGATEAREA" in macro["pins"][pin_name]["antenna"])
+            if gate_unread:
+                problems.append(f"{len(gate_unread)} inputs that no cell reads have a gate area: {' '.join(gate_unread[:10])}")
+            no_diff = sorted(pin_name for pin_name in signals if macro["pins"][pin_name]["direction"] == "OUTPUT"
+                             and not macro["pins"][pin_name]["antenna"].get("ANTENNADIFFAREA", 0) > 0)
+            if no_gate:
+                problems.append(f"{len(no_gate)} input pins without ANTENNAGATEAREA: {' '.join(no_gate[:10])}")
+            if no_diff:
+                problems.append(f"{len(no_diff)} output pins without ANTENNADIFFAREA: {' '.join(no_diff[:10])}")
+            gates = [macro["pins"][pin_name]["antenna"].get("ANTENNAGATEAREA", 0) for pin_name in signals]
             layers = {}
             for pin_name in signals:
                 for layer in {layer for layer, _ in macro["pins"][pin_name]["shapes"]}:
@@ -408,7 +434,9 @@ def main():
                       f"outline and read back clean, {obstructions} obstructions on {'-'.join([obstructed[0], obstructed[-1]]) if obstructed else 'no layer'} "
                       f"({len(obstructed)} layers, the block uses {len(wanted)}), none in the notch, {CHIP_LAYER} free, "
                       f"{len(signals)} signal pins ({', '.join(f'{k} {v}' for k, v in sorted(layers.items()))}) "
-                      f"equal the netlist's ports, supplies {' '.join(sorted(supplies))} on {SUPPLY_LAYER}")
+                      f"equal the netlist's ports, each with its antenna area (gate area up to {max(gates, default=0):.4f} um2) "
+                      f"but {len(unread)} inputs that no cell reads, "
+                      f"supplies {' '.join(sorted(supplies))} on {SUPPLY_LAYER}")
         report.line(name, problems, detail)
     else:
         report.line(name, ["missing or empty"], "")

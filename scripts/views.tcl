@@ -55,6 +55,14 @@ proc prepend {path line} {
   close $handle
 }
 
+# a nested dictionary's value, 0 where a key is missing
+proc dict_value {dictionary args} {
+  if {[dict exists $dictionary {*}$args]} {
+    return [dict get $dictionary {*}$args]
+  }
+  return 0
+}
+
 proc microns {value} {
   set text [format %.3f [expr {$value / 1000.0}]]
   return [regsub {\.?0+$} $text ""]
@@ -130,6 +138,72 @@ if {$step eq "layout"} {
     }
   }
   puts "views: $removed floorplan obstructions removed, [llength [$block getObstructions]] system obstructions left to clipping"
+
+  # antenna areas of the signal pins
+  # The abstract carries none, so a chip's antenna check would count no gate
+  # behind a pin and pass a long wire into it. Each pin gets the gate area of
+  # the cell inputs on its net (ANTENNAGATEAREA) and the diffusion area of its
+  # drivers and diodes (ANTENNADIFFAREA), summed from the cells' own values in
+  # the platform's cell LEF, which the database was built with. The block's own
+  # wire from the pin to those cells is not given (no ANTENNAPARTIALMETALAREA):
+  # the block's antenna check covers it, with the pin as a sink.
+  set cell_lef $platform/lef/sg13g2_stdcell.lef
+  set handle [open $cell_lef]
+  set cell_areas [dict create]
+  set macro ""
+  set pin ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+      dict set cell_areas $macro $pin $kind [expr {[dict_value $cell_areas $macro $pin $kind] + $value}]
+    }
+  }
+  close $handle
+  if {[dict size $cell_areas] < 50} {
+    error "views: only [dict size $cell_areas] cells with antenna areas read from $cell_lef"
+  }
+  set pin_antenna [dict create]
+  set unconnected {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      error "views: pin [$bterm getName] has no net"
+    }
+    set gate 0
+    set diff 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set cell [$master getName]
+      set mterm [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        error "views: pin [$bterm getName] reaches the macro pin $cell/$mterm directly; its antenna areas are not known"
+      }
+      if {![dict exists $cell_areas $cell $mterm]} {
+        error "views: pin [$bterm getName] reaches $cell/$mterm, which has no antenna area in $cell_lef"
+      }
+      set gate [expr {$gate + [dict_value $cell_areas $cell $mterm GATE]}]
+      set diff [expr {$diff + [dict_value $cell_areas $cell $mterm DIFF]}]
+    }
+    if {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 0} {
+      # an input that the block does not read has neither area
+      lappend unconnected [$bterm getName]
+    } elseif {[$bterm getIoType] eq "INPUT" && $gate <= 0} {
+      error "views: input pin [$bterm getName] reaches no gate"
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && $diff <= 0} {
+      error "views: output pin [$bterm getName] has no driver with a diffusion area"
+    }
+    dict set pin_antenna [$bterm getName] [list $gate $diff]
+  }
+  puts "views: antenna areas for [expr {[dict size $pin_antenna] - [llength $unconnected]}] signal pins from $cell_lef,\
+    none for [llength $unconnected] inputs that no cell reads: [lsort -dictionary $unconnected]"
   set raw $out/$design.abstract.lef
   write_abstract_lef $raw
 
@@ -143,7 +217,29 @@ if {$step eq "layout"} {
   set seen_obs 0
   set kept 0
   set clipped 0
+  set lef_pin ""
+  set annotated 0
   foreach line $lines {
+    if {!$in_obs && [regexp {^\s*PIN\s+(\S+)\s*$} $line -> lef_pin]} {
+    } elseif {!$in_obs && $lef_pin ne "" && [regexp {^\s*USE\s+SIGNAL\s*;\s*$} $line]} {
+      if {![dict exists $pin_antenna $lef_pin]} {
+        error "views: the abstract's pin $lef_pin is not a signal pin of the database"
+      }
+      lassign [dict get $pin_antenna $lef_pin] gate diff
+      lappend lef $line
+      if {$gate > 0} {
+        lappend lef [format "    ANTENNAGATEAREA %.4f ;" $gate]
+      }
+      if {$diff > 0} {
+        lappend lef [format "    ANTENNADIFFAREA %.4f ;" $diff]
+      }
+      incr annotated
+      set lef_pin ""
+      continue
+    }
+    if {[regexp {^\s*ANTENNA} $line]} {
+      error "views: the abstract already has antenna lines: $line"
+    }
     if {!$in_obs && [regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
       set seen_obs 1
@@ -183,6 +279,9 @@ if {$step eq "layout"} {
       set seen_obs 1
     }
     lappend lef $line
+  }
+  if {$annotated != [dict size $pin_antenna]} {
+    error "views: antenna areas written for $annotated pins of [dict size $pin_antenna]"
   }
   set handle [open $out/$design.lef w]
   puts -nonewline $handle [join [concat [list "# $generator"] $lef] \n]
