@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/cck_demod.toml
 include scripts/checks.mk
 include scripts/views.mk
 
-.PHONY: synth floorplan place cts route gds eco check-floorplan ci ci-function ci-layout
+.PHONY: synth floorplan place cts route gds eco check-floorplan check-floorplan-final ci ci-function ci-layout
 
 # FLOW
 synth:
@@ -51,6 +51,11 @@ eco: gds
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --work $(WORK_HOME) --chains
 
+# The same check on the ECO round's routed database, wires in the notch included.
+check-floorplan-final:
+	$(PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb \
+		--floorplan-odb $(RESULTS)/2_1_floorplan.odb --work $(WORK_HOME) --chains
+
 # The function checks run beside the flow, which takes NUM_CORES threads.
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-layout
@@ -71,6 +76,6 @@ signoff: eco
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
-	$(MAKE) --no-print-directory -k check-clock check-xprop check-power check-scan \
+	$(MAKE) --no-print-directory -k check-clock check-xprop check-power check-scan check-floorplan-final \
 		XPROP_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status

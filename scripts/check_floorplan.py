@@ -50,8 +50,16 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] { puts "wire [$net getName] [box $shape]" }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { puts "wire [$net getName] [box [$wire getBBox]]" }
+}
+# Signal wires are read from a DEF of the database: this OpenROAD returns a
+# wire's bounding box as std::optional<Rect>, which the Tcl binding cannot use.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { incr routed }
+}
+puts "routed $routed"
+if {$routed} {
+  write_def $::env(CHECK_DEF)
 }
 
 # scan paths: each scan input and what its net and each flop's Q reach
@@ -99,23 +107,92 @@ class Report:
             self.failed += 1
 
 
+def def_wires(path):
+    """One record a routed segment, via or patch of each signal net in a DEF's
+    NETS section: net name and the shape's box in microns (segments by their
+    centre lines). Any statement that is not understood stops the check."""
+    text = path.read_text()
+    unit = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not unit or not section:
+        sys.exit(f"check_floorplan.py: no units or NETS section in {path}")
+    scale = float(unit.group(1))
+    records, nets = [], 0
+    for statement in section.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            sys.exit(f"check_floorplan.py: unparsed NETS statement in {path}: {statement[:200]}")
+        nets += 1
+        name = words[1].replace("\\", "")
+        i, last, in_route = 2, None, False
+        while i < len(words):
+            word = words[i]
+            if word == "+":
+                in_route = words[i + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+                i += 2 if in_route else 1
+                if in_route:
+                    i += 1  # layer
+                    last = None
+                continue
+            if word == "NEW":
+                i += 2
+                last = None
+                continue
+            if not in_route:
+                i += 1
+                continue
+            if word == "(":
+                close = words.index(")", i)
+                values = words[i + 1:close]
+                if len(values) not in (2, 3):
+                    sys.exit(f"check_floorplan.py: unparsed point in {path}, net {name}: {values}")
+                x = last[0] if values[0] == "*" else float(values[0])
+                y = last[1] if values[1] == "*" else float(values[1])
+                if last is not None:
+                    records.append([name, min(x, last[0]) / scale, min(y, last[1]) / scale,
+                                    max(x, last[0]) / scale, max(y, last[1]) / scale])
+                else:
+                    records.append([name, x / scale, y / scale, x / scale, y / scale])
+                last = (x, y)
+                i = close + 1
+            elif word == "RECT":
+                values = [float(v) for v in words[i + 2:i + 6]]
+                if words[i + 1] != "(" or words[i + 6] != ")" or last is None:
+                    sys.exit(f"check_floorplan.py: unparsed RECT in {path}, net {name}")
+                records.append([name, (last[0] + values[0]) / scale, (last[1] + values[1]) / scale,
+                                (last[0] + values[2]) / scale, (last[1] + values[3]) / scale])
+                i += 7
+            elif word in ("TAPER", "VIRTUAL", "MASK") or re.match(r"^[A-Za-z_]\w*$", word) or word.isdigit():
+                # a via name, a width, a taper or a mask at the last point
+                i += 2 if word in ("TAPERRULE", "STYLE", "MASK") else 1
+            else:
+                sys.exit(f"check_floorplan.py: unparsed word {word!r} in {path}, net {name}")
+    if nets != int(section.group(1)):
+        sys.exit(f"check_floorplan.py: {nets} nets read of {section.group(1)} in {path}")
+    return records
+
+
 def dump(odb, legal=False):
-    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(DUMP)
-    env = {**os.environ, "CHECK_ODB": str(odb)}
-    if legal:
-        env["CHECK_LEGAL"] = "1"
-    result = subprocess.run(["openroad", "-no_init", "-exit", script.name],
-                            capture_output=True, text=True, env=env, timeout=1800)
-    Path(script.name).unlink()
-    if result.returncode != 0 or "\ndie " not in "\n" + result.stdout:
-        sys.exit(f"check_floorplan.py: openroad could not read {odb}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
-    records = {}
-    for line in result.stdout.splitlines():
-        word, _, rest = line.partition(" ")
-        if word in ("die", "core", "layers", "row", "inst", "pin", "obstruction", "wire", "scan",
-                    "port_net", "clock_step", "legal", "grid"):
-            records.setdefault(word, []).append(rest.replace("\\", "").split())
+    with tempfile.TemporaryDirectory() as scratch:
+        script = Path(scratch) / "dump.tcl"
+        script.write_text(DUMP)
+        env = {**os.environ, "CHECK_ODB": str(odb), "CHECK_DEF": str(Path(scratch) / "routed.def")}
+        if legal:
+            env["CHECK_LEGAL"] = "1"
+        result = subprocess.run(["openroad", "-no_init", "-exit", str(script)],
+                                capture_output=True, text=True, env=env, timeout=1800)
+        if result.returncode != 0 or "\ndie " not in "\n" + result.stdout or "\nrouted " not in result.stdout:
+            sys.exit(f"check_floorplan.py: openroad could not read {odb}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+        records = {}
+        for line in result.stdout.splitlines():
+            word, _, rest = line.partition(" ")
+            if word in ("die", "core", "layers", "row", "inst", "pin", "obstruction", "wire", "scan",
+                        "port_net", "clock_step", "legal", "grid", "routed"):
+                records.setdefault(word, []).append(rest.replace("\\", "").split())
+        if int(records["routed"][0][0]):
+            records.setdefault("wire", []).extend(def_wires(Path(scratch) / "routed.def"))
     return records, result.stdout
 
 
@@ -149,6 +226,8 @@ def main():
     parser.add_argument("--work", required=True, help="the flow's WORK_HOME")
     parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
     parser.add_argument("--logs", action="store_true", help="also check the flow's logs and legality")
+    parser.add_argument("--floorplan-odb", help="the floorplan's database, for the utilization "
+                        "(default: 2_1_floorplan.odb beside --odb)")
     args = parser.parse_args()
     report = Report()
     odb = Path(args.odb)
@@ -169,7 +248,7 @@ def main():
         return 1
 
     # UTILIZATION AT FLOORPLAN
-    floorplan_odb = odb.parent / "2_1_floorplan.odb"
+    floorplan_odb = Path(args.floorplan_odb) if args.floorplan_odb else odb.parent / "2_1_floorplan.odb"
     records, _ = dump(floorplan_odb)
     used = sum(float(r[-1]) for r in records.get("inst", []))
     utilization = 100 * used / core_area
@@ -192,7 +271,9 @@ def main():
     inside = [r for r in records.get("row", []) if overlaps([float(v) for v in r], notch)]
     report.item("notch/rows", not inside, f"{len(inside)} in the notch")
     inside = sorted({r[0] for r in records.get("wire", []) if overlaps([float(v) for v in r[1:5]], notch)})
-    report.item("notch/wires", not inside, f"{len(inside)} nets in the notch {inside[:3]}")
+    report.item("notch/wires", not inside, f"{len(inside)} nets in the notch {inside[:3]}, "
+                f"{len(records.get('wire', []))} wire shapes read, of the supply nets and of "
+                f"{records['routed'][0][0]} routed signal nets")
     covered = {r[0] for r in records.get("obstruction", [])
                if [float(v) for v in r[1:5]][:2] <= list(notch[:2]) and [float(v) for v in r[3:5]] >= list(notch[2:])}
     wanted = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}

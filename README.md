@@ -103,6 +103,7 @@ Set the environment before any target:
 | `make views-commit` | copies the checked LEF, Liberty and integration SDCs into `views/`, which sign-off compares with the built ones |
 | `make signoff` | every stage from a clean checkout, the views, the whole sign-off run and the own checks; it takes about two and a half hours |
 | `make check-xprop`, `check-power`, `check-clock`, `check-scan` | the project's own checks; all but the X check on the RTL need the ECO database and a whole sign-off run |
+| `make check-floorplan`, `check-floorplan-final` | the floorplan check (outline, notch keep-out, SRAM column, pins, layers, scan chains) on the placed database, and on the ECO round's routed one with its wires |
 | `make glitch-power` | one busy window of the final netlist replayed with its delays, against the zero-delay activity |
 | `python3 scripts/port_slack.py` | worst slack of each port group at each corner and mode, from the whole sign-off run |
 | `python3 model/test_model.py` | the model's self-check |
