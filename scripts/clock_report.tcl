@@ -213,7 +213,13 @@ foreach corner $corners {
   }
   set figures [dict create]
   set handle [open $log]
+  set spef_warnings {}
   foreach line [split [read $handle] \n] {
+    # The parasitics must belong to the database: the reader warns of each
+    # instance, pin or net of the SPEF that the database does not have.
+    if {[regexp {\.spef line \d+} $line]} {
+      lappend spef_warnings $line
+    }
     if {[regexp {^FIGURE (\S+) (\S+)$} $line -> name value]} {
       dict set figures $name $value
     } elseif {[regexp {^PARASITICS } $line]} {
@@ -221,6 +227,9 @@ foreach corner $corners {
     }
   }
   close $handle
+  if {[llength $spef_warnings]} {
+    fail "$corner: the parasitics do not match the database, [llength $spef_warnings] reader warnings, first: [lindex $spef_warnings 0] (log: $log)"
+  }
 
   # figures each corner must give
   set wanted {srams tree_cells tree_levels core_area_um2 cell_area_um2 macro_area_um2 utilization_pct}

@@ -142,6 +142,12 @@ def cell_power(netlist, saif, tree, spef, work, label):
     text = run(["sta", "-no_init", "-exit", "tests/power/window_power.tcl"], log, env=env)
     if "POWER ERROR" in text or re.search(r"^Error", text, re.M):
         raise CheckError(f"sta reported an error (log: {log})")
+    # The parasitics must belong to the netlist: the reader warns of each
+    # instance, pin or net of the SPEF that the netlist does not have.
+    mismatch = re.findall(r"^.*\.spef line \d+.*$", text, re.M)
+    if mismatch:
+        raise CheckError(f"the parasitics do not match the netlist, {len(mismatch)} reader warnings, "
+                         f"first: {mismatch[0]} (log: {log})")
     rows = {}
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
