@@ -464,8 +464,8 @@ SRAM power                    8.26 of 29.29 mW (28%)                            
 The shift hold rows include the 0.2 ns of inter-clock hold uncertainty. The
 block therefore takes 0.2 ns of skew between its two clock pins in either
 direction at every corner. Glitch power is not in the cell power figures: one
-busy window timed from the final netlist's delays read the standard cells 21%
-higher (run 015).
+busy window timed from the final netlist's delays read the standard cells
+21.3% higher (28.62 against 34.71 mW, run 017).
 
 Hand-off views
 --------------

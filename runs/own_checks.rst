@@ -168,12 +168,12 @@ check-xprop  RTL and eco 6_final.v                       XPROP PASS on both, 1 d
 
 Idle power of run 016 by group (mW, typical corner):
 
-======  ==========  =============  =====  ===============
-Window  Sequential  Combinational  Clock  Standard cells
-======  ==========  =============  =====  ===============
+======  ==========  =============  ======  ===============
+Window  Sequential  Combinational  Clock   Standard cells
+======  ==========  =============  ======  ===============
 busy    9.0561      4.6336         9.5421  23.2317
 idle    0.9834      0.1567         1.5756  2.7157
-======  ==========  =============  =====  ===============
+======  ==========  =============  ======  ===============
 
 Bad inputs on the routed block
 ------------------------------
@@ -230,18 +230,65 @@ copies were timed with the extraction of the unchanged block, and OpenSTA
 warned about the removed stage and the moved pin (STA-1648, STA-1650 and
 STA-1651) while the report went on. Both still failed, because the fault was
 in the cells, but an extraction left from an older sign-off run would be
-read without notice.
+read without notice. Both the clock report and the idle power check now fail
+on those warnings (next section).
+
+Bad inputs on the routed block of run 017
+-----------------------------------------
+
+The floorplan check now reads a routed database: it takes the signal wires
+from a DEF that its OpenROAD session writes of the database, instead of the
+wire bounding box that the Tcl binding cannot use, and it takes the
+floorplan's database by ``--floorplan-odb``. The clock report and the idle
+power check now fail on any warning of the SPEF reader, which names each
+instance, pin or net of the parasitics that the database does not have. The
+views check now asks every input pin that a cell reads for a gate area and
+every output pin for a diffusion area. Each was fed run 017's ECO database
+(``make check-floorplan-final``, the views of ``make views``, sign-off's
+netlist and extraction) and then a copy with one edit, from commit 0f1f12a
+and the commit after it. The idle power check's bad input was fed to its
+power step alone, with the activity of the idle window that ``make signoff``
+had recorded.
+
+===============  ==================================================  ==============================================================  ====
+Check            Input                                               Printed                                                         Exit
+===============  ==================================================  ==============================================================  ====
+check-floorplan  eco 6_final.odb (``make check-floorplan-final``)    23 passed, 0 failed; notch/wires: 0 nets in the notch,          0
+                                                                     724,377 wire shapes read, of the supply nets and of 33,382
+                                                                     routed signal nets
+check-floorplan  copy with the wire of ``dec_data[0]`` replaced by   notch/wires: 1 nets in the notch ['dec_data[0]'], 22 passed,    1
+                 a Metal2 segment from (100, 100) to (200, 100) um   1 failed
+check_views      ``make views`` of eco 6_final.odb                   cck_demod.lef: 148 signal pins ... each with its antenna area   0
+                                                                     (gate area up to 1.4508 um2) but 29 inputs that no cell reads;
+                                                                     PASS
+check_views      the same views, ``ANTENNAGATEAREA`` of              FAIL cck_demod.lef: 1 input pins without ANTENNAGATEAREA:       1
+                 ``chip_i[0]`` removed                               chip_i[0]
+check_views      the same views with the LEF of run 016, which has   FAIL cck_demod.lef: 67 input pins without ANTENNAGATEAREA ...;  1
+                 no antenna areas                                    52 output pins without ANTENNADIFFAREA ...
+check-clock      copy with ``clkbuf_4_13__f_u_template_builder.``    FAIL: slow: the parasitics do not match the database, 36        1
+                 ``tail_clk`` removed and its loads on its input,    reader warnings, first: [WARNING STA-1650] ... net
+                 sign-off's SPEF of the unchanged block              clknet_4_13__leaf_u_template_builder.tail_clk not found
+check-power      the idle window's SAIF on sign-off's netlist with   standard cells 2.7157 mW                                        0
+                 sign-off's typical SPEF (``cell_power`` of
+                 ``scripts/idle_power.py``)
+check-power      the same with the flow's SPEF of the block before   the parasitics do not match the netlist, 506 reader warnings,   1
+                 the ECO round                                       first: Warning 1651: ... clock_delay_41_cell not connected to
+                                                                     net clock_regs_1
+===============  ==================================================  ==============================================================  ====
 
 What was not run
 ----------------
 
 - The bad inputs of the first table were fed at placement, those of the
   second on run 011's routed block. Run 016 differs from run 011 in its tree
-  and ECO, not in the checks, and was not fed bad inputs again.
-- The floorplan check was not run to a verdict on the routed database as it
-  is, since it cannot read one, and its notch wire item was not judged on the
-  routed block.
+  and ECO, not in the checks. On run 017 (run 016 rebuilt) only the checks
+  that changed were fed bad inputs again: the floorplan check, the views
+  check, the clock report and the idle power check's parasitics; the X,
+  power and scan checks' faults of the second table were not repeated.
+- The floorplan check's ``notch/wires`` item reads each routed segment by its
+  centre line, so a wire whose centre lies on the notch's edge and whose
+  half-width lies inside it is not found.
 - Idle power leaves the SRAMs out, and its activity comes from a run
   without cell delays, so glitches are not counted. One busy window timed
-  from the final netlist's delays bounds them (run 015, ``make
+  from the final netlist's delays bounds them (runs 015 and 017, ``make
   glitch-power``).

@@ -10,7 +10,7 @@ area; the SRAMs add 201,957 um2.
 Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DRC  Cells, um2   Record
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 001   f5ba982   synthesis                                                          24,259       ``001-first-synthesis.rst``
-002   f5ba982   placement           -1.465     -114.5                                30,189       ``002-first-placement.rst``
+002   f5ba982   placement           -1.465     -114.5                                30,189     ``002-first-placement.rst``
 003   4f0caf6   placement           -0.097     -0.31      -0.714              -    31,036,      ``003-placement-timing.rst``
                                                           (ideal)                    451,127
 004   4f0caf6   global route        -0.01      -0.02      +0.05     1,334     -    516,151      ``004-first-global-route.rst``
@@ -29,7 +29,7 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 sign-off run                              (shift)
 008   27163f1   GDS after ECO,      +0.003     0          +0.003    0         0    532,924      ``008-eco.rst``
                 whole sign-off run
-009   27163f1   timing analysis     +0.0034    (path)     +0.0032                          ``009-flow-timing.rst``
+009   27163f1   timing analysis     +0.0034    (path)     +0.0032                               ``009-flow-timing.rst``
                 of run 008
 010   5b76fcc   placement           -0.025     -0.055     -0.702                   454,032      ``010-flow-settings.rst``
                 (settings trials)
@@ -42,8 +42,11 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
 014   e3d2033   bench and gatesim                                                               ``014-run-enable.rst``
 015   e3d2033   glitch power                                                                    ``015-glitch-power.rst``
 016   4c02dfb   GDS after ECO,      +0.152     0          +0.074    0         0    502,543      ``011-clock-tree.rst``
-                whole sign-off run,
-                release run
+                whole sign-off run
+017   8f4d3db   clean rebuild to    +0.152     0          +0.074    0         0    502,543      ``017-release.rst``
+                sign-off (run 016
+                repeated), release
+                run, glitch power
 
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 

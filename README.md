@@ -16,11 +16,17 @@ stripes in green.
 
 ## Status
 
-Signed off. Release 1.0: a whole `signoff run` on the ECO round's database of
-run 016 gave SIGNOFF PASS (30 groups passed) and was recorded in
-`runs/signoff.csv`, `signoff run --release` on the same database gave SIGNOFF
-PASS with `signoff/pending` empty, and the project's own checks pass. The
-database was built from commit 4c02dfb; the figures below are from that run.
+Signed off; release 1.0 is tagged `v1.0`. The block was built from commit
+4c02dfb as run 016, whose whole `signoff run` gave SIGNOFF PASS (30 groups
+passed) and was recorded in `runs/signoff.csv`. Run 017 rebuilt it with `make
+signoff` from a clean clone of commit 8f4d3db, whose flow inputs are run
+016's, in 113 minutes on 8 threads: the same database (the views built from
+it equal the committed ones byte for byte), SIGNOFF PASS with every recorded
+figure within the record's rounding, and the own checks passing with the same
+figures. `signoff run --release` on run 017's database, at commit 5c65db7,
+gave SIGNOFF PASS with `signoff/pending` empty (31 groups passed, the lock
+compared). The figures below are from run 016 and hold for run 017
+(`runs/017-release.rst`).
 The RTL and the outline are frozen at commit 9260e40 (the specification's
 Outline section); the floorplan reads the frozen outline. Sign-off's own
 utilisation figure counts the core's bounding box; the rows below count the L.
@@ -47,7 +53,7 @@ utilisation figure counts the core's bounding box; the rows below count the L.
 | Idle power | <= 15% of full load | 11.69% (2.72 of 23.23 mW, clock 1.58 mW idle) with the tree and extracted parasitics | 016 |
 | Power, workload | | 29.29 mW typical, SRAMs 8.26 mW | 016 |
 | Scan | eight chains within one flop | 8 chains of 405 and 406, shift simulation passes | 016 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, whole run and release run | 016 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: whole runs (016, and 017 from a clean clone), release run (017) | 016, 017 |
 
 Nothing is open in `signoff/pending`. Weaknesses that stay listed:
 
@@ -56,24 +62,30 @@ Nothing is open in `signoff/pending`. Weaknesses that stay listed:
 - the run enable test misses a fault in which `metric_unit` and `best_select`
   ignore run enable in 7 of 10 seeds (run 014);
 - power figures come from activity without cell delays; one busy window
-  timed from the final netlist read standard-cell power 21% higher (run 015);
-- the floorplan check cannot read a routed database (its wire query returns
-  a type the Tcl binding cannot use), so on the routed block it was judged on
-  copies with the wires removed (`runs/own_checks.rst`);
-- the clock report and the idle power check do not verify that the
-  parasitics they read belong to the database;
+  timed from the final netlist read standard-cell power 21.3% higher
+  (combinational +65.4%, run 017), and the idle window was not timed so;
+- the floorplan check reads each routed segment by its centre line, so a
+  wire whose half-width alone enters the notch is not found;
+- the LEF gives each pin's gate and diffusion areas but not the block's own
+  wire to them (no partial metal areas), so the chip's antenna check leaves
+  that wire out;
 - 20 of 11,291 points of sign-off's RTL comparison rest on random runs, not
   proofs (the builder's template sums and two survivor bits).
 
 ## Release 1.0
 
-Release 1.0 is the `cck_demod` hard macro of run 016: GDS, LEF, Liberty at the
+Release 1.0 (tag `v1.0`) is the `cck_demod` hard macro of run 016, rebuilt
+identically as run 017: GDS, LEF with the pins' antenna areas, Liberty at the
 slow, typical and fast corners, gate netlist, SPEF, the integration
 constraints of both modes, the model and the testbench. It was signed off
 against the locked limits in `signoff/cck_demod.limits.toml` with `signoff`
-1.6d, in a whole run and a release run on the same database, both SIGNOFF
-PASS. Nothing is open in the pending list; the weaknesses above stay listed.
-The integration notes are in `doc/interface.rst`, section Integration.
+1.6d: a whole run (016, recorded) and a release run (017), both SIGNOFF PASS.
+Nothing is open in the pending list; the weaknesses above stay listed. What
+sign-off left out is in its notes (`runs/017-release-signoff.txt`): the kit's
+extra DRC rules and density (not run for a release of over 10,000 cells),
+the inside of the SRAMs in DRC and LVS, a search of mode shift, and glitch
+power. The integration notes are in `doc/interface.rst`, section
+Integration.
 
 ## Required tools
 
@@ -101,7 +113,7 @@ Set the environment before any target:
 | `make eco` | the scripted ECO round on the routed block (`flow/eco.tcl`), then its final report and GDS (variant `eco`, which sign-off reads) |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, SDC, integration SDCs), with their check |
 | `make views-commit` | copies the checked LEF, Liberty and integration SDCs into `views/`, which sign-off compares with the built ones |
-| `make signoff` | every stage from a clean checkout, the views, the whole sign-off run and the own checks; it takes about two and a half hours |
+| `make signoff` | every stage from a clean checkout, the views, the whole sign-off run and the own checks; it took 113 minutes on 8 threads (run 017) |
 | `make check-xprop`, `check-power`, `check-clock`, `check-scan` | the project's own checks; all but the X check on the RTL need the ECO database and a whole sign-off run |
 | `make check-floorplan`, `check-floorplan-final` | the floorplan check (outline, notch keep-out, SRAM column, pins, layers, scan chains) on the placed database, and on the ECO round's routed one with its wires |
 | `make glitch-power` | one busy window of the final netlist replayed with its delays, against the zero-delay activity |
