@@ -276,6 +276,27 @@ check-power      the same with the flow's SPEF of the block before   the parasit
                                                                      net clock_regs_1
 ===============  ==================================================  ==============================================================  ====
 
+The floorplan check in ``make ci-layout`` (``--logs``) failed on a clean
+clone of commit 4132c90: its ``flow/constraints`` item took the timer's 144
+STA-1111 warnings in the placement log for constraint errors. They are not:
+since commit fd7e604 the repair sessions read the platform's Liberty
+revision as corner views over the kit's (``flow/signoff_timing.tcl``), and
+the timer warns that six arcs, which the two revisions split differently
+(a21o B1, mux2 S, mux4 S0 and S1), keep the kit's tables. The item now leaves
+STA-1111 lines to a new item, ``flow/liberty_arcs``, which allows them only on
+those six arcs:
+
+================  ==================================================  ==============================================================  ====
+Check             Input                                               Printed                                                         Exit
+================  ==================================================  ==============================================================  ====
+check-floorplan   CI's placed database and logs                       flow/constraints: 0 lines; flow/liberty_arcs: STA-1111 only on  0
+``--logs``                                                            the arcs that flow/signoff_timing.tcl names (6 seen); 29
+                                                                      passed, 0 failed
+check-floorplan   the same logs with an STA-1111 line for             flow/liberty_arcs: ... 1 other lines ['3_5_place_dp.log:        1
+``--logs``        sg13g2_nand2_1 B -> Y added                         [WARNING STA-1111] cell ... sg13g2_nand2_1 B -> Y ...'],
+                                                                      28 passed, 1 failed
+================  ==================================================  ==============================================================  ====
+
 What was not run
 ----------------
 

@@ -14,6 +14,14 @@ UTILIZATION = (51.0, 53.0)
 ROW_HEIGHT = 3.78
 MIN_CHANNEL = 60.0
 CHAINS = 8
+# The flow's repair sessions read the platform's Liberty revision as corner
+# views over the kit's (flow/signoff_timing.tcl). The timer then warns
+# (STA-1111) that these arcs, which the two revisions split differently, keep
+# the kit's tables. Any other STA-1111 line fails flow/liberty_arcs.
+LIBERTY_ARCS = {"sg13g2_a21o_1 B1", "sg13g2_a21o_2 B1", "sg13g2_mux2_1 S", "sg13g2_mux2_2 S",
+                "sg13g2_mux4_1 S0", "sg13g2_mux4_1 S1"}
+LIBERTY_ARC = re.compile(r"STA-1111\] cell sg13g2_stdcell_\w+/(sg13g2_\w+ \w+) -> X timing group combinational "
+                         r"not found in cell sg13g2_stdcell_\w+/sg13g2_\w+\.$")
 
 # Each line printed here is one record for the checks below, in microns.
 DUMP = r"""
@@ -364,13 +372,23 @@ def main():
             report.item(f"flow/grid/{supply[0]}", supply[1] == "0" and "Unconnected" not in log
                         and not re.search(r"PSM-00(38|39|69)", log), "check_power_grid")
         logs = Path(args.work) / "logs/ihp-sg13g2/cck_demod/base"
-        found = []
+        found, arcs, foreign = [], set(), []
         for path in sorted(logs.glob("[123]_*.log")):
             for line in path.read_text(errors="replace").splitlines():
-                if re.search(r"STA-\d+.*(not found|matched no)", line) or "unconstrained" in line.lower() \
+                if "STA-1111" in line:
+                    # a Liberty arc, not a constraint: see LIBERTY_ARCS
+                    match = LIBERTY_ARC.search(line)
+                    if match and match.group(1) in LIBERTY_ARCS:
+                        arcs.add(match.group(1))
+                    else:
+                        foreign.append(f"{path.name}: {line.strip()}")
+                elif re.search(r"STA-\d+.*(not found|matched no)", line) or "unconstrained" in line.lower() \
                         or re.search(r"There (is|are) \d+ (unclocked|unconstrained)", line):
                     found.append(f"{path.name}: {line.strip()}")
         report.item("flow/constraints", not found, f"{len(found)} lines {found[:3]}")
+        report.item("flow/liberty_arcs", not foreign,
+                    f"STA-1111 only on the arcs that flow/signoff_timing.tcl names ({len(arcs)} seen); "
+                    f"{len(foreign)} other lines {foreign[:3]}")
         setup = check_setup(odb)
         report.item("flow/check_setup", not setup, f"{setup[:3]}")
 

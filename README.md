@@ -69,6 +69,9 @@ Nothing is open in `signoff/pending`. Weaknesses that stay listed:
 - the LEF gives each pin's gate and diffusion areas but not the block's own
   wire to them (no partial metal areas), so the chip's antenna check leaves
   that wire out;
+- the flow's repair and ECO sessions time six arcs (a21o B1, mux2 S, mux4 S0
+  and S1) with the kit's tables, not the platform revision's that sign-off
+  reads, since the revisions split them differently (STA-1111);
 - 20 of 11,291 points of sign-off's RTL comparison rest on random runs, not
   proofs (the builder's template sums and two survivor bits).
 
