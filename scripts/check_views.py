@@ -205,7 +205,7 @@ def read_lef(path, unit):
             elif key == "ORIGIN" and (float(words[1]), float(words[2])) != (0.0, 0.0):
                 raise ValueError(f"line {number}: origin is not 0 0")
             elif key == "PIN":
-                pin = {"use": "SIGNAL", "shapes": [], "direction": None, "antenna": {}}
+                pin = {"use": "SIGNAL", "shapes": [], "direction": None, "antenna": {}, "partial": {}}
                 macro["pins"][words[1]] = pin
                 state = "pin"
             elif key == "OBS":
@@ -233,6 +233,11 @@ def read_lef(path, unit):
                 if words[2] != ";" or key in pin["antenna"]:
                     raise ValueError(f"line {number}: {raw.strip()}")
                 pin["antenna"][key] = float(words[1])
+            elif key in ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA") and state == "pin":
+                kind = key[len("ANTENNAPARTIAL"):-len("AREA")]
+                if len(words) != 5 or words[2] != "LAYER" or words[4] != ";" or (kind, words[3]) in pin["partial"]:
+                    raise ValueError(f"line {number}: {raw.strip()}")
+                pin["partial"][(kind, words[3])] = float(words[1])
             elif key != "SHAPE":
                 raise ValueError(f"line {number}: {raw.strip()}")
         elif state == "obs":
@@ -248,6 +253,20 @@ def read_lef(path, unit):
     if state != "done":
         raise ValueError(f"no complete MACRO {DESIGN}")
     return macro
+
+
+def tech_layer_types(path):
+    types, layer = {}, None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif layer and len(words) >= 2 and words[0] == "TYPE":
+            types[layer] = words[1].rstrip(";")
+            layer = None
+    if not {"ROUTING", "CUT"} <= set(types.values()):
+        raise SystemExit(f"check_views: FAIL no routing and cut layers read from {path}")
+    return types
 
 
 def netlist_ports(path):
@@ -424,6 +443,29 @@ def main():
                 problems.append(f"{len(no_gate)} input pins without ANTENNAGATEAREA: {' '.join(no_gate[:10])}")
             if no_diff:
                 problems.append(f"{len(no_diff)} output pins without ANTENNADIFFAREA: {' '.join(no_diff[:10])}")
+            # partial areas: the block's own metal and cuts on each pin's net
+            layer_types = tech_layer_types(args.tech_lef)
+            partial_problems = {}
+            for pin_name in sorted(signals):
+                pin = macro["pins"][pin_name]
+                for (kind, layer), area in pin["partial"].items():
+                    if layer_types.get(layer) != {"METAL": "ROUTING", "CUT": "CUT"}[kind] or not area > 0:
+                        partial_problems.setdefault(f"{kind} area on {layer}", []).append(pin_name)
+                metal = {layer: area for (kind, layer), area in pin["partial"].items() if kind == "METAL"}
+                cuts = [layer for kind, layer in pin["partial"] if kind == "CUT"]
+                for layer, rect in pin["shapes"]:
+                    if metal.get(layer, 0) < (rect[2] - rect[0]) * (rect[3] - rect[1]) / unit ** 2 - 1e-4:
+                        partial_problems.setdefault("metal area below the pin's own shape", []).append(pin_name)
+                if not metal:
+                    partial_problems.setdefault("no ANTENNAPARTIALMETALAREA", []).append(pin_name)
+                elif len(metal) > 1 and not cuts:
+                    partial_problems.setdefault("metal on several layers but no ANTENNAPARTIALCUTAREA", []).append(pin_name)
+                if pin_name in unread and (cuts or len(metal) > 1):
+                    partial_problems.setdefault("wire behind an input that no cell reads", []).append(pin_name)
+            for what, pin_names in sorted(partial_problems.items()):
+                problems.append(f"{len(pin_names)} pins with {what}: {' '.join(pin_names[:10])}")
+            partial_metal = [sum(area for (kind, _), area in macro["pins"][pin_name]["partial"].items() if kind == "METAL")
+                             for pin_name in signals]
             gates = [macro["pins"][pin_name]["antenna"].get("ANTENNAGATEAREA", 0) for pin_name in signals]
             layers = {}
             for pin_name in signals:
@@ -434,7 +476,8 @@ def main():
                       f"outline and read back clean, {obstructions} obstructions on {'-'.join([obstructed[0], obstructed[-1]]) if obstructed else 'no layer'} "
                       f"({len(obstructed)} layers, the block uses {len(wanted)}), none in the notch, {CHIP_LAYER} free, "
                       f"{len(signals)} signal pins ({', '.join(f'{k} {v}' for k, v in sorted(layers.items()))}) "
-                      f"equal the netlist's ports, each with its antenna area (gate area up to {max(gates, default=0):.4f} um2) "
+                      f"equal the netlist's ports, each with its antenna area (gate area up to {max(gates, default=0):.4f} um2, "
+                      f"partial metal up to {max(partial_metal, default=0):.2f} um2) "
                       f"but {len(unread)} inputs that no cell reads, "
                       f"supplies {' '.join(sorted(supplies))} on {SUPPLY_LAYER}")
         report.line(name, problems, detail)

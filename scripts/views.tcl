@@ -63,6 +63,93 @@ proc dict_value {dictionary args} {
   return 0
 }
 
+# area covered by a list of rectangles, overlaps counted once
+proc union_area {rects} {
+  set xs [lsort -integer -unique [concat {*}[lmap rect $rects {list [lindex $rect 0] [lindex $rect 2]}]]]
+  set area 0
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    set spans [lsort -integer -index 0 [lmap rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$x0 > $left || $x1 < $right} continue
+      list $y0 $y1
+    }]]
+    set covered 0
+    set top ""
+    foreach span $spans {
+      lassign $span y0 y1
+      if {$top eq "" || $y0 > $top} {
+        set covered [expr {$covered + $y1 - $y0}]
+        set top $y1
+      } elseif {$y1 > $top} {
+        set covered [expr {$covered + $y1 - $top}]
+        set top $y1
+      }
+    }
+    set area [expr {$area + wide($right - $left) * $covered}]
+  }
+  return $area
+}
+
+# metal of a pin's net by layer: the pin's shapes, the routed segments and
+# the vias' enclosures merged on each routing layer, and the via cuts on
+# each cut layer, in database units squared
+proc pin_net_metal {bterm} {
+  set shapes [dict create]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set wire [[$bterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set frame [$via getBBox]
+          set dx [expr {[$shape xMin] - [$frame xMin]}]
+          set dy [expr {[$shape yMin] - [$frame yMin]}]
+          foreach box [$via getBoxes] {
+            dict lappend shapes [[$box getTechLayer] getName] [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+          }
+        } else {
+          dict lappend shapes [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $paths
+  }
+  set tech [[ord::get_db] getTech]
+  set metal [dict create]
+  dict for {layer rects} $shapes {
+    set type [[$tech findLayer $layer] getType]
+    if {$type eq "ROUTING"} {
+      dict set metal $layer [list METAL [union_area $rects]]
+    } elseif {$type eq "CUT"} {
+      set area 0
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set area [expr {$area + wide($x1 - $x0) * ($y1 - $y0)}]
+      }
+      dict set metal $layer [list CUT $area]
+    } else {
+      error "views: pin [$bterm getName] has a shape on $layer, a $type layer"
+    }
+  }
+  return $metal
+}
+
 proc microns {value} {
   set text [format %.3f [expr {$value / 1000.0}]]
   return [regsub {\.?0+$} $text ""]
@@ -145,8 +232,11 @@ if {$step eq "layout"} {
   # the cell inputs on its net (ANTENNAGATEAREA) and the diffusion area of its
   # drivers and diodes (ANTENNADIFFAREA), summed from the cells' own values in
   # the platform's cell LEF, which the database was built with. The block's own
-  # wire from the pin to those cells is not given (no ANTENNAPARTIALMETALAREA):
-  # the block's antenna check covers it, with the pin as a sink.
+  # metal on the pin's net, from the pin to those cells, is given per layer
+  # (ANTENNAPARTIALMETALAREA, top area, as the kit's metal ratios count it) and
+  # the net's via cuts per cut layer (ANTENNAPARTIALCUTAREA, since the kit
+  # gives its via layers a ratio of their own). Every pin's net ends at cell
+  # pins, so the whole net is the pin's side of its first gates and diodes.
   set cell_lef $platform/lef/sg13g2_stdcell.lef
   set handle [open $cell_lef]
   set cell_areas [dict create]
@@ -168,6 +258,7 @@ if {$step eq "layout"} {
   }
   set pin_antenna [dict create]
   set unconnected {}
+  set partial_areas 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} {
       continue
@@ -200,10 +291,16 @@ if {$step eq "layout"} {
     if {[$bterm getIoType] eq "OUTPUT" && $diff <= 0} {
       error "views: output pin [$bterm getName] has no driver with a diffusion area"
     }
-    dict set pin_antenna [$bterm getName] [list $gate $diff]
+    set metal [pin_net_metal $bterm]
+    if {!$unrouted && [llength [$net getITerms]] > 0 && [$net getWire] eq "NULL"} {
+      error "views: pin [$bterm getName] has no routed wire"
+    }
+    dict set pin_antenna [$bterm getName] [list $gate $diff $metal]
+    incr partial_areas [dict size $metal]
   }
   puts "views: antenna areas for [expr {[dict size $pin_antenna] - [llength $unconnected]}] signal pins from $cell_lef,\
     none for [llength $unconnected] inputs that no cell reads: [lsort -dictionary $unconnected]"
+  puts "views: $partial_areas partial metal and cut areas from the pins' nets"
   set raw $out/$design.abstract.lef
   write_abstract_lef $raw
 
@@ -225,13 +322,17 @@ if {$step eq "layout"} {
       if {![dict exists $pin_antenna $lef_pin]} {
         error "views: the abstract's pin $lef_pin is not a signal pin of the database"
       }
-      lassign [dict get $pin_antenna $lef_pin] gate diff
+      lassign [dict get $pin_antenna $lef_pin] gate diff metal
       lappend lef $line
       if {$gate > 0} {
         lappend lef [format "    ANTENNAGATEAREA %.4f ;" $gate]
       }
       if {$diff > 0} {
         lappend lef [format "    ANTENNADIFFAREA %.4f ;" $diff]
+      }
+      foreach layer [lsort -dictionary [dict keys $metal]] {
+        lassign [dict get $metal $layer] kind area
+        lappend lef [format "    ANTENNAPARTIAL%sAREA %.4f LAYER %s ;" $kind [expr {$area / 1.0e6}] $layer]
       }
       incr annotated
       set lef_pin ""
