@@ -38,6 +38,7 @@
       "+test=workload",
       "+test=run_enable +seed=1",
       "+test=run_enable +seed=2",
+      "+test=run_enable_stages",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_sweep +seed=4",

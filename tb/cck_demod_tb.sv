@@ -402,6 +402,7 @@ module cck_demod_tb;
   // packet tags
   int tag_count = 0;
   int tag_symbols [0:TAGS-1];
+  int tag_packet [0:TAGS-1];
   int tag_first_chip [0:TAGS-1];
   int tag_last_chip [0:TAGS-1];
   int tag_last_tap [0:TAGS-1];
@@ -444,6 +445,7 @@ module cck_demod_tb;
       $finish;
     end
     tag_symbols[tag_count] = symbols_of[p];
+    tag_packet[tag_count] = p;
     tag_first_chip[tag_count] = 0;
     tag_last_chip[tag_count] = 0;
     tag_last_tap[tag_count] = 0;
@@ -652,6 +654,28 @@ module cck_demod_tb;
   bit decision_now = 1'b0;
   int run_en_lows = 0;
 
+  // STAGE DROPS
+  // Four single-cycle lows a search, each placed by the enabled cycle that it
+  // holds back: the best codeword entering the metric stage, the same codeword
+  // entering one other stage, a tail fetch cycle and a sweep over cycles 2 to 79.
+  localparam int AIM_STAGES = 10;
+  localparam int METRIC_STAGE = 8;
+  localparam int TAIL_FIRST = 74;
+  localparam int TAIL_LAST = 79;
+  localparam int SWEEP_FIRST = 2;
+  int other_stages [0:8] = '{1, 2, 3, 4, 5, 6, 7, 9, 10};
+  bit drop_stages = 1'b0;
+  int stage_turn = 0;
+  int metric_cycle = 0;
+  int other_cycle = 0;
+  int other_stage = 0;
+  int tail_cycle = 0;
+  int sweep_cycle = 0;
+  int stage_drops = 0;
+  int stage_hits [1:AIM_STAGES];
+  int tail_hits [TAIL_FIRST:TAIL_LAST];
+  int sweep_hits [SWEEP_FIRST:TAIL_LAST];
+
   // targets around the decision and the tail fetch, and a few others
   int target_phases [0:19] = '{1, 2, 7, 13, 40, 64, 70, 72, 73, 74, 75, 76, 77, 78, 79, 80, 81, 96, 103, 104};
   int target_lengths [0:5] = '{1, 2, 3, 1, 5, 9};
@@ -665,6 +689,59 @@ module cck_demod_tb;
     endcase
   endfunction
 
+  // The codeword of the search's best candidate, read from the decision of
+  // the same symbol. It is exact unless that decision came from survivor 1.
+  function automatic int best_codeword(input int tag, input int chip_id);
+    logic [7:0] decision;
+    int symbol;
+    symbol = (chip_id - tag_first_chip[tag]) / 8;
+    decision = vectors[decisions_at[tag_packet[tag]] + symbol][7:0];
+    return int'({decision[2], decision[3], decision[4], decision[5], decision[6], decision[7]});
+  endfunction
+
+  function automatic void plan_stage_drops(input int tag, input int chip_id);
+    int codeword;
+    codeword = best_codeword(tag, chip_id);
+    metric_cycle = codeword + METRIC_STAGE;
+    other_stage = other_stages[stage_turn % $size(other_stages)];
+    other_cycle = codeword + other_stage;
+    tail_cycle = TAIL_FIRST + stage_turn % (TAIL_LAST - TAIL_FIRST + 1);
+    sweep_cycle = SWEEP_FIRST + stage_turn % (TAIL_LAST - SWEEP_FIRST + 1);
+    stage_turn++;
+  endfunction
+
+  // The low set at this falling edge holds back pipeline cycle since_eighth + 2,
+  // and since_eighth stands still while run_en is low, so each target is
+  // cleared once taken. Cycle 1 follows the chip's own edge and cannot be held.
+  function automatic bit stage_drop_due();
+    int cycle;
+    bit due;
+    cycle = since_eighth + 2;
+    due = 1'b0;
+    if (cycle == metric_cycle) begin
+      stage_hits[METRIC_STAGE]++;
+      metric_cycle = 0;
+      due = 1'b1;
+    end
+    if (cycle == other_cycle) begin
+      stage_hits[other_stage]++;
+      other_cycle = 0;
+      due = 1'b1;
+    end
+    if (cycle == tail_cycle) begin
+      tail_hits[cycle]++;
+      tail_cycle = 0;
+      due = 1'b1;
+    end
+    if (cycle == sweep_cycle) begin
+      sweep_hits[cycle]++;
+      sweep_cycle = 0;
+      due = 1'b1;
+    end
+    if (due) stage_drops++;
+    return due;
+  endfunction
+
   function automatic bit choose_run_en(input bit tap_moves);
     if (run_en_low) return 1'b0;
     if (drop_left > 0) begin
@@ -676,6 +753,7 @@ module cck_demod_tb;
       drop_left = random_below(2);
       return 1'b0;
     end
+    if (drop_stages && stage_drop_due()) return 1'b0;
     if (target_phase > 0 && since_eighth + 1 == target_phase) begin
       drop_left = target_length - 1;
       target_phase = 0;
@@ -887,6 +965,7 @@ module cck_demod_tb;
       if (chip.error_slack > 0 && chip.tag > 0) cut_packet(chip.tag, core_edge + 1 + chip.error_slack);
       if (chip.eighth) begin
         since_eighth = 0;
+        if (drop_stages) plan_stage_drops(chip.tag, chip.id);
         if (drop_targeted) begin
           target_phase = target_phases[target_turn % 20];
           target_length = target_lengths[target_turn % 6];
@@ -1460,6 +1539,68 @@ module cck_demod_tb;
       if (single_lows[a] == 0 || single_highs[a] == 0)
         fail($sformatf("run enable: the toggling missed single-cycle lows or highs in %s", activity_name[a]));
     end
+  endtask
+
+  // TEST: RUN ENABLE BY PIPELINE STAGE
+  // Packets 4, 7, 3 and 6 have decisions from survivor 1, where a search unit
+  // that fails to hold shows.
+  task automatic test_run_enable_stages();
+    int order [0:3] = '{4, 7, 3, 6};
+    int tags [0:3];
+    int expected;
+    int lows;
+    int singles;
+    string stage_text;
+    string tail_text;
+    int sweep_least;
+    start_up();
+    for (int n = 1; n <= AIM_STAGES; n++) stage_hits[n] = 0;
+    for (int j = TAIL_FIRST; j <= TAIL_LAST; j++) tail_hits[j] = 0;
+    for (int j = SWEEP_FIRST; j <= TAIL_LAST; j++) sweep_hits[j] = 0;
+    drop_stages = 1'b1;
+    run_en_counting = 1'b1;
+    expected = 0;
+    for (int i = 0; i < 4; i++) begin
+      set_shift(shift_of[order[i]]);
+      tags[i] = queue_packet(order[i]);
+      expected += symbols_of[order[i]];
+      wait_chip_sent(tag_first_chip[tags[i]], 20000, $sformatf("stage drops packet %0d", order[i]));
+    end
+    for (int i = 0; i < 4; i++) settle(tags[i], $sformatf("stage drops packet %0d", order[i]));
+    core_cycles(8);
+    drop_stages = 1'b0;
+    run_en_counting = 1'b0;
+    close_level();
+    if (decisions_seen != expected) fail($sformatf("%0d decisions for %0d symbols", decisions_seen, expected));
+    check_counters("after the stage drops");
+    expect_state(IDLE, "after the stage drops");
+
+    // drop counts
+    lows = 0;
+    singles = 0;
+    for (int a = 0; a < 4; a++) begin
+      lows += low_cycles[a];
+      singles += single_lows[a];
+    end
+    stage_text = "";
+    for (int n = 1; n <= AIM_STAGES; n++) stage_text = {stage_text, $sformatf(" %0d", stage_hits[n])};
+    tail_text = "";
+    for (int j = TAIL_FIRST; j <= TAIL_LAST; j++) tail_text = {tail_text, $sformatf(" %0d", tail_hits[j])};
+    sweep_least = 1000000;
+    for (int j = SWEEP_FIRST; j <= TAIL_LAST; j++) if (sweep_hits[j] < sweep_least) sweep_least = sweep_hits[j];
+    $display("run enable stages: packets 4, 7, 3 and 6, %0d decisions compared, %0d searches, %0d single-cycle drops",
+             decisions_seen, stage_turn, stage_drops);
+    $display("run enable stages: best codeword entering stage 1 to %0d:%s", AIM_STAGES, stage_text);
+    $display("run enable stages: tail fetch cycles %0d to %0d:%s", TAIL_FIRST, TAIL_LAST, tail_text);
+    $display("run enable stages: every cycle from %0d to %0d held at least %0d times by the sweep",
+             SWEEP_FIRST, TAIL_LAST, sweep_least);
+    if (lows != stage_drops || singles != stage_drops)
+      fail($sformatf("run enable stages: %0d drops planned, but run_en was low in %0d cycles, %0d of them single", stage_drops, lows, singles));
+    for (int n = 1; n <= AIM_STAGES; n++)
+      if (stage_hits[n] == 0) fail($sformatf("run enable stages: no drop with the best codeword entering stage %0d", n));
+    for (int j = TAIL_FIRST; j <= TAIL_LAST; j++)
+      if (tail_hits[j] == 0) fail($sformatf("run enable stages: no drop at tail fetch cycle %0d", j));
+    if (sweep_least == 0) fail("run enable stages: the sweep missed a cycle of the search or tail fetch");
   endtask
 
   // TEST: RESETS IN TRAFFIC
@@ -2456,6 +2597,7 @@ module cck_demod_tb;
     case (test_name)
       "workload": test_workload();
       "run_enable": test_run_enable();
+      "run_enable_stages": test_run_enable_stages();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "apb": test_apb();
