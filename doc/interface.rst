@@ -264,11 +264,12 @@ receive ADC's clock and reference block. The block has no row, wire, pin or
 fill there, and the LEF's OVERLAP rectangles give the L so that the chip's
 tools treat the notch as free.
 
-TopMetal2 is free over the whole block and belongs to the chip. Metal1 to
-TopMetal1 are obstructed wherever the block uses them, and the block's signals
-route on Metal2 to Metal5 only. The obstructions are the block's own shapes
-rather than whole layers, so the chip must time the coupling of any TopMetal2
-wire that it runs over the block.
+TopMetal2 is free over the whole block and belongs to the chip. The block's
+signals route on Metal2 to Metal5 only. The LEF obstructs Metal1 over the
+whole core, TopMetal1 over the core between its outer stripes, and Metal2 to
+Metal5 where the block's own shapes lie, merged (Density and fill below gives
+how much of each layer is left free). TopMetal2 carries no obstruction, so the
+chip must time the coupling of any TopMetal2 wire that it runs over the block.
 
 Pins
 ~~~~
@@ -303,14 +304,23 @@ gate area of the cells that the pin's net reaches inside the block, and
 ``ANTENNADIFFAREA``, the diffusion area of the cell that drives an output pin
 and of any diode on the pin's net. They are summed from the cells' own values
 in the kit's cell LEF, so the chip's antenna check counts the gates behind
-each pin against the chip's wire into it. The block's own wire from the pin to
-those cells is not given (the LEF has no ``ANTENNAPARTIALMETALAREA``), so the
-chip's check leaves that wire out of each pin's ratio; the block's own antenna
-check counted it alone.
+each pin against the chip's wire into it.
+
+The block's own metal on the pin's net is given too, so the chip's check can
+add it to the chip's wire. ``ANTENNAPARTIALMETALAREA`` is the top area of the
+net's metal on each routing layer, with the pin's shape and the vias'
+enclosures merged in, and ``ANTENNAPARTIALCUTAREA`` the area of the net's via
+cuts on each cut layer, since the kit gives its via layers a ratio of their
+own. Every pin's net ends at the pins of its first cells, so the whole net is
+counted. The areas are read from the routed database when ``make views``
+writes the LEF. The largest is 239.96 um2 of metal on one pin's net.
+
 ``apb_wdata[31:3]`` reach no cell (CTRL takes bits 2 to 0 and ABORT bit 0),
-so their pins carry no antenna area; ``make views`` lists them and its check
-accepts a missing gate area only on an input that no cell of the netlist
-reads.
+so their pins carry no gate area and only their pin shape as partial metal.
+``make views`` lists them, and its check accepts a missing gate area only on
+an input that no cell of the netlist reads. The check also fails on a pin
+without a partial metal area, on one whose metal area is smaller than its own
+shape, and on one with metal on several layers but no cut area.
 
 Supply
 ~~~~~~
@@ -415,6 +425,134 @@ the table below for the busy window (run enable high) and the idle window
 is given from sign-off's power of the whole workload. Activity comes from a
 simulation without cell delays, so glitch power is not counted.
 
+Density and fill
+~~~~~~~~~~~~~~~~
+
+The block carries no fill, so the kit's density rules can only be met on the
+chip. The chip's filler can add shapes in the block's free area but cannot
+remove any, and the block must therefore stay below the kit's maxima by
+itself. It does, with a wide margin on every layer.
+
+We measure the block's own coverage with ``make check-density``, which runs
+``scripts/density.py`` on the ECO round's final GDS (``PYTHON_EXE`` names a
+Python with the klayout module, and ``PDK_ROOT`` must be set). The script
+reads the layer numbers, the window size and the window step from the kit's
+density rule deck, and the rule values from the kit's rule tables in the same
+order of precedence as the deck. It fails when a figure is above its maximum
+and is not accepted with a written cause, and when the GDS, the deck, a rule
+value, the die outline or the SRAM layout is missing or no window is measured.
+No figure is accepted at present. The figures here are from the ECO round's
+GDS of run 018. The kit's deck itself is not run on the
+block, because without fill it would report every minimum.
+
+Shapes are counted as the deck counts them:
+
+- Activ is 1/0 with its filler (1/22) and mask (1/20) datatypes, and GatPoly
+  is 5/0 with its filler (5/22).
+- Metal1 to TopMetal1 are the drawing (n/0) and filler (n/22) datatypes less
+  the slits (n/24). Pin shapes (n/2) are left out as in the deck, and every
+  pin is drawn on n/0 as well.
+- The hierarchy is flattened. The flow's GDS contains the SRAM layout itself,
+  merged from the kit's GDS, and not just a reference, so the four SRAMs are
+  counted. The script fails if the SRAM cell is empty.
+- Coverage is taken over the L (1,285,510 um2, the die outline on 189/4 in
+  the top cell) rather than the box, because the notch belongs to the chip.
+
+The windows are 800 x 800 um at the deck's step of 400 um, placed on the box
+as the deck places them: a grid from the south-west corner, a row that ends on
+the north edge and a column that ends on the east edge. The deck drops windows
+that reach past the box, and so do we. That leaves eight windows, with their
+south-west corners at x = 0, 400 and 800 um and at x = 804.16 um, each with
+y = 0 and y = 269.74 um. A window's coverage is taken over its part inside the
+L. The deck divides by the whole window, so for the six windows that overlap
+the notch our figure is the higher one, before the chip adds what it places in
+the notch.
+
+On the chip the windows are anchored to the chip's origin, not to the block.
+At a 100 um step (``--step 100``) the highest window of each layer rose by at
+most 2.2 points (Metal4, to 24.51%), so the margins do not depend on where the
+chip's grid falls.
+
+=========  ========  =======================  ================  ==============  =============  =====================
+Layer      Global    Global maximum           Highest window    Without SRAMs   Window at      Window maximum
+=========  ========  =======================  ================  ==============  =============  =====================
+Activ      31.87%    55% (AFil.g1)            33.45%            33.45%          800, 269.74    65% (AFil.g3)
+GatPoly    18.26%    none                     18.61%            18.61%          800, 0         none
+Metal1     26.91%    60% (M1.k)               29.00%            21.25%          400, 269.74    75% (MFil.k)
+Metal2     13.17%    60% (Mn.k)               19.18%            2.52%           0, 0           75% (MFil.k)
+Metal3     18.13%    60% (Mn.k)               27.09%            8.70%           0, 0           75% (MFil.k)
+Metal4     10.01%    60% (Mn.k)               22.33%            2.93%           0, 0           75% (MFil.k)
+Metal5     5.76%     60% (Mn.k)               14.48%            14.48%          0, 0           75% (MFil.k)
+TopMetal1  5.64%     70% (TM1.d)              5.99%             5.99%           400, 0         none
+=========  ========  =======================  ================  ==============  =============  =====================
+
+A window is named by its south-west corner in um. TM1.d is a global rule, and
+the deck has no window rule for TopMetal1 or GatPoly. No window is above a
+maximum. The highest Metal2 to Metal4 windows are the west ones, which hold
+the SRAM column, and most of their coverage is the SRAMs' own. Within its own
+footprint the SRAM covers at most 46.3% of a layer (Metal4), which is below
+every maximum, so no window over the SRAMs can exceed one because of them.
+
+What the chip's fill must cover:
+
+- The block's free area inside the L on Activ, GatPoly and Metal1 to
+  TopMetal1. The block alone is below the global minimum on Activ, Metal1 to
+  Metal5 and TopMetal1, and below the window minimum on Metal2 to Metal5 in
+  every window (table below), so the fill must add shapes inside the block as
+  well as around it.
+- The notch, which is not part of the block. It holds the receive ADC's clock
+  and reference block and is filled with the chip.
+- TopMetal2 over the whole block, which belongs to the chip.
+
+The kit asks for no fill keep-out around its SRAM. The macro's datasheet gives
+none, and its GDS carries none of the markers that the kit's filler scripts
+respect (the nofill datatype 23 of each layer, TRANS, or the metal fill
+blockage on 160/0). The SRAM's LEF obstructs Metal1 and Metal3 over the whole
+macro and Metal2 and Metal4 by shapes. A filler that spaces its shapes from
+drawn shapes therefore treats the SRAMs like the rest of the block.
+
+The block's LEF does not leave this space to a filler that works from the
+abstract. Its obstructions cover the share of the L given below.
+
+=========  ===============  ==========================================
+Layer      Obstructed       Extent
+=========  ===============  ==========================================
+Metal1     95.3%            the whole core, free only at the die edge
+Metal2     86.0%            merged from the block's shapes
+Metal3     87.2%            merged from the block's shapes
+Metal4     52.4%            merged from the block's shapes
+Metal5     26.4%            merged from the block's shapes
+TopMetal1  94.6%            the whole core between the outer stripes
+TopMetal2  none
+=========  ===============  ==========================================
+
+In the east window (804.16, 0) the LEF leaves 13.7% of Metal2 free, while that
+window needs 14.8 more points of Metal2 to reach 25%. It leaves 3.3% of Metal1
+and 5.0% of TopMetal1 free. The chip's fill must therefore be placed from the
+block's GDS, spaced from its shapes as the kit's KLayout filler does, and not
+from the LEF. We have not run a filler on the block, so it is not shown that
+the window minima can be reached inside it.
+
+For information, the minimum rules and the block's figures against them. A
+minimum marked below must be brought up by the chip's fill.
+
+=========  =============  ==============  ==============  ===============  ==============
+Layer      Global min.    Block           Window min.     Lowest window    Window at
+=========  =============  ==============  ==============  ===============  ==============
+Activ      35% (AFil.g)   31.87%, below   25% (AFil.g2)   31.49%           0, 269.74
+GatPoly    15% (GFil.g)   18.26%          none            18.10%           0, 0
+Metal1     35% (M1.j)     26.91%, below   25% (MFil.h)    26.34%           804.16, 0
+Metal2     35% (Mn.j)     13.17%, below   25% (MFil.h)    10.16%, below    804.16, 0
+Metal3     35% (Mn.j)     18.13%, below   25% (MFil.h)    13.78%, below    804.16, 0
+Metal4     35% (Mn.j)     10.01%, below   25% (MFil.h)    3.92%, below     804.16, 0
+Metal5     35% (Mn.j)     5.76%, below    25% (MFil.h)    1.50%, below     804.16, 0
+TopMetal1  25% (TM1.c)    5.64%, below    none            5.64%            0, 269.74
+=========  =============  ==============  ==============  ===============  ==============
+
+The global minima apply to the whole chip, so the chip can also make them up
+outside the block. The window minima apply to every window, and those that
+fall inside the block need fill in it.
+
 Budgets as met
 ~~~~~~~~~~~~~~
 
@@ -502,9 +640,11 @@ floorplan's own are removed in the session that writes the abstract, and odb
 refuses to delete the ones it creates for a polygonal die, so every
 obstruction rectangle of the abstract is clipped to the L afterwards. No
 obstruction covers the notch. The obstructions are the block's own shapes,
-merged, rather than whole layers, because ``-bloat_occupied_layers`` would
-also obstruct TopMetal2 over the whole box. The top must therefore time the
-coupling of any wire that it routes over the block.
+bloated and merged by the abstract writer, rather than whole layers, because
+``-bloat_occupied_layers`` would also obstruct TopMetal2 over the whole box.
+On Metal1 and TopMetal1 the merged shapes still cover nearly the whole core
+(Density and fill gives each layer's share). The top must time the coupling
+of any wire that it routes over the block.
 
 Signal pins are on Metal2 and Metal3 at the die's edge. VDD and VSS are pins
 on their TopMetal1 stripes, where the top joins them from TopMetal2.

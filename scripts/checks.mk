@@ -1,11 +1,13 @@
 # OWN CHECKS
 # Each target runs from the project's root and fails when its check fails or
-# cannot run. XPROP_NETLIST adds a gate netlist to the X check.
+# cannot run. XPROP_NETLIST adds a gate netlist to the X check. DENSITY_GDS
+# names the layout whose coverage is measured, by default the ECO round's GDS.
 CHECK_THREADS ?= 3
 PYTHON ?= python3
 XPROP_NETLIST ?=
+DENSITY_GDS ?= $(ECO_RESULTS)/6_final.gds
 
-.PHONY: check-xprop check-power check-clock check-scan glitch-power
+.PHONY: check-xprop check-power check-clock check-scan glitch-power check-density
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -22,3 +24,8 @@ check-scan:
 
 glitch-power:
 	$(PYTHON) scripts/glitch_power.py --threads $(CHECK_THREADS)
+
+# The block has no fill, so only its own coverage is held to the kit's maxima.
+check-density:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set (a Python with the klayout module)"; exit 1; }
+	$(PYTHON_EXE) scripts/density.py $(DENSITY_GDS)
