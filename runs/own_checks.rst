@@ -297,6 +297,34 @@ check-floorplan   the same logs with an STA-1111 line for             flow/liber
                                                                       28 passed, 1 failed
 ================  ==================================================  ==============================================================  ====
 
+Run 018 added partial metal and cut areas to the LEF pins and their check
+to the views check, and two new scripts: the density measurement and the
+worst-path table. Each was fed a bad input once:
+
+================  ==================================================  ==============================================================  ====
+Check             Input                                               Printed                                                         Exit
+================  ==================================================  ==============================================================  ====
+views check,      a LEF of run 018's routed database (before the      148 pins with metal area below the pin's own shape; 148 pins    1
+LEF item          ECO round) with every ANTENNAPARTIAL line removed   with no ANTENNAPARTIALMETALAREA
+views check,      the same LEF with only the cut areas removed        119 pins with metal on several layers but no                    1
+LEF item                                                              ANTENNAPARTIALCUTAREA
+views check,      the same LEF with each metal area moved to a via    read back with 53 warnings or errors, first: [WARNING           1
+LEF item          layer's name                                        ODB-0195] Invalid layer name Via5 in antenna info
+check-density     run 018's GDS with a solid 780 x 780 um Metal3 box  Metal3 window 800.00,0.00 95.47 ... MFil.k 75.00 OVER;          1
+                  added at (810, 10)                                  density: FAIL
+check-density     no GDS (before the ECO round had written it)        density: error: ... 6_final.gds is missing                      2
+worst_paths.py    the slack reports of run 018 before the ECO round   worst_paths: FAIL .../shift/fast_1p32V_m40C/hold.rpt is         1
+                  with one hold report removed                        missing
+worst_paths.py    the same report replaced by a line of text          worst_paths: FAIL .../hold.rpt: no paths                        1
+================  ==================================================  ==============================================================  ====
+
+The views check's bad inputs ran in a folder that held only the LEF, so it
+also reported the other views as missing and, with no netlist to read, the 29
+unread inputs as lacking a gate area. On run 018's own views and database
+every check passed (``make views``, then the own checks that ``make signoff``
+runs: clock report, X, idle power, scan and the final floorplan check,
+with the figures of run 016, and ``make check-density``).
+
 What was not run
 ----------------
 

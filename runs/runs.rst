@@ -47,6 +47,10 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 sign-off (run 016
                 repeated), release
                 run, glitch power
+018   5475e0f   rebuild to views,   +0.152     0          +0.074    0         0    502,543      ``018-release-1.1.rst``,
+                whole run (full                                                                 ``018-paths.rst``
+                DRC deck), release
+                run
 
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
