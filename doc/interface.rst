@@ -530,8 +530,8 @@ In the east window (804.16, 0) the LEF leaves 13.7% of Metal2 free, while that
 window needs 14.8 more points of Metal2 to reach 25%. It leaves 3.3% of Metal1
 and 5.0% of TopMetal1 free. The chip's fill must therefore be placed from the
 block's GDS, spaced from its shapes as the kit's KLayout filler does, and not
-from the LEF. We have not run a filler on the block, so it is not shown that
-the window minima can be reached inside it.
+from the LEF. Trials with the kit's filler (below) show that its fill is not
+enough for the window minimum on Metal2 and Metal3 in the block's north-east.
 
 For information, the minimum rules and the block's figures against them. A
 minimum marked below must be brought up by the chip's fill.
@@ -552,6 +552,78 @@ TopMetal1  25% (TM1.c)    5.64%, below    none            5.64%            0, 26
 The global minima apply to the whole chip, so the chip can also make them up
 outside the block. The window minima apply to every window, and those that
 fall inside the block need fill in it.
+
+We ran the kit's KLayout filler on a copy of the ECO round's GDS with
+``make fill-trial``. The filler fills only inside the holes of a seal ring
+(EdgeSeal, 39/0), which the block does not have, so the target first draws a
+5 um ring around the die outline in the copy. The filler then runs in batch
+with its default settings and places fill on Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 and TopMetal2 inside the L. ``scripts/density.py --minima`` measures
+the filled copy as above and fails on every global or window figure below its
+minimum as well. The target fails when the kit's filler or klayout is missing,
+when the filler does not finish within an hour or adds no shape on one of its
+layers, and when the measurement fails. The run takes about 9 minutes on one
+thread. The filled copy is a trial only, and the released GDS stays without
+fill.
+
+=========  ========  ==============  ===============  ==============  ================
+Layer      Global    Global min.     Lowest window    Window at       Highest window
+=========  ========  ==============  ===============  ==============  ================
+Activ      33.00%    35%, below      32.77%           804.16, 0       34.40%
+GatPoly    18.94%    15%             18.48%           804.16, 269.74  19.35%
+Metal1     28.44%    35%, below      27.52%           804.16, 0       30.83%
+Metal2     19.41%    35%, below      13.82%, below    804.16, 269.74  25.86%
+Metal3     22.43%    35%, below      18.12%, below    804.16, 269.74  28.93%
+Metal4     26.39%    35%, below      17.17%, below    804.16, 269.74  38.99%
+Metal5     28.92%    35%, below      25.73%           0, 0            30.17%
+TopMetal1  31.92%    25%             31.53%           0, 269.74       32.67%
+=========  ========  ==============  ===============  ==============  ================
+
+No figure comes near a maximum. After the kit's filler the window minimum is
+still not met on Metal2, Metal3 and Metal4 in the six windows at x = 400, 800
+and 804.16 um. Only the two west windows, which hold the SRAM column, reach
+25% on these layers.
+
+The room is there, and the filler's pattern uses little of it. We measured the
+window at (804.16, 269.74) once with KLayout, outside the target. The area
+that lies 0.42 um clear of the block's shapes and takes a 1 um square is 38.1%
+of the window on Metal2, 32.0% on Metal3 and 75.4% on Metal4, while the filler
+added 2.3 points of Metal2, 1.8 of Metal3 and 12.3 of Metal4 there. In batch
+the filler keeps 1.5 um (Metal1, Metal2) or 2.0 um (Metal3 to Metal5) between
+its squares. Its 1 um squares therefore cover at most 16% or 11% of the area
+they fit in, and its larger squares (3.5 um and 4 um) fit only in the wider
+gaps between the block's wires. The spacing can be lowered to the rule's 0.42
+um only in the filler's dialog in the GUI, so ``make fill-trial
+FILL_TRIAL_DISTANCE=0.42`` hands the filler a run-time copy of its macros,
+outside the repository, with every metal distance set to 0.42 um. That run
+takes about 8 minutes and gives:
+
+=========  ========  ==============  ===============  ==============  ================
+Layer      Global    Global min.     Lowest window    Window at       Highest window
+=========  ========  ==============  ===============  ==============  ================
+Metal1     34.88%    35%, below      33.36%           800, 0          38.19%
+Metal2     29.52%    35%, below      21.11%, below    800, 269.74     37.21%
+Metal3     31.30%    35%, below      24.67%, below    800, 269.74     36.64%
+Metal4     52.29%    35%             44.11%           800, 269.74     59.91%
+Metal5     58.53%    35%             51.05%           0, 0            61.75%
+=========  ========  ==============  ===============  ==============  ================
+
+Metal4 and Metal5 then meet every minimum, but the two north-east windows
+(x = 800 and 804.16 um, y = 269.74 um) stay below 25% on Metal2 (21.11% and
+21.22%) and Metal3 (24.67% and 24.70%). The filler places its squares on a
+fixed grid, so it uses only part of the free room there. Those two window
+minima remain open for the chip's fill, which needs a filler that follows the
+gaps between the block's wires more closely. The dense fill also brings
+Metal5 in the block to 58.53%, so a fill this dense over the whole chip would
+come close to the global maximum of 60% (M5.k).
+
+The global minima are not met inside the block on Activ and Metal1 to Metal5
+either, and the chip must make them up outside it. The filler added only 1.1
+points of Activ. Its Activ squares keep 1.1 um from GatPoly and Cont and 1.0
+um from every NWell edge, which leaves little room in the cell rows. On
+TopMetal2, which belongs to the chip, the filler covered 46.36% of the L with
+5 x 10 um squares, between TM2.c (25%) and TM2.d (70%). Whether the chip fills
+TopMetal2 over the block is the chip's choice.
 
 Budgets as met
 ~~~~~~~~~~~~~~
@@ -597,6 +669,8 @@ Shift hold, clk_core to pclk  +0.581, +0.262, +0.089 ns                         
 Static IR drop                0.094% VDD, 0.150% VSS (1.8 mV)                       016, sign-off
 Cell power, busy and idle     23.23 and 2.72 mW, idle 11.69% of busy                016, ``check-power``
 SRAM power                    8.26 of 29.29 mW (28%)                                016, sign-off
+Largest pin partial metal      239.96 um2 on one pin's net                           018, ``make views``
+Highest window coverage       33.45% Activ, 29.00% Metal1, 27.09% Metal3            018, ``check-density``
 ============================  ====================================================  ======================
 
 The shift hold rows include the 0.2 ns of inter-clock hold uncertainty. The

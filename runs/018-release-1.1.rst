@@ -108,9 +108,12 @@ Not run
 - The kit's density deck, because the block carries no fill and would report
   every minimum. ``make check-density`` measures the block's own coverage
   against the maxima instead.
-- A fill of the block. The LEF's obstructions cover most of Metal1 to
-  TopMetal1 (the integration notes give each layer's share), so a filler
-  that works from the abstract would leave the block's windows below the
-  minimum. The notes ask for fill from the block's GDS.
+- A fill of the released block. The LEF's obstructions cover most of Metal1
+  to TopMetal1 (the integration notes give each layer's share), so the notes
+  ask for fill placed from the block's GDS. ``make fill-trial`` ran the kit's
+  filler on a copy of the GDS: at its batch defaults six windows stay below
+  the 25% window minimum on Metal2 to Metal4, and at its closest legal metal
+  spacing (0.42 um) the two north-east windows still do on Metal2 (21.11%)
+  and Metal3 (24.67%). Both runs fail the target, and the miss is listed.
 - Gatesim of the new run on its own: it ran inside both sign-off runs
   (``gatesim`` 22 of 22 items), not separately.

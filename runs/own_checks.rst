@@ -298,8 +298,8 @@ check-floorplan   the same logs with an STA-1111 line for             flow/liber
 ================  ==================================================  ==============================================================  ====
 
 Run 018 added partial metal and cut areas to the LEF pins and their check
-to the views check, and two new scripts: the density measurement and the
-worst-path table. Each was fed a bad input once:
+to the views check, and new scripts: the density measurement with its
+minima option, the trial fill and the worst-path table. Each was fed a bad input once:
 
 ================  ==================================================  ==============================================================  ====
 Check             Input                                               Printed                                                         Exit
@@ -316,6 +316,12 @@ check-density     no GDS (before the ECO round had written it)        density: e
 worst_paths.py    the slack reports of run 018 before the ECO round   worst_paths: FAIL .../shift/fast_1p32V_m40C/hold.rpt is         1
                   with one hold report removed                        missing
 worst_paths.py    the same report replaced by a line of text          worst_paths: FAIL .../hold.rpt: no paths                        1
+density.py        run 018's unfilled GDS with ``--minima``            BELOW lines for every minimum not met; density: FAIL            1
+``--minima``
+fill-trial        a 20 um cell drawn solid on every layer the filler  fill-trial: error: the filler added no shapes on Activ, ...     2
+                  fills
+fill-trial        run 018's GDS with ``--distance 0.3``               fill-trial: error: a distance of 0.3 um is below the kit's      2
+                                                                      0.42 um (Mnfil.b)
 ================  ==================================================  ==============================================================  ====
 
 The views check's bad inputs ran in a folder that held only the LEF, so it

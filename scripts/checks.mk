@@ -6,8 +6,10 @@ CHECK_THREADS ?= 3
 PYTHON ?= python3
 XPROP_NETLIST ?=
 DENSITY_GDS ?= $(ECO_RESULTS)/6_final.gds
+FILL_TRIAL_DIR ?= build/fill_trial
+FILL_TRIAL_DISTANCE ?=
 
-.PHONY: check-xprop check-power check-clock check-scan glitch-power check-density
+.PHONY: check-xprop check-power check-clock check-scan glitch-power check-density fill-trial
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -29,3 +31,11 @@ glitch-power:
 check-density:
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set (a Python with the klayout module)"; exit 1; }
 	$(PYTHON_EXE) scripts/density.py $(DENSITY_GDS)
+
+# The kit's filler on a copy of DENSITY_GDS in FILL_TRIAL_DIR, with the filled
+# copy held to the kit's minima as well. The block's released GDS keeps no fill.
+# FILL_TRIAL_DISTANCE sets the distance between metal fill squares in um.
+fill-trial:
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set (a Python with the klayout module)"; exit 1; }
+	$(PYTHON_EXE) scripts/fill_trial.py --work $(FILL_TRIAL_DIR) \
+		$(if $(FILL_TRIAL_DISTANCE),--distance $(FILL_TRIAL_DISTANCE)) $(DENSITY_GDS)

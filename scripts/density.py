@@ -73,7 +73,7 @@ def read_deck(path):
     return derived, steps
 
 
-def read_rules(deck, pdk):
+def read_rules(deck, pdk, extra=()):
     # Same precedence as the deck: its default values, overridden by the tech file.
     default_path = deck.parent / "sg13g2_tech_default.json"
     tech_path = pdk / TECH_RULES
@@ -83,7 +83,7 @@ def read_rules(deck, pdk):
             rules.update(json.loads(path.read_text())["drc_rules"])
         except (OSError, ValueError, KeyError) as error:
             raise Fail(f"rule values: cannot read {path}: {error}")
-    needed = {key for row in LAYERS for key in row[2:7] if key}
+    needed = {key for row in LAYERS for key in row[2:7] if key} | set(extra)
     missing = sorted(needed - rules.keys())
     if missing:
         raise Fail(f"rule values: {', '.join(missing)} missing")
@@ -255,7 +255,7 @@ def measure(args):
 
 
 # REPORT
-def report(rows, rules, accepted, every_window):
+def report(rows, rules, accepted, every_window, minima=False):
     print()
     print("Coverage (%) of the block's shapes, over the outline or over the part of each window inside it")
     print(f"{'layer':<10} {'scope':<22} {'all':>7} {'no SRAM':>8}  {'rule':<9} {'max':>6}  result")
@@ -290,16 +290,20 @@ def report(rows, rules, accepted, every_window):
     print()
     print("Minimum side, for the chip's fill (%)")
     print(f"{'layer':<10} {'scope':<22} {'all':>7}  {'rule':<9} {'min':>6}  result")
+    under = []
     for name, *_ in LAYERS:
         layer_rows = [row for row in rows if row["layer"] == name]
         lowest = min((row for row in layer_rows if row["window"]), key=lambda row: row["whole"])
+        if minima:
+            under += [row for row in layer_rows
+                      if row["minimum"] and row["whole"] < rules[row["minimum"]]]
         for row in (layer_rows[0], lowest):
             scope = row["scope"] if row["window"] is None else "window " + row["scope"]
             if not row["minimum"]:
                 print(f"{name:<10} {scope:<22} {100 * row['whole']:7.2f}  {'':<9} {'':>6}  no minimum")
                 continue
             minimum = rules[row["minimum"]]
-            result = "below" if row["whole"] < minimum else "ok"
+            result = ("BELOW" if minima else "below") if row["whole"] < minimum else "ok"
             print(f"{name:<10} {scope:<22} {100 * row['whole']:7.2f}  {rule_name(row['minimum'], name):<9} "
                   f"{100 * minimum:6.2f}  {result}")
 
@@ -319,7 +323,11 @@ def report(rows, rules, accepted, every_window):
     failed = [key for key, _, _ in over if key not in accepted]
     for key in failed:
         print(f"density: {key} is above its maximum")
-    return 1 if failed or stale else 0
+    for row in under:
+        minimum = rules[row["minimum"]]
+        print(f"density: {row['layer']} {rule_name(row['minimum'], row['layer'])} {row['scope']} "
+              f"is below its minimum, {100 * row['whole']:.2f}% against {100 * minimum:.2f}%")
+    return 1 if failed or stale or under else 0
 
 
 def main():
@@ -330,6 +338,8 @@ def main():
                         help="accept a figure above its maximum, keyed as in the table")
     parser.add_argument("--step", type=float, help="window step in um instead of the deck's")
     parser.add_argument("--all-windows", action="store_true", help="print every window")
+    parser.add_argument("--minima", action="store_true",
+                        help="also fail on a global or window figure below the kit's minimum (for a filled GDS)")
     args = parser.parse_args()
 
     accepted = dict(ACCEPTED)
@@ -344,7 +354,7 @@ def main():
     except Fail as error:
         print(f"density: error: {error}")
         return 2
-    status = report(rows, rules, accepted, args.all_windows)
+    status = report(rows, rules, accepted, args.all_windows, args.minima)
     print(f"density: {'FAIL' if status else 'PASS'}")
     return status
 

@@ -68,9 +68,12 @@ Nothing is open in `signoff/pending`. Weaknesses that stay listed:
 - the floorplan check reads each routed segment by its centre line, so a
   wire whose half-width alone enters the notch is not found;
 - the LEF's obstructions cover most of Metal1 to TopMetal1 (Metal1 95.3%,
-  Metal2 86.0%), so the chip's fill must be placed from the block's GDS, and
-  no filler has been run on the block to show that the window minima can be
-  met inside it (`doc/interface.rst`, Density and fill);
+  Metal2 86.0%), so the chip's fill must be placed from the block's GDS;
+- the kit's filler, on a copy of the block's GDS, leaves the two north-east
+  windows below the 25% window minimum on Metal2 (21.11%) and Metal3
+  (24.67%) even at its closest legal spacing (`make fill-trial
+  FILL_TRIAL_DISTANCE=0.42`); at its batch defaults six windows miss it on
+  Metal2 to Metal4 (`doc/interface.rst`, Density and fill);
 - the density figures use windows anchored on the block, not on the chip's
   grid (a 100 um step moved the highest window by at most 2.2 points);
 - the flow's repair and ECO sessions time six arcs (a21o B1, mux2 S, mux4 S0
@@ -139,6 +142,7 @@ Set the environment before any target:
 | `make check-floorplan`, `check-floorplan-final` | the floorplan check (outline, notch keep-out, SRAM column, pins, layers, scan chains) on the placed database, and on the ECO round's routed one with its wires |
 | `make glitch-power` | one busy window of the final netlist replayed with its delays, against the zero-delay activity |
 | `make check-density` | the block's own coverage of each layer, globally and in the kit's 800 um windows, against the kit's maxima (needs `PYTHON_EXE` with the klayout module) |
+| `make fill-trial` | the kit's filler on a copy of the block's GDS (with `FILL_TRIAL_DISTANCE`, a closer metal spacing), then the filled copy's coverage against the kit's minima and maxima; it fails at present (integration notes, Density and fill) |
 | `python3 scripts/port_slack.py` | worst slack of each port group at each corner and mode, from the whole sign-off run |
 | `python3 scripts/worst_paths.py build/signoff/cck_demod/timing` | the three worst setup and hold paths of each mode and corner, with their clock arrivals, from the whole sign-off run |
 | `python3 model/test_model.py` | the model's self-check |
