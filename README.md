@@ -85,7 +85,8 @@ Nothing is open in `signoff/pending`. Weaknesses that stay listed:
 ## Releases
 
 Each release is named by the commit at which its flow and sign-off inputs
-were signed off. Later commits change only records and documents.
+were signed off. Later commits change only records, documents and the
+project's own scripts, none of which sign-off reads.
 
 | Release | Commit | Signed off by | Changed |
 |---|---|---|---|
