@@ -76,6 +76,6 @@ signoff: eco
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
-	$(MAKE) --no-print-directory -k check-clock check-xprop check-power check-scan check-floorplan-final check-density \
+	$(MAKE) --no-print-directory -k check-clock check-xprop check-power clock-power check-scan check-floorplan-final check-density \
 		XPROP_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status

@@ -9,7 +9,7 @@ DENSITY_GDS ?= $(ECO_RESULTS)/6_final.gds
 FILL_TRIAL_DIR ?= build/fill_trial
 FILL_TRIAL_DISTANCE ?=
 
-.PHONY: check-xprop check-power check-clock check-scan glitch-power check-density fill-trial
+.PHONY: check-xprop check-power check-clock check-scan glitch-power clock-power check-density fill-trial
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -18,14 +18,21 @@ check-xprop:
 check-power:
 	$(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS)
 
+# The clock network's power by branch, kind and level, from the activity of
+# make check-power.
+clock-power:
+	$(PYTHON) scripts/clock_power.py
+
 check-clock:
 	openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl
 
 check-scan:
 	THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
 
+# The timed replay of a busy window (312 cycles) and of the whole idle window.
 glitch-power:
-	$(PYTHON) scripts/glitch_power.py --threads $(CHECK_THREADS)
+	$(PYTHON) scripts/glitch_power.py --threads $(CHECK_THREADS) --window busy
+	$(PYTHON) scripts/glitch_power.py --threads $(CHECK_THREADS) --window idle
 
 # The block has no fill, so only its own coverage is held to the kit's maxima.
 check-density:
