@@ -429,7 +429,8 @@ The clk_core root enters by the inner corner. The nine unit gates stand next
 to it, fixed before placement, so that only the short trunk to them runs while
 run enable is low. Below each gate the tree is built per net, and every clock
 net is split by SRAM channel before the tree, since no signal layer crosses the
-column upright. The free-running registers and the pclk registers hang on
+column upright. Tree buffers are ``sg13g2_buf_4``, and ``sg13g2_buf_2`` at
+leaf clusters where it meets the clock slew limit. No dummy loads are used. The free-running registers and the pclk registers hang on
 branch roots of their own. After the tree, delay stages right after the gates,
 channel buffers and branch roots bring each register group to the latest
 group's mean arrival, so the free-running registers meet the port band and

@@ -76,9 +76,17 @@ export CCK_FLOW_DIR = $(FLOW_DIR)
 # then run while run enable is low (1.4 mW of the idle figure in run 008), so
 # flow/clock_tree.tcl balances the branches after the gates. CTS_ARGS replaces
 # the flow's own flags, so they are repeated here.
+# Buffers are sized to their loads (run 019): run 016's tree drove a mean
+# 40 fF from each sg13g2_buf_16 and buf_8, whose internal power was 2.5 and
+# 1.3 times the switching power of that load; the builder takes its root
+# buffer for every branch point of each net's tree (386 buf_16), so the root,
+# the branch points and the wire buffers are buf_4, the leaf clusters buf_2
+# where it serves. The builder's dummy loads (324 cells with no output) are
+# left out.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 40 -no_insertion_delay \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_4 -tree_buf sg13g2_buf_4 \
+  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 # POST_CTS_TCL repairs once port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl

@@ -12,6 +12,9 @@ estimate_parasitics -placement
 # (flow/clock_tree.tcl), and the SRAM branch is tuned to that mean.
 source $::env(CCK_FLOW_DIR)/clock_tree.tcl
 clock_report "after the tree"
+# The builder can leave a root over the kit's fanout limit (run 019's trials:
+# clknet_0_clock_pclk with 16 loads), which the ECO round used to split.
+clock_fanout_repair "after the tree"
 sram_clock_branch
 clock_balance "after the tree"
 detailed_placement

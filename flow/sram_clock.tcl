@@ -157,6 +157,26 @@ proc sram_clock_tune {estimate} {
   }
   set lo [lindex $::sram_clock_early 0]
   set hi [lindex $::sram_clock_early 1]
+
+  # LATE BRANCH
+  # Where the branch arrives less than the window ahead (extracted wires can
+  # make the register tree earlier than the tree stage estimated), its delay
+  # stages become buffers, the last one first.
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+  lassign [sram_clock_arrivals $estimate] mean early
+  foreach side {A B} {
+    for {set index $stages($side)} {$index > 0 && [dict get $early $side] < $lo + 0.03} {incr index -1} {
+      set stage [$block findInst "sram_clock_${side}_dly$index"]
+      if {[[$stage getMaster] getName] ne [$stage_master getName]} {
+        continue
+      }
+      $stage swapMaster $buffer_master
+      lassign [sram_clock_arrivals $estimate] mean early
+      utl::report [format "SRAM clock %s: stage %s made a buffer, %.3f ns ahead" \
+        $side [$stage getName] [dict get $early $side]]
+    }
+  }
+
   for {set round 0} {$round < 16} {incr round} {
     lassign [sram_clock_arrivals $estimate] mean early
     set added 0
@@ -185,9 +205,23 @@ proc sram_clock_tune {estimate} {
         sram_clock_place $stage [expr {[ord::dbu_to_microns $x] + 3.0}] [ord::dbu_to_microns $y]
       }
       incr added
+      lappend fresh($side) $stage
     }
     if {$added == 0} {
       break
+    }
+    # A delay stage that takes the branch below the window's low end becomes
+    # a buffer, a finer step (at the tree stage of run 019, one stage took the
+    # lead from 0.85 to 0.59 ns at the slow corner).
+    lassign [sram_clock_arrivals $estimate] mean early
+    foreach side {A B} {
+      if {[info exists fresh($side)] && [dict get $early $side] < $lo + 0.03} {
+        set stage [lindex $fresh($side) end]
+        $stage swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+        utl::report [format "SRAM clock %s: %.3f ns ahead, last stage %s made a buffer" \
+          $side [dict get $early $side] [$stage getName]]
+      }
+      unset -nocomplain fresh($side)
     }
   }
   lassign [sram_clock_arrivals $estimate] mean early

@@ -296,6 +296,15 @@ def netlist_ports(path):
     return ports, instances, {port for port in ports if port in connected}
 
 
+def pin_geometry(text):
+    """Each PIN block of a LEF without its antenna lines, keyed by pin."""
+    pins = {}
+    for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        pins[match.group(1)] = [" ".join(line.split()) for line in match.group(2).splitlines()
+                                if line.strip() and not line.strip().startswith("ANTENNA")]
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, type=Path)
@@ -304,6 +313,8 @@ def main():
                         help="development on an unrouted database: a missing GDS is accepted")
     parser.add_argument("--tech-lef", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "")) / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
+    parser.add_argument("--pins-as", type=Path,
+                        help="a LEF whose PIN geometry the new LEF must repeat, antenna figures aside")
     args = parser.parse_args()
     report = Report()
     views = args.views
@@ -649,6 +660,23 @@ def main():
         report.line(name, problems, f"mode {mode}, clocks " +
                     ", ".join(f"{clock} {float(period):g} ns" for clock, period in sorted(clocks.items())) +
                     f", {relation}, scan_en and test_mode at {case}, {budgeted} ports with the limits' budgets")
+
+    # PINS OF THE INTEGRATED RELEASE
+    if args.pins_as:
+        name = f"{DESIGN}.lef pins"
+        problems = []
+        if not args.pins_as.is_file() or not present[f"{DESIGN}.lef"]:
+            problems.append(f"{args.pins_as} or the new LEF is missing")
+            reference, built = {}, {}
+        else:
+            reference = pin_geometry(args.pins_as.read_text())
+            built = pin_geometry((views / f"{DESIGN}.lef").read_text())
+        if not reference:
+            problems.append(f"no PIN block read from {args.pins_as}")
+        moved = sorted(pin for pin in set(reference) | set(built) if reference.get(pin) != built.get(pin))
+        if moved:
+            problems.append(f"{len(moved)} pins differ from {args.pins_as}, first {moved[:5]}")
+        report.line(name, problems, f"{len(reference)} pins as in {args.pins_as}")
 
     # LAYOUT
     name = f"{DESIGN}.gds"

@@ -278,8 +278,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", help="a routed netlist in place of sign-off's")
     parser.add_argument("--spef", help="its parasitics at the typical corner")
-    parser.add_argument("--cycles", type=int, default=312, help="clk_core cycles in the window")
-    parser.add_argument("--after", type=int, default=208, help="cycles from busy_start_ns to the window")
+    parser.add_argument("--window", choices=("busy", "idle"), default="busy",
+                        help="busy: --cycles cycles from --after cycles into the busy window; idle: the whole idle window")
+    parser.add_argument("--cycles", type=int, default=312, help="clk_core cycles in a busy window")
+    parser.add_argument("--after", type=int, default=208, help="cycles from busy_start_ns to a busy window")
     parser.add_argument("--work", default=str(WORK), help="folder for the runs")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--no-sdf", action="store_true", help="replay without delays, to test the comparison")
@@ -304,11 +306,16 @@ def main():
         raise CheckError(f"netlist {source} is missing")
     if not spef or not Path(spef).exists():
         raise CheckError(f"typical parasitics {spef} are missing")
+    # The simulation model is built once in work; each window's runs go to a
+    # folder of their own.
     work = Path(args.work) / source.stem
     work.mkdir(parents=True, exist_ok=True)
     netlist = work / "netlist.v"
-    shutil.copyfile(source, netlist)
-    print(f"glitch_power: netlist {source}, parasitics {spef}")
+    if not netlist.exists() or netlist.read_bytes() != source.read_bytes():
+        shutil.copyfile(source, netlist)
+    out = work / args.window
+    out.mkdir(exist_ok=True)
+    print(f"glitch_power: netlist {source}, parasitics {spef}, {args.window} window")
 
     # zero-delay run and its stimulus
     binary = idle_power.build(netlist, work, args.threads)
@@ -318,8 +325,9 @@ def main():
     if not re.search(r"^BENCH PASS$", text, re.M):
         raise CheckError(f"the workload does not pass on this netlist (log: {work / 'workload.log'})")
     figures = idle_power.figures_of(text)
-    if "busy_start_ns" not in figures:
-        raise CheckError("the workload printed no FIGURE busy_start_ns")
+    for name in ("busy_start_ns", "idle_start_ns", "idle_end_ns"):
+        if name not in figures:
+            raise CheckError(f"the workload printed no FIGURE {name}")
 
     # window
     rises = []
@@ -331,82 +339,109 @@ def main():
             if clock == "1" and previous == "0":
                 rises.append(int(at))
             previous = clock
-    first = next(index for index, at in enumerate(rises) if at >= figures["busy_start_ns"] * 1000 + args.after * PERIOD_PS)
-    if first + args.cycles >= len(rises):
+    if args.window == "busy":
+        first = next(index for index, at in enumerate(rises)
+                     if at >= figures["busy_start_ns"] * 1000 + args.after * PERIOD_PS)
+        cycles = args.cycles
+        where = f"from cycle {args.after} after busy_start_ns {figures['busy_start_ns']}"
+    else:
+        # the rising edges inside the testbench's idle window
+        first = next(index for index, at in enumerate(rises) if at - 500 >= figures["idle_start_ns"] * 1000)
+        last = max(index for index, at in enumerate(rises) if at - 500 <= figures["idle_end_ns"] * 1000)
+        cycles = last - first
+        where = f"inside the idle window {figures['idle_start_ns']} to {figures['idle_end_ns']} ns"
+        if cycles < 100:
+            raise CheckError(f"the idle window holds only {cycles} clk_core cycles")
+    if first + cycles >= len(rises):
         raise CheckError("the workload ends before the window does")
-    start_ps, end_ps = rises[first] - 500, rises[first + args.cycles] - 500
+    start_ps, end_ps = rises[first] - 500, rises[first + cycles] - 500
     window = end_ps - start_ps
-    print(f"glitch_power: window {start_ps / 1000:.3f} to {end_ps / 1000:.3f} ns, {args.cycles} clk_core cycles, "
-          f"from cycle {args.after} after busy_start_ns {figures['busy_start_ns']}")
+    print(f"glitch_power: window {start_ps / 1000:.3f} to {end_ps / 1000:.3f} ns, {cycles} clk_core cycles, {where}")
 
-    zero_raw = work / "zero.saif"
+    zero_raw = out / "zero.saif"
     zero_raw.unlink(missing_ok=True)
     log_text = run([str(binary), "+test=workload", f"+saif_from_ns={start_ps / 1000}", f"+saif_to_ns={end_ps / 1000}",
-                    f"+saif_file={zero_raw}"], work / "zero.log", timeout=1800)
+                    f"+saif_file={zero_raw}"], out / "zero.log", timeout=1800)
     if "POWER WINDOW END" not in log_text or not zero_raw.exists():
-        raise CheckError(f"the zero-delay run ended before its window did (log: {work / 'zero.log'})")
+        raise CheckError(f"the zero-delay run ended before its window did (log: {out / 'zero.log'})")
     zero_saif, _, _ = idle_power.read_saif(zero_raw, start_ps / 1000, end_ps / 1000)
 
+    window_files = {}
     for path in (stimulus, expected):
         kept = [line for line in path.read_text().splitlines() if int(line.split()[0]) <= end_ps + PERIOD_PS]
-        path.with_suffix(".window.txt").write_text("\n".join(kept) + "\n")
+        window_files[path] = out / path.with_suffix(".window.txt").name
+        window_files[path].write_text("\n".join(kept) + "\n")
 
     # delays
     liberty = [kit / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{idle_power.CORNER}.lib",
                kit / "sg13g2_sram" / "lib" / f"{idle_power.SRAM}_{idle_power.CORNER}.lib"]
-    sdf = work / "typ.sdf"
+    sdf = out / "typ.sdf"
     sta_text = run(["sta", "-no_init", "-exit", "-threads", str(args.threads), "tests/power/write_sdf.tcl"],
-                   work / "sdf.log", env=dict(os.environ, GLITCH_NETLIST=str(netlist), GLITCH_SDC="flow/cck_demod.sdc",
+                   out / "sdf.log", env=dict(os.environ, GLITCH_NETLIST=str(netlist), GLITCH_SDC="flow/cck_demod.sdc",
                                              GLITCH_LIBERTY=" ".join(str(path) for path in liberty),
                                              GLITCH_SPEF=spef, GLITCH_SDF=str(sdf)))
     if "GLITCH SDF WRITTEN" not in sta_text or re.search(r"^(Error|GLITCH ERROR)", sta_text, re.M):
-        raise CheckError(f"sta did not write the SDF (log: {work / 'sdf.log'})")
+        raise CheckError(f"sta did not write the SDF (log: {out / 'sdf.log'})")
     unannotated = re.search(r"Found (\d+) unannotated drivers", sta_text)
     print(f"glitch_power: SDF from OpenSTA, {unannotated.group(1) if unannotated else 'no'} drivers without parasitics")
 
     netlist_text = netlist.read_text()
     ports, instances = parse_netlist(netlist_text)
     replay_netlist_text, names = rename_escaped(netlist_text)
-    replay_netlist = work / "replay_netlist.v"
+    replay_netlist = out / "replay_netlist.v"
     replay_netlist.write_text(replay_netlist_text)
-    replay_sdf = work / "replay.sdf"
+    replay_sdf = out / "replay.sdf"
     cell_count, wire_count = clean_sdf(sdf, replay_sdf, names)
     print(f"glitch_power: {len(instances)} instances, {cell_count} with delays, {wire_count} wire delays folded "
           f"into the paths of their load pins")
 
     # delayed replay
     # The kit's models give 10 ps steps; this scratch copy gives 1 ps.
-    models = work / "sg13g2_stdcell_1ps.v"
+    models = out / "sg13g2_stdcell_1ps.v"
     models.write_text((kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v").read_text()
                       .replace("`timescale 1ns/10ps", "`timescale 1ns/1ps"))
-    replay = work / "replay.vvp"
+    replay = out / "replay.vvp"
     run(["iverilog", "-g2012", "-gspecify", "-o", str(replay), "tests/power/glitch_replay.v", str(replay_netlist),
          str(models), str(kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"),
          str(kit / "sg13g2_sram" / "verilog" / f"{idle_power.SRAM}.v"),
          str(kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")],
-        work / "iverilog.log")
-    vcd = work / "delayed.vcd"
+        out / "iverilog.log")
+    vcd = out / "delayed.vcd"
     vcd.unlink(missing_ok=True)
-    plusargs = [f"+stimulus_file={stimulus.with_suffix('.window.txt')}",
-                f"+expected_file={expected.with_suffix('.window.txt')}", f"+vcd_file={vcd}",
+    plusargs = [f"+stimulus_file={window_files[stimulus]}",
+                f"+expected_file={window_files[expected]}", f"+vcd_file={vcd}",
                 f"+from_ps={start_ps}", f"+to_ps={end_ps}", "+check_from_ps=1000000"]
     if not args.no_sdf:
         plusargs.append(f"+sdf_file={replay_sdf}")
     print("glitch_power: replaying the workload on the netlist in Icarus")
-    replay_text = run(["vvp", "-n", str(replay)] + plusargs, work / "replay.log", timeout=14400)
+    replay_text = run(["vvp", "-n", str(replay)] + plusargs, out / "replay.log", timeout=14400)
     sdf_errors = len(re.findall(r"^SDF ERROR", replay_text, re.M))
     if sdf_errors:
-        raise CheckError(f"{sdf_errors} SDF errors in the replay (log: {work / 'replay.log'})")
+        raise CheckError(f"{sdf_errors} SDF errors in the replay (log: {out / 'replay.log'})")
     outputs = re.search(r"^GLITCH OUTPUTS (\d+) samples, (\d+) mismatches", replay_text, re.M)
     if "GLITCH FAIL" in replay_text or not outputs or "GLITCH WINDOW END" not in replay_text:
-        raise CheckError(f"the replay did not reach the end of its window (log: {work / 'replay.log'})")
-    print(f"glitch_power: replay outputs: {outputs.group(1)} samples, {outputs.group(2)} differ from the zero-delay run")
-    if int(outputs.group(2)) > 0 or int(outputs.group(1)) == 0:
-        raise CheckError(f"the replay does not follow the zero-delay run (log: {work / 'replay.log'})")
+        raise CheckError(f"the replay did not reach the end of its window (log: {out / 'replay.log'})")
+    core = re.search(r"^GLITCH CORE OUTPUTS (\d+) mismatches", replay_text, re.M)
+    if not core:
+        raise CheckError(f"the replay printed no core output count (log: {out / 'replay.log'})")
+    print(f"glitch_power: replay outputs: {outputs.group(1)} samples, {outputs.group(2)} differ from the zero-delay run, "
+          f"{core.group(1)} of them in tap_ready, dec_valid or dec_data")
+    if int(outputs.group(1)) == 0 or int(core.group(1)) > 0:
+        raise CheckError(f"the replay does not follow the zero-delay run (log: {out / 'replay.log'})")
+    # The replay drives the recorded inputs open loop. Over the whole workload
+    # the APB handshake can resolve its clock crossing one pclk cycle apart
+    # from the zero-delay run, which then shifts every later APB response;
+    # the decisions must still match. The busy window allows no difference.
+    if int(outputs.group(2)) > 0 and args.window == "busy":
+        raise CheckError(f"the replay does not follow the zero-delay run (log: {out / 'replay.log'})")
+    if int(outputs.group(2)) > 0:
+        first = re.search(r"GLITCH MISMATCH at (\d+) ps", replay_text)
+        print(f"glitch_power: note: {outputs.group(2)} APB output samples differ, from the first at "
+              f"{first.group(1) if first else 'an unprinted time'} ps")
 
     activity = read_vcd(vcd, start_ps, end_ps)
     unknown = sum(1 for high, unknown_time, toggles in activity.values() if unknown_time > 0)
-    delayed_saif = work / ("zero_replay.saif" if args.no_sdf else "delayed.saif")
+    delayed_saif = out / ("zero_replay.saif" if args.no_sdf else "delayed.saif")
     missing = write_saif(delayed_saif, activity, instances, ports, names, window)
     print(f"glitch_power: {len(activity)} net bits in the VCD, {unknown} unknown for part of the window, "
           f"{missing} pin connections not found")
@@ -422,7 +457,7 @@ def main():
 
     rows = {}
     for label, saif in (("zero", zero_saif), ("delayed", delayed_saif)):
-        _, _, log = idle_power.cell_power(netlist, saif, True, spef, work, f"glitch_{label}")
+        _, _, log = idle_power.cell_power(netlist, saif, True, spef, out, f"glitch_{label}")
         rows[label] = group_power(log)
     print("glitch_power: power in mW (internal, switching, total):")
     for group in ("Sequential", "Combinational", "Clock", "Macro"):
@@ -432,10 +467,17 @@ def main():
     zero_comb = rows["zero"]["Combinational"][0] + rows["zero"]["Combinational"][1]
     delayed_comb = rows["delayed"]["Combinational"][0] + rows["delayed"]["Combinational"][1]
     cells_zero = sum(rows["zero"][group][3] for group in ("Sequential", "Combinational", "Clock"))
-    print(f"FIGURE glitch_comb_zero_mw {zero_comb * 1e3:.4f}")
-    print(f"FIGURE glitch_comb_delayed_mw {delayed_comb * 1e3:.4f}")
-    print(f"FIGURE glitch_comb_increase_pct {100.0 * (delayed_comb - zero_comb) / zero_comb:.1f}")
-    print(f"FIGURE glitch_cells_increase_pct {100.0 * (delayed_comb - zero_comb) / cells_zero:.1f}")
+    cells_delayed = sum(rows["delayed"][group][3] for group in ("Sequential", "Combinational", "Clock"))
+    tag = "" if args.window == "busy" else "idle_"
+    print(f"FIGURE glitch_{tag}comb_zero_mw {zero_comb * 1e3:.4f}")
+    print(f"FIGURE glitch_{tag}comb_delayed_mw {delayed_comb * 1e3:.4f}")
+    if zero_comb > 0:
+        print(f"FIGURE glitch_{tag}comb_increase_pct {100.0 * (delayed_comb - zero_comb) / zero_comb:.1f}")
+    print(f"FIGURE glitch_{tag}cells_zero_mw {cells_zero * 1e3:.4f}")
+    print(f"FIGURE glitch_{tag}cells_delayed_mw {cells_delayed * 1e3:.4f}")
+    print(f"FIGURE glitch_{tag}clock_zero_mw {rows['zero']['Clock'][3] * 1e3:.4f}")
+    print(f"FIGURE glitch_{tag}clock_delayed_mw {rows['delayed']['Clock'][3] * 1e3:.4f}")
+    print(f"FIGURE glitch_{tag}cells_increase_pct {100.0 * (delayed_comb - zero_comb) / cells_zero:.1f}")
     return 0
 
 

@@ -35,7 +35,8 @@ views:
 	$(MAKE) --no-print-directory views-check
 
 views-check:
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_OUT) --odb $(VIEWS_ODB) $(if $(filter 1,$(VIEWS_UNROUTED)),--unrouted)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_OUT) --odb $(VIEWS_ODB) $(if $(filter 1,$(VIEWS_UNROUTED)),--unrouted) \
+		--pins-as tests/cases/release_1.1_pins.lef
 
 # Only views of a routed database pass to the repository.
 views-commit:

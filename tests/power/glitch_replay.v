@@ -48,6 +48,7 @@ module glitch_replay;
   reg [63:0] check_from_ps;
   integer samples = 0;
   integer mismatches = 0;
+  integer core_mismatches = 0;  // tap_ready, dec_valid, dec_data
 
   initial begin
     if (!$value$plusargs("stimulus_file=%s", stimulus_file) || !$value$plusargs("expected_file=%s", expected_file)
@@ -110,6 +111,7 @@ module glitch_replay;
         samples = samples + 1;
         if (((outputs ^ want) & care) !== 44'd0) begin
           mismatches = mismatches + 1;
+          if (((outputs ^ want) & care & {10'h3ff, 34'd0}) !== 44'd0) core_mismatches = core_mismatches + 1;
           if (mismatches <= 10)
             $display("GLITCH MISMATCH at %0d ps: outputs %h, zero-delay run %h", $time, outputs, want);
         end
@@ -126,6 +128,7 @@ module glitch_replay;
     #(to_ps - from_ps);
     $display("GLITCH WINDOW END %0d", $time);
     $display("GLITCH OUTPUTS %0d samples, %0d mismatches", samples, mismatches);
+    $display("GLITCH CORE OUTPUTS %0d mismatches", core_mismatches);
     $finish;
   end
 
