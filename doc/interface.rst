@@ -648,36 +648,36 @@ with 0.2 ns of skew between the clock pins. Power is at the typical corner.
 ============================  ====================================================  ======================
 Figure                        Value                                                 Run
 ============================  ====================================================  ======================
-``clk_core`` mean arrival     2.31, 1.45, 0.96 ns                                   016, ``check-clock``
-``clk_core`` spread           0.37, 0.24, 0.17 ns                                   016, ``check-clock``
-``clk_core`` clock tree path  2.28, 1.46, 0.99 ns                                   016, timing models
-``pclk`` mean arrival         2.34, 1.47, 0.99 ns                                   016, ``check-clock``
-``pclk`` clock tree path      2.31, 1.46, 0.98 ns                                   016, timing models
-SRAM clock lead               0.752 to 0.753, 0.477 to 0.481, 0.325 to 0.329 ns     016, ``check-clock``
+``clk_core`` mean arrival     2.82, 1.73, 1.12 ns                                   019, ``check-clock``
+``clk_core`` spread           0.37, 0.23, 0.16 ns                                   019, ``check-clock``
+``clk_core`` clock tree path  2.72, 1.72, 1.15 ns                                   019, timing models
+``pclk`` mean arrival         2.85, 1.78, 1.20 ns                                   019, ``check-clock``
+``pclk`` clock tree path      2.74, 1.72, 1.16 ns                                   019, timing models
+SRAM clock lead               0.681 to 0.683, 0.411 to 0.413, 0.261 to 0.264 ns     019, ``check-clock``
 Reset release latencies       ``tap_ready`` at clk_core edge 17 at start-up,        bench
                               first APB transfer at pclk edge 4 (Resets)
-Chip inputs, 2.8 ns           +1.892 / +0.439, +2.759 / +0.230, +3.260 / +0.106     016, ``port_slack.py``
-Tap inputs, 3.1 ns            +0.715 / +0.643, +1.904 / +0.354, +2.586 / +0.182     016, ``port_slack.py``
-``tap_ready``, 3.1 ns         +2.399 / +1.029, +2.910 / +0.592, +3.185 / +0.374     016, ``port_slack.py``
-``run_en``, 3.5 ns            +1.714 / +0.767, +2.370 / +0.397, +2.737 / +0.199     016, ``port_slack.py``
-Decisions, 2.8 ns             +2.831 / +0.611, +3.307 / +0.335, +3.574 / +0.193     016, ``port_slack.py``
-APB inputs, 12.5 ns           +7.461 / +0.425, +9.367 / +0.229, +10.424 / +0.121    016, ``port_slack.py``
-APB outputs, 12.5 ns          +11.071 / +0.593, +11.567 / +0.340, +11.847 / +0.200  016, ``port_slack.py``
-Reset ports, one period       +6.501, +6.701, +6.808 (setup only)                   016, ``port_slack.py``
-Shift hold, pclk to clk_core  +0.709, +0.338, +0.137 ns                             016, ``port_slack.py``
-Shift hold, clk_core to pclk  +0.581, +0.262, +0.089 ns                             016, ``port_slack.py``
-Static IR drop                0.094% VDD, 0.150% VSS (1.8 mV)                       016, sign-off
-Cell power, busy and idle     23.23 and 2.72 mW, idle 11.69% of busy                016, ``check-power``
-SRAM power                    8.26 of 29.29 mW (28%)                                016, sign-off
-Largest pin partial metal      239.96 um2 on one pin's net                           018, ``make views``
-Highest window coverage       33.45% Activ, 29.00% Metal1, 27.09% Metal3            018, ``check-density``
+Chip inputs, 2.8 ns           +1.989 / +0.580, +2.819 / +0.288, +3.280 / +0.108     019, ``port_slack.py``
+Tap inputs, 3.1 ns            +0.949 / +0.593, +2.059 / +0.309, +2.696 / +0.136     019, ``port_slack.py``
+``tap_ready``, 3.1 ns         +2.368 / +1.055, +2.875 / +0.622, +3.144 / +0.410     019, ``port_slack.py``
+``run_en``, 3.5 ns            +1.644 / +0.713, +2.347 / +0.351, +2.744 / +0.152     019, ``port_slack.py``
+Decisions, 2.8 ns             +2.838 / +0.620, +3.278 / +0.361, +3.516 / +0.230     019, ``port_slack.py``
+APB inputs, 12.5 ns           +7.420 / +0.363, +9.341 / +0.202, +10.412 / +0.101    019, ``port_slack.py``
+APB outputs, 12.5 ns          +11.098 / +0.597, +11.579 / +0.338, +11.854 / +0.199  019, ``port_slack.py``
+Reset ports, one period       +6.516, +6.709, +6.812 (setup only)                   019, ``port_slack.py``
+Shift hold, pclk to clk_core  +0.550, +0.256, +0.094 ns                             019, ``port_slack.py``
+Shift hold, clk_core to pclk  +0.835, +0.368, +0.110 ns                             019, ``port_slack.py``
+Static IR drop                0.142% (1.7 mV)                                       019, sign-off
+Cell power, busy and idle     18.43 and 1.89 mW, idle 10.24% of busy                019, ``check-power``
+SRAM power                    8.26 of 24.95 mW (33%)                                019, sign-off
+Largest pin partial metal     239.84 um2 on one pin's net                           019, ``make views``
+Highest window coverage       32.68% Activ, 28.37% Metal1, 26.91% Metal3            019, ``check-density``
 ============================  ====================================================  ======================
 
 The shift hold rows include the 0.2 ns of inter-clock hold uncertainty. The
 block therefore takes 0.2 ns of skew between its two clock pins in either
-direction at every corner. Glitch power is not in the cell power figures: one
-busy window timed from the final netlist's delays read the standard cells
-21.3% higher (28.62 against 34.71 mW, run 017).
+direction at every corner. Glitch power is not in the cell power figures: a
+busy window of 312 cycles timed from the final netlist's delays read the
+standard cells 27.2% higher (22.76 against 28.96 mW, run 019).
 
 Hand-off views
 --------------

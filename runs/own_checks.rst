@@ -331,6 +331,42 @@ every check passed (``make views``, then the own checks that ``make signoff``
 runs: clock report, X, idle power, scan and the final floorplan check,
 with the figures of run 016, and ``make check-density``).
 
+Run 019 added the clock power table (``make clock-power``), the views
+check's comparison of the LEF's pins with release 1.1's
+(``tests/cases/release_1.1_pins.lef``) and the idle window of ``make
+glitch-power``. Each was fed a bad input once, and every own check ran on run
+019's database (commit 5d5dfd8, sign-off's netlist and extraction):
+
+================  ==================================================  ==============================================================  ====
+Check             Input                                               Printed                                                         Exit
+================  ==================================================  ==============================================================  ====
+clock-power       run 016's database, typ SPEF and the power          busy 1,523 clock cells 9.5425 mW, idle 1.5756 mW; each equal    0
+                  check's window SAIF files                           to report_power's Clock group
+clock-power       the same with no SAIF folder                        clock_power: FAIL: /nonexistent/busy.window.saif is missing     1
+views check,      run 019's views against release 1.1's pins          cck_demod.lef pins: 150 pins as in                              0
+pins item                                                             tests/cases/release_1.1_pins.lef
+views check,      the same with ``apb_addr[0]`` moved 0.48 um in the  FAIL cck_demod.lef pins: 1 pins differ from                     1
+pins item         reference                                           /tmp/bad_pins.lef, first ['apb_addr[0]']
+glitch-power      run 016's netlist, the whole idle window            the replay's decisions leave the zero-delay run's from          1
+                  (2,414 cycles)                                      160,901,002 ps (43 samples), so the figures above are an
+                                                                      estimate
+check-power       run 019                                             busy 18.4274 mW, idle 1.8862 mW, ratio 10.24%, PASS             0
+clock-power       run 019                                             busy 4.7422 mW, idle 0.7316 mW, 1,215 clock cells               0
+check-clock       run 019                                             clk_core spread 0.373 ns slow, SRAM clocks 0.681 to 0.683 ns    0
+                                                                      ahead at slow, PASS
+check-scan        run 019                                             8 chains of 405 to 406 flops, PASS                              0
+check-xprop       RTL and run 019's eco 6_final.v                     XPROP PASS on both                                              0
+check-floorplan   run 019's eco 6_final.odb                           23 passed, 0 failed                                             0
+check-density     run 019's GDS                                       density: PASS                                                   0
+================  ==================================================  ==============================================================  ====
+
+The idle window's timed replay fails on every netlist tried, so far as a
+measurement can: it drives the workload's recorded inputs open loop for
+232 us, and with cell delays the APB handshake resolves its clock crossing
+one pclk cycle away from the zero-delay run from 89.9 us on. A control
+write then lands a cycle apart, and from 160.9 us 43 decision samples
+differ. Its idle figures are printed as an estimate and listed as a miss.
+
 What was not run
 ----------------
 

@@ -51,6 +51,14 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 whole run (full                                                                 ``018-paths.rst``
                 DRC deck), release
                 run
+019a  3389fea   tree stage (trials  -0.01      -0.01      +0.05                                 ``019-clock-power.rst``
+      + tree    A, B, C from run
+      settings  016's placement)
+019   5d5dfd8   GDS after ECO,      +0.237     0          +0.087    0         0    481,997      ``019-clock-power.rst``,
+                whole run (full                                                                 ``019-paths.rst``
+                DRC deck), release
+                run, clean-clone
+                make signoff
 
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 

@@ -426,7 +426,13 @@ def main():
         raise CheckError(f"the replay printed no core output count (log: {out / 'replay.log'})")
     print(f"glitch_power: replay outputs: {outputs.group(1)} samples, {outputs.group(2)} differ from the zero-delay run, "
           f"{core.group(1)} of them in tap_ready, dec_valid or dec_data")
-    if int(outputs.group(1)) == 0 or int(core.group(1)) > 0:
+    if int(outputs.group(1)) == 0:
+        raise CheckError(f"the replay compared no output (log: {out / 'replay.log'})")
+    # Over the whole workload the replay can leave the zero-delay run (see
+    # below). The idle window's figures are then still printed, as an
+    # estimate, but the check fails.
+    diverged = int(core.group(1)) > 0
+    if diverged and args.window == "busy":
         raise CheckError(f"the replay does not follow the zero-delay run (log: {out / 'replay.log'})")
     # The replay drives the recorded inputs open loop. Over the whole workload
     # the APB handshake can resolve its clock crossing one pclk cycle apart
@@ -436,8 +442,8 @@ def main():
         raise CheckError(f"the replay does not follow the zero-delay run (log: {out / 'replay.log'})")
     if int(outputs.group(2)) > 0:
         first = re.search(r"GLITCH MISMATCH at (\d+) ps", replay_text)
-        print(f"glitch_power: note: {outputs.group(2)} APB output samples differ, from the first at "
-              f"{first.group(1) if first else 'an unprinted time'} ps")
+        print(f"glitch_power: note: {outputs.group(2)} output samples differ, {core.group(1)} of them in the "
+              f"decision outputs, from the first at {first.group(1) if first else 'an unprinted time'} ps")
 
     activity = read_vcd(vcd, start_ps, end_ps)
     unknown = sum(1 for high, unknown_time, toggles in activity.values() if unknown_time > 0)
@@ -478,6 +484,12 @@ def main():
     print(f"FIGURE glitch_{tag}clock_zero_mw {rows['zero']['Clock'][3] * 1e3:.4f}")
     print(f"FIGURE glitch_{tag}clock_delayed_mw {rows['delayed']['Clock'][3] * 1e3:.4f}")
     print(f"FIGURE glitch_{tag}cells_increase_pct {100.0 * (delayed_comb - zero_comb) / cells_zero:.1f}")
+    if diverged:
+        first = re.search(r"GLITCH CORE MISMATCH at (\d+) ps", replay_text)
+        print(f"glitch_power: FAIL: the replay's decisions leave the zero-delay run's from "
+              f"{first.group(1) if first else 'an unprinted time'} ps ({core.group(1)} samples), so the figures "
+              f"above are an estimate (log: {out / 'replay.log'})", file=sys.stderr)
+        return 1
     return 0
 
 

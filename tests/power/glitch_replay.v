@@ -111,7 +111,11 @@ module glitch_replay;
         samples = samples + 1;
         if (((outputs ^ want) & care) !== 44'd0) begin
           mismatches = mismatches + 1;
-          if (((outputs ^ want) & care & {10'h3ff, 34'd0}) !== 44'd0) core_mismatches = core_mismatches + 1;
+          if (((outputs ^ want) & care & {10'h3ff, 34'd0}) !== 44'd0) begin
+            core_mismatches = core_mismatches + 1;
+            if (core_mismatches <= 10)
+              $display("GLITCH CORE MISMATCH at %0d ps: outputs %h, zero-delay run %h", $time, outputs, want);
+          end
           if (mismatches <= 10)
             $display("GLITCH MISMATCH at %0d ps: outputs %h, zero-delay run %h", $time, outputs, want);
         end
