@@ -258,7 +258,22 @@ Sign-off
   own workload window.
 - Every own check passed on run 019 (``own_checks.rst``).
 
-CLONE_SECTION
+Clean clone
+-----------
+
+A clean clone of commit 5d5dfd8, with an empty ``build/``, ran ``make
+signoff NUM_CORES=8`` beside the whole run above and rebuilt the same
+database: every sign-off figure equalled run 019's. Its sign-off failed one
+check, ``record`` (cell area and power outside their margins), because the
+figures of run 019 were recorded only after that commit. It was stopped in
+its own checks.
+
+A clean clone of commit 67266e5, which records them, then ran ``make
+signoff NUM_CORES=8`` from an empty ``build/`` in 102 minutes (6,112 s): the
+flow to the ECO round's GDS in 36 minutes, the views, the whole sign-off run
+(**SIGNOFF PASS: 31 passed; not applicable: lock, frozen, levels**, the
+clone has no lock folder; ``drc`` with the extra rules took 1,831 s) and the
+own checks (clock report, X check on the RTL and the netlist, idle power at 10.24%, clock power at 4.74 and 0.73 mW, scan, the final floorplan check and density, each PASS); it ended with status 0. Its figures equal run 019's.
 
 What was not run or not met
 ---------------------------

@@ -16,19 +16,20 @@ stripes in green. Its clock tree, by branch, is `runs/019-clock-tree.png`.
 
 ## Status
 
-Signed off as release 1.2 at commit 5d5dfd8 (run 019). Release 1.2 recovers
-clock power on the frozen RTL and outline: the clock tree's buffers are
-sized to their loads (`sg13g2_buf_4`, and `sg13g2_buf_2` at leaf clusters),
-without the tree builder's dummy loads, and the clock network takes 4.74 mW
-of the busy window instead of 9.54 (`runs/019-clock-power.rst`). The whole
-`signoff run --record` on run 019's database gave SIGNOFF PASS (31 groups
-passed) with the kit's extra DRC rules run and no marker, the planted
-run-enable fault caught and the `power_mw` goal met. `signoff run --release`
-gave SIGNOFF PASS with `signoff/pending` empty (32 groups passed, the lock compared). A clean clone of
-5d5dfd8 rebuilt the same database with `make signoff`; its sign-off failed
-only `record`, because the figures of run 019 were not yet committed there,
-and a clean clone of the commit that records them is being run. The own
-checks pass. The RTL and the outline are frozen at commit 9260e40 (the
+Signed off as release 1.2 at commit 67266e5 (run 019, flow inputs of commit
+5d5dfd8). Release 1.2 recovers clock power on the frozen RTL and outline:
+the clock tree's buffers are sized to their loads (`sg13g2_buf_4`, and
+`sg13g2_buf_2` at leaf clusters), without the tree builder's dummy loads,
+and the clock network takes 4.74 mW of the busy window instead of 9.54
+(`runs/019-clock-power.rst`). The whole `signoff run --record` on run 019's
+database gave SIGNOFF PASS (31 groups passed) with the kit's extra DRC rules
+run and no marker, the planted run-enable fault caught and the `power_mw`
+goal met. `signoff run --release` gave SIGNOFF PASS with `signoff/pending`
+empty (32 groups passed, the lock compared). A clean clone of 67266e5
+rebuilt the block with `make signoff` in 102 minutes to the same figures,
+SIGNOFF PASS and every own check passing (a first clean clone, of 5d5dfd8,
+failed only `record`, since run 019's figures were recorded after it). The
+own checks pass. The RTL and the outline are frozen at commit 9260e40 (the
 specification's Outline section), and the LEF's pins equal release 1.1's
 (the views check compares them). Sign-off's own utilisation figure counts
 the core's bounding box; the rows below count the L.
@@ -57,7 +58,7 @@ the core's bounding box; the rows below count the L.
 | Power, workload | at most 26.5 mW (release 1.2 goal) | 24.95 mW typical (`power_mw`), SRAMs 8.26 mW | 019 |
 | Scan | eight chains within one flop | 8 chains of 405 and 406, shift simulation passes | 019 |
 | Density, block without fill | kit maxima: Activ 55% global, 65% a window; metal 60% global, 75% a window | highest window 32.68% Activ (65%), 28.37% Metal1 (75%); globally 31.26% Activ (55%), at most 26.35% metal (60%) | 019 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: whole run with the full DRC deck (019, recorded), release run (019) | 019 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: whole run with the full DRC deck (019, recorded), release run (019), clean-clone `make signoff` of 67266e5 (019) | 019 |
 
 Nothing is open in `signoff/pending`. Weaknesses that stay listed:
 
@@ -104,7 +105,7 @@ project's own scripts, none of which sign-off reads.
 |---|---|---|---|
 | 1.0 | 5c65db7 | whole runs 016 and 017 (run 017 from a clean clone of 8f4d3db, same flow inputs), release run 017 | first release |
 | 1.1 | 9e6925c | whole run 018 at 5475e0f (recorded, full DRC deck, same sign-off inputs), release run 018 | LEF pins carry partial metal and cut areas; integration notes give the block's density and what the chip's fill must cover; bench run `run_enable_stages` and its sign-off fault; worst paths recorded (`runs/018-paths.rst`); whole runs keep the kit's extra DRC rules. Layout, RTL and timing views unchanged |
-| 1.2 | 5d5dfd8 | whole run 019 (recorded, full DRC deck), release run 019 | clock tree sized to its loads, no dummy loads: clock power 9.54 to 4.74 mW busy, `power_mw` 29.29 to 24.95 mW, idle 10.24%; new layout, Liberty and LEF antenna figures; the LEF's pins equal release 1.1's |
+| 1.2 | 67266e5 | whole run 019 (recorded, full DRC deck), release run 019, clean-clone `make signoff` of 67266e5 | clock tree sized to its loads, no dummy loads: clock power 9.54 to 4.74 mW busy, `power_mw` 29.29 to 24.95 mW, idle 10.24%; new layout, Liberty and LEF antenna figures; the LEF's pins equal release 1.1's |
 
 Release 1.2 is the `cck_demod` hard macro of run 019: GDS, LEF with the pins'
 antenna areas, Liberty at the slow, typical and fast corners, gate netlist,
@@ -156,7 +157,7 @@ Set the environment before any target:
 | `make eco` | the scripted ECO round on the routed block (`flow/eco.tcl`), then its final report and GDS (variant `eco`, which sign-off reads) |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, SDC, integration SDCs), with their check |
 | `make views-commit` | copies the checked LEF, Liberty and integration SDCs into `views/`, which sign-off compares with the built ones |
-| `make signoff` | every stage from a clean checkout, the views, the whole sign-off run and the own checks; it took 113 minutes on 8 threads (run 017) |
+| `make signoff` | every stage from a clean checkout, the views, the whole sign-off run and the own checks; it took 102 minutes on 8 threads (run 019) |
 | `make check-xprop`, `check-power`, `check-clock`, `check-scan` | the project's own checks; all but the X check on the RTL need the ECO database and a whole sign-off run |
 | `make clock-power` | the clock network's power by branch, kind and level, for the busy and idle windows of `make check-power`, which it needs |
 | `make check-floorplan`, `check-floorplan-final` | the floorplan check (outline, notch keep-out, SRAM column, pins, layers, scan chains) on the placed database, and on the ECO round's routed one with its wires |
