@@ -9,3 +9,7 @@ column_split "after global placement" {SIGNAL}
 if {[column_report "after the split"] > 0} {
   utl::report "clock nets are split after the tree"
 }
+
+# SPARE CELLS
+source $::env(CCK_FLOW_DIR)/spares.tcl
+spare_insert

@@ -1,3 +1,8 @@
+# SPARE CELLS
+# Legalized with the logic, the clusters are held in place from here on.
+source $::env(CCK_FLOW_DIR)/spares.tcl
+spare_fix
+
 # SETUP REPAIR AT PLACEMENT
 # The resizer's fanout trees use the smallest buffers, so setup is repaired
 # here, once, before the clock tree is built on the placed cells. Timing uses

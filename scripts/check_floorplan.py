@@ -14,6 +14,26 @@ UTILIZATION = (51.0, 53.0)
 ROW_HEIGHT = 3.78
 MIN_CHANNEL = 60.0
 CHAINS = 8
+SPARE = re.compile(r"^spare_(\d{2})_(\w+)$")
+# each member of a cluster: its cell and its kind for the distance rule
+SPARE_CELLS = {
+    "flop": ("sg13g2_sdfrbpq_1", "flop"),
+    "inv_a": ("sg13g2_inv_1", "inv"),
+    "inv_b": ("sg13g2_inv_1", "inv"),
+    "nand2": ("sg13g2_nand2_1", "nand2"),
+    "nor2": ("sg13g2_nor2_1", "nor2"),
+    "a21oi": ("sg13g2_a21oi_1", "a21oi"),
+    "mux2": ("sg13g2_mux2_1", "mux2"),
+    "xor2": ("sg13g2_xor2_1", "xor2"),
+    "buf": ("sg13g2_buf_2", "buf"),
+    "tie_flop": ("sg13g2_tielo", "tielo"),
+    "tie_gates": ("sg13g2_tielo", "tielo"),
+    "tie_logic": ("sg13g2_tielo", "tielo"),
+}
+SPARE_REACH = 100.0
+SPARE_SHARE = 3.0
+TIE_LOADS = 8
+FLOP_TIED = ("CLK", "D", "SCD", "SCE", "RESET_B")
 # The flow's repair sessions read the platform's Liberty revision as corner
 # views over the kit's (flow/signoff_timing.tcl). The timer then warns
 # (STA-1111) that these arcs, which the two revisions split differently, keep
@@ -41,10 +61,13 @@ puts "core [box [$block getCoreArea]]"
 set tech [ord::get_db_tech]
 puts "layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
 foreach row [$block getRows] { puts "row [box [$row getBBox]]" }
+set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   puts "inst [$inst getName] [$master getName] [$master isBlock] [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]] [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]"
+  dict set masters [$master getName] "[$master getType] [$master isSequential]"
 }
+dict for {name kind} $masters { puts "master $name $kind" }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] { puts "pin [$bterm getName] [box $shape]" }
@@ -93,6 +116,31 @@ foreach net [$block getNets] {
   }
 }
 
+# spare cells: their pins, and each net on them with its drivers and load count
+set spare_nets {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  puts "spare [$inst getName] [$inst isDoNotTouch]"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    puts "spare_pin [$inst getName] [[$iterm getMTerm] getName] [$iterm getIoType] [expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    if {$net ne "NULL"} { dict set spare_nets [$net getName] $net }
+  }
+}
+dict for {name net} $spare_nets {
+  set drivers {}
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers "[[$iterm getInst] getName]/[[[$iterm getInst] getMaster] getName]"
+    } else {
+      incr loads
+    }
+  }
+  puts "spare_net $name [$net isDoNotTouch] $loads [join $drivers]"
+}
+
 if {[info exists ::env(CHECK_LEGAL)]} {
   puts "legal [catch {check_placement -verbose} message] [string map {\n " "} $message]"
   foreach supply {VDD VSS} {
@@ -113,6 +161,9 @@ class Report:
             self.passed += 1
         else:
             self.failed += 1
+
+    def note(self, name, detail):
+        print(f"NOTE  {name}: {detail}")
 
 
 def def_wires(path):
@@ -196,8 +247,8 @@ def dump(odb, legal=False):
         records = {}
         for line in result.stdout.splitlines():
             word, _, rest = line.partition(" ")
-            if word in ("die", "core", "layers", "row", "inst", "pin", "obstruction", "wire", "scan",
-                        "port_net", "clock_step", "legal", "grid", "routed"):
+            if word in ("die", "core", "layers", "row", "inst", "master", "pin", "obstruction", "wire", "scan",
+                        "port_net", "clock_step", "legal", "grid", "routed", "spare", "spare_pin", "spare_net"):
                 records.setdefault(word, []).append(rest.replace("\\", "").split())
         if int(records["routed"][0][0]):
             records.setdefault("wire", []).extend(def_wires(Path(scratch) / "routed.def"))
@@ -258,10 +309,12 @@ def main():
     # UTILIZATION AT FLOORPLAN
     floorplan_odb = Path(args.floorplan_odb) if args.floorplan_odb else odb.parent / "2_1_floorplan.odb"
     records, _ = dump(floorplan_odb)
-    used = sum(float(r[-1]) for r in records.get("inst", []))
+    used = sum(float(r[-1]) for r in records.get("inst", []) if not r[0].startswith("spare_"))
+    spares = [float(r[-1]) for r in records.get("inst", []) if r[0].startswith("spare_")]
     utilization = 100 * used / core_area
     report.item("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                f"{utilization:.2f}% of the L core ({used:,.0f} of {core_area:,.0f} um2) in {floorplan_odb.name}")
+                f"{utilization:.2f}% of the L core ({used:,.0f} of {core_area:,.0f} um2) in {floorplan_odb.name}"
+                + (f", {len(spares)} spare cells ({sum(spares):,.0f} um2) not counted" if spares else ""))
 
     records, log = dump(odb, legal=args.logs)
     die = [float(v) for v in records["die"][0]]
@@ -350,10 +403,24 @@ def main():
                 f"MIN_ROUTING_LAYER {config.get('MIN_ROUTING_LAYER')}, MAX_ROUTING_LAYER {config.get('MAX_ROUTING_LAYER')}")
     report.item("layers/database", layers == ["Metal2", "Metal5"], f"signal layers {layers[0]} to {layers[1]}")
 
+    # PLACED UTILIZATION
+    # The band above is the outline's, from the floorplan. Here the spares
+    # are placed cells too, and shown apart.
+    kinds = {r[0]: r[1] for r in records.get("master", [])}
+    spare_area = sum(float(r[-1]) for r in insts if r[0].startswith("spare_"))
+    placed = sum(float(r[-1]) for r in insts if not r[0].startswith("spare_") and kinds.get(r[1]) in ("CORE", "BLOCK"))
+    report.note("utilization/placed", f"cells and SRAMs {100 * placed / core_area:.2f}%, spares "
+                f"{100 * spare_area / core_area:.2f}%, together {100 * (placed + spare_area) / core_area:.2f}% "
+                f"of the L core in {odb.name}")
+
     # SCAN
-    flops = [r for r in records.get("scan", []) if r[1] != "sg13g2_dllrq_1"]
+    scan = [r for r in records.get("scan", []) if r[1] != "sg13g2_dllrq_1"]
+    flops = [r for r in scan if not r[0].startswith("spare_")]
+    spare_flops = len(scan) - len(flops)
     plain = [r[0] for r in insts if re.match(r"sg13g2_df", r[1])]
-    report.item("scan/replaced", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops")
+    report.item("scan/replaced", not plain and flops,
+                f"{len(flops)} scan flops, {len(plain)} plain flops, {spare_flops} spare flops apart")
+    chains = None
     if args.chains:
         chains, problems = trace_chains(records)
         lengths = [len([m for m in chain if m[1] != "sg13g2_dllrq_1"]) for chain in chains]
@@ -363,6 +430,9 @@ def main():
             report.item("scan/chains", len(chains) == CHAINS and max(lengths) - min(lengths) <= 1
                         and sum(lengths) == len(flops) and not problems,
                         f"lengths {lengths}, {sum(lengths)} of {len(flops)} flops; {'; '.join(problems[:4])}")
+
+    # SPARE CELLS
+    check_spares(report, records, chains)
 
     # FLOW
     if args.logs:
@@ -394,6 +464,132 @@ def main():
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
+
+
+def centre(record):
+    box = [float(v) for v in record[5:9]]
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(report, records, chains):
+    insts = records.get("inst", [])
+    kinds = {r[0]: (r[1], r[2]) for r in records.get("master", [])}
+    spares = {r[0]: r for r in insts if r[0].startswith("spare_")}
+    pins = {}
+    for name, pin, direction, net in records.get("spare_pin", []):
+        pins.setdefault(name, []).append((pin, direction, net))
+    nets = {r[0]: (r[1] == "1", int(r[2]), [d.split("/") for d in r[3:]]) for r in records.get("spare_net", [])}
+    touch = {r[0]: r[1] == "1" for r in records.get("spare", [])}
+
+    # clusters
+    clusters, stray, wrong = {}, [], []
+    for name, record in spares.items():
+        match = SPARE.match(name)
+        if not match or match.group(2) not in SPARE_CELLS:
+            stray.append(name)
+            continue
+        clusters.setdefault(match.group(1), set()).add(match.group(2))
+        if record[1] != SPARE_CELLS[match.group(2)][0]:
+            wrong.append(f"{name} is {record[1]}")
+    incomplete = [f"spare_{index} lacks {' '.join(sorted(set(SPARE_CELLS) - members))}"
+                  for index, members in sorted(clusters.items()) if members != set(SPARE_CELLS)]
+    numbers = sorted(clusters)
+    if not clusters:
+        report.item("spares/clusters", False, f"no spare cluster in the database, {len(stray)} stray cells {stray[:4]}")
+        return
+    report.item("spares/clusters", not (stray or wrong or incomplete),
+                f"{len(clusters)} clusters ({numbers[0]} to {numbers[-1]}), {len(spares)} cells; "
+                f"{'; '.join((incomplete + wrong + stray)[:4]) or 'each complete'}")
+
+    # distance from every register to a spare of each kind
+    registers = [r for r in insts if not r[0].startswith("spare_")
+                 and kinds.get(r[1], ("", "0")) == ("CORE", "1")]
+    by_kind = {}
+    for name, record in spares.items():
+        match = SPARE.match(name)
+        if match and match.group(2) in SPARE_CELLS:
+            by_kind.setdefault(SPARE_CELLS[match.group(2)][1], []).append(centre(record))
+    worst, beyond = {}, {}
+    for kind in dict.fromkeys(kind for _, kind in SPARE_CELLS.values()):
+        places = by_kind.get(kind, [])
+        worst[kind] = (0.0, "")
+        for record in registers:
+            x, y = centre(record)
+            distance = min((abs(x - px) + abs(y - py) for px, py in places), default=float("inf"))
+            if distance > worst[kind][0]:
+                worst[kind] = (distance, record[0])
+            if distance > SPARE_REACH:
+                beyond.setdefault(record[0], f"{record[0]} {distance:.1f} um from a {kind}")
+    report.item("spares/distance", bool(registers) and not beyond,
+                f"worst per kind over {len(registers)} registers: "
+                + ", ".join(f"{kind} {distance:.1f}" for kind, (distance, _) in worst.items())
+                + f" um, at most {SPARE_REACH:.0f}; {len(beyond)} registers beyond, e.g. {list(beyond.values())[:3]}")
+
+    # area against the other standard cells: LEF class CORE, so fill and
+    # decap (CORE SPACER) and taps (CORE WELLTAP) stay out
+    spare_area = sum(float(r[-1]) for r in spares.values())
+    cell_area = sum(float(r[-1]) for r in insts if not r[0].startswith("spare_")
+                    and kinds.get(r[1], ("", ""))[0] == "CORE" and not re.search(r"fill|decap|tap", r[1]))
+    share = 100 * spare_area / cell_area if cell_area else float("inf")
+    report.item("spares/area", share <= SPARE_SHARE,
+                f"{spare_area:,.1f} um2 is {share:.2f}% of the other standard cells ({cell_area:,.1f} um2), "
+                f"at most {SPARE_SHARE:.0f}%")
+
+    # the flop: held in reset with its clock low, output open
+    def tie_driven(net):
+        return net in nets and len(nets[net][2]) == 1 and nets[net][2][0][1] == "sg13g2_tielo"
+
+    faults = []
+    for name in sorted(n for n in spares if re.match(r"^spare_\d{2}_flop$", n)):
+        connected = {pin: net for pin, _, net in pins.get(name, [])}
+        for pin in FLOP_TIED:
+            if not tie_driven(connected.get(pin, "-")):
+                faults.append(f"{name}/{pin} on {connected.get(pin, '-')}")
+        if connected.get("Q", "-") != "-":
+            faults.append(f"{name}/Q drives {connected['Q']}")
+    report.item("spares/flop", not faults,
+                f"{', '.join(FLOP_TIED)} driven by a sg13g2_tielo alone, Q open; {len(faults)} faults {faults[:4]}")
+
+    # every input on a tie cell of the own cluster, every output open
+    faults = []
+    for name in sorted(spares):
+        match = SPARE.match(name)
+        if not match or match.group(2).startswith("tie_"):
+            continue
+        for pin, direction, net in pins.get(name, []):
+            if direction == "OUTPUT":
+                if net != "-":
+                    faults.append(f"{name}/{pin} drives {net}")
+                continue
+            drivers = nets.get(net, (False, 0, []))[2]
+            own = len(drivers) == 1 and drivers[0][1] == "sg13g2_tielo" \
+                and re.match(rf"^spare_{match.group(1)}_tie_", drivers[0][0])
+            if not own:
+                faults.append(f"{name}/{pin} on {net} from {['/'.join(d) for d in drivers]}")
+    report.item("spares/inputs", not faults,
+                f"inputs tied low by the own cluster's tie cells, outputs open; {len(faults)} faults {faults[:4]}")
+
+    ties = {net: value for net, value in nets.items()
+            if any(SPARE.match(d[0]) and d[1] == "sg13g2_tielo" for d in value[2])}
+    loads = sorted((value[1], net) for net, value in ties.items())
+    over = [f"{net} {count}" for count, net in loads if count > TIE_LOADS]
+    report.item("spares/tie_fanout", bool(ties) and not over,
+                f"{len(ties)} tie nets, {loads[-1][0] if loads else 0} loads at most, limit {TIE_LOADS}; over: {over[:4]}")
+
+    # A net that shares its name with an instance makes the written netlist
+    # illegal Verilog, which keeps one name space for both.
+    clashes = sorted(set(nets) & set(spares))
+    report.item("spares/names", not clashes, f"{len(clashes)} spare nets named as an instance {clashes[:4]}")
+
+    # dont_touch: every spare but the flop, and the tie nets
+    loose = [name for name in sorted(spares) if not re.match(r"^spare_\d{2}_flop$", name) and not touch.get(name)]
+    loose += [net for net in sorted(ties) if not ties[net][0]]
+    report.item("spares/dont_touch", not loose,
+                f"gates, tie cells and tie nets; {len(loose)} without dont_touch {loose[:4]}")
+
+    if chains is not None:
+        chained = [f"{r[0]} on chain {k}" for k, chain in enumerate(chains) for r in chain if r[0].startswith("spare_")]
+        report.item("spares/scan", not chained, f"{len(chained)} spare cells on a scan chain {chained[:4]}")
 
 
 def clock_source(net, steps):

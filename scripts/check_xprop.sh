@@ -48,20 +48,47 @@ else
   cell_model=$cells/sg13g2_stdcell.v
 fi
 
+# SPARE FLOPS
+# The spare flops are held in reset with their clock low, so each must read
+# 0 at every sample from the resets' release on. A monitor is written for the
+# flops that the netlist holds.
+spares=()
+if [[ -n "$netlist" ]]; then
+  mapfile -t spares < <(grep -oE '^\s*sg13g2_sdfrbpq_1\s+spare_[0-9]{2}_flop\b' "$netlist" | awk '{print $2}')
+fi
+monitor=$work/xprop_spares.v
+{
+  echo "module xprop_spares;"
+  echo "  initial begin"
+  echo "    @(posedge xprop_tb.armed);"
+  echo "    \$display(\"spares: ${#spares[@]} spare flops watched\");"
+  echo "  end"
+  echo "  always @(negedge xprop_tb.clk_core) begin"
+  echo "    if (xprop_tb.armed) begin"
+  for name in "${spares[@]}"; do
+    echo "      if (xprop_tb.dut.$name.Q !== 1'b0) xprop_tb.report_unknown(\"$name.Q\", \$sformatf(\"%b\", xprop_tb.dut.$name.Q));"
+  done
+  echo "    end"
+  echo "  end"
+  echo "endmodule"
+} > "$monitor"
+
 # COMPILE
-if ! iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o "$work/xprop.vvp" \
+if ! iverilog -g2012 -DFUNCTIONAL -s xprop_tb -s xprop_spares -o "$work/xprop.vvp" \
     "${design_files[@]}" "$cell_model" "$cells/sg13g2_udp.v" \
     "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$harness" > "$work/compile.log" 2>&1; then
-  grep -v 'sorry: ifnone\|sorry: constant selects' "$work/compile.log" | head -20 >&2
+    "$harness" "$monitor" > "$work/compile.log" 2>&1; then
+  grep -v 'sorry: ifnone\|sorry: constant selects' "$work/compile.log" | head -20 >&2 || true
   fail "iverilog could not compile $label (log: $work/compile.log)"
 fi
 
 # SIMULATE
 status=0
 timeout 1200 vvp -n "$work/xprop.vvp" > "$work/sim.log" 2>&1 || status=$?
-grep -E '^(XPROP|resets|sampled|apb read)' "$work/sim.log" | head -40 || true
+grep -E '^(XPROP|resets|sampled|apb read|spares)' "$work/sim.log" | head -40 || true
 [[ $status -eq 0 ]] || fail "vvp ended with status $status on $label (log: $work/sim.log)"
-grep -q '^XPROP FAIL' "$work/sim.log" && fail "unknown control output on $label (log: $work/sim.log)"
+grep -q '^XPROP FAIL' "$work/sim.log" && fail "unknown control output or spare flop not at 0 on $label (log: $work/sim.log)"
 grep -q '^XPROP PASS$' "$work/sim.log" || fail "no verdict line in $work/sim.log"
-echo "check_xprop: PASS on $label"
+grep -q "^spares: ${#spares[@]} spare flops watched$" "$work/sim.log" \
+  || fail "the spare monitor did not report ${#spares[@]} flops (log: $work/sim.log)"
+echo "check_xprop: PASS on $label$([[ ${#spares[@]} -gt 0 ]] && echo ", ${#spares[@]} spare flops at 0")"

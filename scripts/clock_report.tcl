@@ -48,12 +48,18 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     puts "PARASITICS estimated from placement"
   }
 
-  # register trees
+  # register trees, spare flops apart
   foreach clock $clocks {
     set arrivals {}
     set untimed 0
+    set spares 0
     foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
-      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set cell [get_cells -of_objects $pin]
+      if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        continue
+      }
+      if {[regexp {^spare_\d\d_} [get_full_name $cell]]} {
+        incr spares
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
@@ -66,6 +72,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set count [llength $arrivals]
     puts "FIGURE ${clock}_registers $count"
     puts "FIGURE ${clock}_untimed_clock_pins $untimed"
+    puts "FIGURE ${clock}_spare_registers $spares"
     if {$count == 0} {
       continue
     }
@@ -78,14 +85,40 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     puts [format "FIGURE %s_skew_ns %.4f" $clock [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
   }
 
+  # UNCLOCKED REGISTERS
+  # A spare flop has its clock tied low until a change hangs it on the tree.
+  # Any other register without a clock fails.
+  set unclocked {}
+  set spare_unclocked 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      continue
+    }
+    if {[regexp {^spare_\d\d_} [get_full_name [get_cells -of_objects $pin]]]} {
+      incr spare_unclocked
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  puts "FIGURE unclocked_registers [llength $unclocked]"
+  puts "FIGURE spare_unclocked $spare_unclocked"
+  foreach pin [lrange $unclocked 0 4] {
+    puts "UNCLOCKED $pin"
+  }
+
   # TREE CELLS AND LEVELS
-  # Cells that drive a clock net, and the most cells between a clock port and
-  # a register.
+  # Cells that drive a clock net, spares apart, and the most cells between a
+  # clock port and a register.
   set tree_cells 0
+  set spare_tree_cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        incr tree_cells
+        if {[regexp {^spare_\d\d_} [$inst getName]]} {
+          incr spare_tree_cells
+        } else {
+          incr tree_cells
+        }
         break
       }
     }
@@ -109,6 +142,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set levels [expr {max($levels, $depth)}]
   }
   puts "FIGURE tree_cells $tree_cells"
+  puts "FIGURE spare_tree_cells $spare_tree_cells"
   puts "FIGURE tree_levels $levels"
 
   # SRAM clocks
@@ -139,18 +173,22 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   set dbu [$block getDbUnitsPerMicron]
   set core_area [expr {abs($twice_area) / 2.0 / $dbu / $dbu}]
   set cell_area 0.0
+  set spare_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getType] eq "BLOCK"} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^spare_\d\d_} [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
     } elseif {[$master getType] eq "CORE" && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
   puts [format "FIGURE core_area_um2 %.1f" $core_area]
   puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
+  puts [format "FIGURE spare_area_um2 %.1f" $spare_area]
   puts [format "FIGURE macro_area_um2 %.1f" $macro_area]
   if {$core_area > 0} {
     puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
@@ -212,9 +250,13 @@ foreach corner $corners {
     fail "the $corner session failed: [first_error $log $message] (log: $log)"
   }
   set figures [dict create]
+  set unclocked {}
   set handle [open $log]
   set spef_warnings {}
   foreach line [split [read $handle] \n] {
+    if {[regexp {^UNCLOCKED (\S+)$} $line -> pin]} {
+      lappend unclocked $pin
+    }
     # The parasitics must belong to the database: the reader warns of each
     # instance, pin or net of the SPEF that the database does not have.
     if {[regexp {\.spef line \d+} $line]} {
@@ -232,9 +274,10 @@ foreach corner $corners {
   }
 
   # figures each corner must give
-  set wanted {srams tree_cells tree_levels core_area_um2 cell_area_um2 macro_area_um2 utilization_pct}
+  set wanted {srams tree_cells tree_levels core_area_um2 cell_area_um2 macro_area_um2 utilization_pct
+    unclocked_registers spare_unclocked spare_tree_cells spare_area_um2}
   foreach clock $clocks {
-    foreach figure {registers untimed_clock_pins insertion_mean_ns insertion_min_ns insertion_max_ns skew_ns} {
+    foreach figure {registers untimed_clock_pins spare_registers insertion_mean_ns insertion_min_ns insertion_max_ns skew_ns} {
       lappend wanted ${clock}_$figure
     }
   }
@@ -243,6 +286,15 @@ foreach corner $corners {
       fail "$corner: figure $name is missing (log: $log)"
     }
   }
+  if {[dict get $figures unclocked_registers] > 0} {
+    fail "$corner: [dict get $figures unclocked_registers] logic registers without a clock, first: [join $unclocked {, }]"
+  }
+  set spare_clocked 0
+  foreach clock $clocks {
+    incr spare_clocked [dict get $figures ${clock}_spare_registers]
+  }
+  puts [format "clock_report: %s spares: %d spare flops unclocked, %d on a clock, %d spare cells drive clock nets" \
+    $corner [dict get $figures spare_unclocked] $spare_clocked [dict get $figures spare_tree_cells]]
   foreach clock $clocks {
     if {[dict get $figures ${clock}_registers] == 0} {
       fail "$corner: no register is clocked by $clock"
@@ -278,12 +330,13 @@ foreach corner $corners {
     }
   }
   set utilization($corner) [dict get $figures utilization_pct]
-  set areas($corner) [list [dict get $figures cell_area_um2] [dict get $figures macro_area_um2] [dict get $figures core_area_um2]]
+  set areas($corner) [list [dict get $figures cell_area_um2] [dict get $figures macro_area_um2] [dict get $figures core_area_um2] \
+    [dict get $figures spare_area_um2]]
 }
 
-lassign $areas(slow) cell_area macro_area core_area
-puts [format "clock_report: utilization %.2f%% of the L core (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  $utilization(slow) $cell_area $macro_area $core_area]
+lassign $areas(slow) cell_area macro_area core_area spare_area
+puts [format "clock_report: utilization %.2f%% of the L core (cells %.0f um2, macros %.0f um2, core %.0f um2), spares %.2f%% more (%.0f um2)" \
+  $utilization(slow) $cell_area $macro_area $core_area [expr {100.0 * $spare_area / $core_area}] $spare_area]
 if {[llength $failures]} {
   fail [join $failures "; "]
 }

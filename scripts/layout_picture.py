@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draws a placed or routed database as a small PNG: rows, cells (scan flops
-in orange), SRAMs, the supply stripes and the pins, by unit if asked."""
+in orange), SRAMs, the supply stripes and the pins, by unit if asked, and on
+request the spare clusters and the metal fill."""
 import argparse
 import os
 import struct
@@ -24,6 +25,11 @@ foreach row [$block getRows] {
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set master [$inst getMaster]
+  if {[regexp {^spare_(\d\d)_} [$inst getName]]} {
+    set kind [expr {[string match *sdf* [$master getName]] ? "flop" : "cell"}]
+    puts $out "spare [string range [$inst getName] 6 7] $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    continue
+  }
   if {[$master isBlock]} {
     set kind macro
   } elseif {[string match *sdf* [$master getName]]} {
@@ -47,6 +53,12 @@ foreach net [$block getNets] {
     }
   }
 }
+if {$::env(FILL)} {
+  foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    puts $out "fill_[[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -61,8 +73,15 @@ close $out
 """
 
 # COLOURS
+# Fill is drawn under the cells in pale tints, the upper layers over the lower.
 COLOURS = {
     "row": (232, 232, 232),
+    "fill_Metal1": (214, 226, 240),
+    "fill_Metal2": (236, 222, 206),
+    "fill_Metal3": (214, 236, 214),
+    "fill_Metal4": (236, 214, 230),
+    "fill_Metal5": (226, 214, 240),
+    "fill_TopMetal1": (206, 232, 232),
     "cell": (120, 160, 220),
     "flop": (220, 120, 40),
     "macro": (90, 90, 90),
@@ -84,11 +103,23 @@ def png(image):
     return b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
 
 
+# one colour a cluster, hues spread by the golden angle so neighbours differ
+def cluster_colour(index):
+    hue = (index * 0.618034) % 1.0
+    sector, offset = int(hue * 6), hue * 6 - int(hue * 6)
+    high, low, rising, falling = 230, 30, int(30 + 200 * offset), int(230 - 200 * offset)
+    return [(high, rising, low), (falling, high, low), (low, high, rising),
+            (low, falling, high), (rising, low, high), (high, low, falling)][sector]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--spares", action="store_true",
+                        help="draw each spare cluster in a colour of its own, with a frame around it")
+    parser.add_argument("--fill", choices=("hide", "show"), default="hide", help="the database's metal fill")
     args = parser.parse_args()
     if not os.path.exists(args.odb):
         sys.exit(f"layout_picture.py: {args.odb} is missing")
@@ -98,7 +129,7 @@ def main():
         boxes = os.path.join(folder, "boxes.txt")
         with open(script, "w") as handle:
             handle.write(DUMP)
-        env = dict(os.environ, ODB=args.odb, OUT=boxes)
+        env = dict(os.environ, ODB=args.odb, OUT=boxes, FILL="1" if args.fill == "show" else "0")
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
                                 env=env, capture_output=True, text=True, timeout=900)
         if result.returncode != 0 or not os.path.exists(boxes):
@@ -110,22 +141,53 @@ def main():
     width = args.width + 1
     height = int((die[3] - die[1]) * scale) + 1
     image = np.full((height, width, 3), 255, np.uint8)
+
+    def paint(box, colour, grow=0):
+        x0, y0, x1, y1 = box
+        left = int((x0 - die[0]) * scale)
+        right = max(int((x1 - die[0]) * scale), left + 1)
+        bottom = int((y0 - die[1]) * scale)
+        top = max(int((y1 - die[1]) * scale), bottom + 1)
+        left, right, bottom, top = left - grow, right + grow, bottom - grow, top + grow
+        left, bottom = max(left, 0), max(bottom, 0)
+        image[height - min(top, height):height - bottom, left:right] = colour
+
+    # Without --spares the spare cells are drawn as any other cell or flop.
+    spares = {}
+    for item in items[1:]:
+        if item[0] == "spare":
+            box = [int(value) for value in item[3:7]]
+            spares.setdefault(item[1], []).append(box)
+            if not args.spares:
+                items.append([item[2]] + item[3:7])
+    fills = {}
     for kind in COLOURS:
         for item in items[1:]:
-            if item[0] != kind:
-                continue
-            x0, y0, x1, y1 = (int(value) for value in item[1:5])
-            left = int((x0 - die[0]) * scale)
-            right = max(int((x1 - die[0]) * scale), left + 1)
-            bottom = int((y0 - die[1]) * scale)
-            top = max(int((y1 - die[1]) * scale), bottom + 1)
-            if kind == "pin":
-                left, right, bottom, top = left - 2, right + 2, bottom - 2, top + 2
-            left, bottom = max(left, 0), max(bottom, 0)
-            image[height - min(top, height):height - bottom, left:right] = COLOURS[kind]
+            if item[0] == kind:
+                paint([int(value) for value in item[1:5]], COLOURS[kind], 2 if kind == "pin" else 0)
+                if kind.startswith("fill_"):
+                    fills[kind[5:]] = fills.get(kind[5:], 0) + 1
+
+    # SPARE CLUSTERS
+    # A cluster is about 10 um across, a few pixels, so a frame is drawn
+    # 4 pixels out from its cells in the cluster's colour.
+    if args.spares:
+        for number, boxes in sorted(spares.items()):
+            colour = cluster_colour(int(number))
+            frame = [min(b[0] for b in boxes), min(b[1] for b in boxes),
+                     max(b[2] for b in boxes), max(b[3] for b in boxes)]
+            paint(frame, colour, 4)
+            paint(frame, (255, 255, 255), 2)
+            for box in boxes:
+                paint(box, colour)
     with open(args.png, "wb") as handle:
         handle.write(png(image))
-    print(f"layout_picture.py: wrote {args.png} ({width} x {height})")
+    notes = []
+    if args.spares:
+        notes.append(f"{len(spares)} spare clusters")
+    if args.fill == "show":
+        notes.append("fill " + (", ".join(f"{layer} {count}" for layer, count in fills.items()) or "none found"))
+    print(f"layout_picture.py: wrote {args.png} ({width} x {height}){'; ' + '; '.join(notes) if notes else ''}")
 
 
 if __name__ == "__main__":

@@ -74,6 +74,7 @@ while read -r _ chain _ length _ _ _ invert; do
   inversion[$chain]=$invert
 done < <(grep '^CHAIN ' "$work/chains.txt")
 [[ ${#lengths[@]} -eq $CHAINS ]] || fail "the trace gave ${#lengths[@]} chains, not $CHAINS"
+read -r _ _ logic_flops _ spare_flops < <(grep '^FLOPS ' "$work/chains.txt") || fail "the trace gave no flop count"
 found=0
 for length in "${lengths[@]}"; do
   (( length > 0 )) && found=$((found + 1))
@@ -83,6 +84,11 @@ done
 shortest=$(printf '%s\n' "${lengths[@]}" | sort -n | head -1)
 longest=$(printf '%s\n' "${lengths[@]}" | sort -n | tail -1)
 (( longest - shortest <= 1 )) || fail "chain lengths run from $shortest to $longest flops, more than one apart"
+chained=0
+for length in "${lengths[@]}"; do
+  chained=$((chained + length))
+done
+(( chained == logic_flops )) || fail "the chains hold $chained flops, the logic has $logic_flops"
 
 # MODELS FROM LIBERTY
 models=$work/sg13g2_liberty_models.v
@@ -115,4 +121,4 @@ grep '^SCAN' "$work/shift_$label.log" || true
 grep -q '^SCAN FAIL' "$work/shift_$label.log" && fail "a chain does not shift (log: $work/shift_$label.log)"
 [[ $(grep -c '^SCAN CHAIN ' "$work/shift_$label.log") -eq $CHAINS ]] || fail "not every chain reported"
 grep -q '^SCAN PASS$' "$work/shift_$label.log" || fail "no verdict line in $work/shift_$label.log"
-echo "scan_shift: PASS, $CHAINS chains of $shortest to $longest flops"
+echo "scan_shift: PASS, $CHAINS chains of $shortest to $longest flops, $logic_flops logic flops, $spare_flops spare flops on no chain"

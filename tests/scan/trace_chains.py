@@ -9,6 +9,7 @@ INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 LOCKUP = re.compile(r"^sg13g2_dl(lrq|lr|hrq|hr|hq)_1$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", re.S)
+SPARE = re.compile(r"^spare_\d{2}_flop$")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
 
 
@@ -62,7 +63,8 @@ def next_stage(net, cells, sinks, aliases):
 
 def trace(path, chain_count):
     cells, sinks, aliases = read_netlist(path)
-    scan_flops = {name for name, (cell, pins) in cells.items() if "SCD" in pins}
+    scan_flops = {name for name, (cell, pins) in cells.items() if "SCD" in pins and not SPARE.match(name)}
+    spares = {name for name, (cell, pins) in cells.items() if "SCD" in pins and SPARE.match(name)}
     chains = []
     errors = []
     placed = set()
@@ -90,11 +92,13 @@ def trace(path, chain_count):
             placed.add(name)
             if kind == "flop":
                 flops.append(name)
+                if name in spares:
+                    errors.append(f"chain {chain}: spare flop {name} is on the chain")
             else:
                 latches += 1
             net = cells[name][1].get("Q", "")
         chains.append((chain, flops, latches, inverted))
-    return chains, errors, scan_flops - placed
+    return chains, errors, scan_flops - placed, scan_flops, spares
 
 
 def main():
@@ -103,9 +107,10 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     args = parser.parse_args()
 
-    chains, errors, left_out = trace(args.netlist, args.chains)
+    chains, errors, left_out, logic, spares = trace(args.netlist, args.chains)
     for chain, flops, latches, inverted in chains:
         print(f"CHAIN {chain} length {len(flops)} lockups {latches} inverted {int(inverted)}")
+    print(f"FLOPS logic {len(logic)} spare {len(spares)}")
     for error in errors:
         print(f"TRACE ERROR {error}")
     if left_out:

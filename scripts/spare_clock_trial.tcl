@@ -1,0 +1,139 @@
+# SPARE FLOP CLOCK TRIAL
+# The metal-only change that hangs a spare flop on a clock, tried on the final
+# database in memory (nothing is written back). For every cluster the nearest
+# branch net of the tree that feeds a leaf buffer and drives fewer than 8 loads
+# is found; then one cluster's buffer is connected to its branch net and its
+# flop's clock pin to the buffer, and the flop's clock is timed against the
+# registers of that leaf.
+source $::env(CCK_FLOW_DIR)/clock_tree.tcl
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_db $::env(TRIAL_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set limit 8
+
+proc fail {message} {
+  puts "spare_clock_trial: FAIL: $message"
+  exit 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# BRANCH NETS
+# A leaf buffer drives registers; the net at its input is a branch net.
+set branches {}
+foreach net [clock_nets] {
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$out getNet] getITerms] {
+      if {![$sink isOutputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+        dict set branches [$net getName] [list $net $loads [centre $inst] $inst]
+        break
+      }
+    }
+  }
+}
+if {[dict size $branches] == 0} {
+  fail "no branch net above a leaf buffer found"
+}
+set open 0
+dict for {name entry} $branches {
+  if {[lindex $entry 1] < $limit} {
+    incr open
+  }
+}
+puts "spare_clock_trial: [dict size $branches] branch nets above leaf buffers, $open with fewer than $limit loads"
+
+# NEAREST BRANCH OF EACH CLUSTER
+set worst 0.0
+set clusters 0
+set chosen ""
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_buf$} [$inst getName] -> index]} {
+    continue
+  }
+  incr clusters
+  set here [centre $inst]
+  set best ""
+  dict for {name entry} $branches {
+    lassign $entry net loads at leaf
+    if {$loads >= $limit} {
+      continue
+    }
+    set far [distance $here $at]
+    if {$best eq "" || $far < [lindex $best 0]} {
+      set best [list $far $net $leaf]
+    }
+  }
+  if {$best eq ""} {
+    fail "no branch net with room for cluster $index"
+  }
+  set worst [expr {max($worst, [lindex $best 0])}]
+  if {$chosen eq "" || $index eq "00"} {
+    set chosen [list $index {*}$best]
+  }
+}
+if {$clusters == 0} {
+  fail "no spare cluster found"
+}
+puts [format "spare_clock_trial: %d clusters, the farthest %.1f um from a leaf buffer on a branch net with room" $clusters $worst]
+
+# TRIAL CONNECTION
+lassign $chosen index far branch leaf
+set buffer [$block findInst spare_${index}_buf]
+set flop [$block findInst spare_${index}_flop]
+set clock_pin [$flop findITerm CLK]
+set input [$buffer findITerm A]
+# the change lifts the spares' dont_touch where it rewires them
+$buffer setDoNotTouch 0
+[$input getNet] setDoNotTouch 0
+[$clock_pin getNet] setDoNotTouch 0
+$input disconnect
+$input connect $branch
+set trial_net [odb::dbNet_create $block spare_${index}_clock]
+[$buffer findITerm X] connect $trial_net
+$clock_pin disconnect
+$clock_pin connect $trial_net
+puts [format "spare_clock_trial: spare_%s_buf on %s (%d loads now), %.1f um from leaf %s" $index [$branch getName] \
+  [expr {[llength [$branch getITerms]] - 1}] $far [$leaf getName]]
+
+set ::clock_tree_built 1
+read_sdc $::env(CCK_FLOW_DIR)/cck_demod.sdc
+estimate_parasitics -placement
+set pin [get_pins spare_${index}_flop/CLK]
+set arrival [get_property $pin arrival_max_rise]
+set slew [get_property $pin slew_max]
+set leaf_arrivals {}
+foreach sink [[[$leaf findITerm X] getNet] getITerms] {
+  if {![$sink isOutputSignal]} {
+    lappend leaf_arrivals [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] arrival_max_rise]
+  }
+}
+if {![string is double -strict $arrival] || [llength $leaf_arrivals] == 0} {
+  fail "the trial flop's clock has no arrival"
+}
+set mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+puts [format "spare_clock_trial: slow corner, estimated wires: flop clock %.3f ns, leaf registers %.3f ns (%+.3f), clock slew %.3f ns" \
+  $arrival $mean [expr {$arrival - $mean}] $slew]
+report_check_types -max_fanout -violators
