@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/cck_demod.toml
 include scripts/checks.mk
 include scripts/views.mk
 
-.PHONY: synth floorplan place cts route gds eco check-floorplan check-floorplan-final ci ci-function ci-layout
+.PHONY: synth floorplan place cts route gds eco fill check-floorplan check-floorplan-final ci ci-function ci-layout
 
 # FLOW
 synth:
@@ -47,13 +47,26 @@ eco: gds
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# FILL
+# The block's own metal fill on the ECO round's layout (flow/fill.tcl,
+# scripts/fill.py), then the final report and GDS of the fill variant, which
+# is the released layout.
+FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cck_demod/fill
+fill: eco
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set (a Python with the klayout module)"; exit 1; }
+	rm -f $(FINAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=fill run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=6_0_fill \
+		FILL_SOURCE=$(ECO_RESULTS)
+	test -f $(FINAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=fill do-6_report do-gds
+
 # CHECKS
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --work $(WORK_HOME) --chains
 
-# The same check on the ECO round's routed database, wires in the notch included.
+# The same check on the final routed database, wires in the notch included.
 check-floorplan-final:
-	$(PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb \
+	$(PYTHON) scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb \
 		--floorplan-odb $(RESULTS)/2_1_floorplan.odb --work $(WORK_HOME) --chains
 
 # The function checks run beside the flow, which takes NUM_CORES threads.
@@ -72,10 +85,11 @@ ci-layout: place
 # sign-off run and the project's own checks. It takes hours, so CI runs only
 # the function checks and the flow through placement.
 .PHONY: signoff
-signoff: eco
+signoff: fill
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
 	$(MAKE) --no-print-directory -k check-clock check-xprop check-power clock-power check-scan check-floorplan-final check-density \
-		XPROP_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
+		fill-timing spare-clock-trial \
+		XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	exit $$status

@@ -13,6 +13,10 @@ from pathlib import Path
 DESIGN = "cck_demod"
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
+FILLED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+CUTOUT_SIDE = 1.0            # um, each side of a pin along its edge
+CUTOUT_DEPTH = 1.0           # um, past the pin's inner end
+SLIVER = 2                   # database units, a gap thinner than this is rounding
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typ": (1.2, 25.0), "fast": (1.32, -40.0)}
 MODE_CASE = {"func": 0, "shift": 1}
 CLOCKS = ("clk_core", "pclk")
@@ -184,6 +188,53 @@ def cells(xs, ys):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def clip(rect, frame):
+    box = (max(rect[0], frame[0]), max(rect[1], frame[1]), min(rect[2], frame[2]), min(rect[3], frame[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
+
+
+def cutout(rect, unit):
+    """A signal pin's access cut-out, before clipping: the pin widened along
+    its edge and carried past both ends, as flow/pin_cutouts.tcl draws it."""
+    side, depth = round(CUTOUT_SIDE * unit), round(CUTOUT_DEPTH * unit)
+    x0, y0, x1, y1 = rect
+    if x1 - x0 > y1 - y0:
+        return (x0 - depth, y0 - side, x1 + depth, y1 + side)
+    return (x0 - side, y0 - depth, x1 + side, y1 + depth)
+
+
+def merge_spans(spans):
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
+
+
+def uncovered(required, covers):
+    """The parts of the required rectangles that no cover rectangle reaches,
+    in vertical slabs, slivers left out."""
+    xs = sorted({x for rect in required + covers for x in (rect[0], rect[2])})
+    gaps = []
+    for left, right in zip(xs, xs[1:]):
+        if right - left < SLIVER:
+            continue
+        need = merge_spans([(rect[1], rect[3]) for rect in required if rect[0] <= left and right <= rect[2]])
+        have = merge_spans([(rect[1], rect[3]) for rect in covers if rect[0] <= left and right <= rect[2]])
+        for low, high in need:
+            for cover_low, cover_high in have:
+                if cover_high <= low or cover_low >= high:
+                    continue
+                if cover_low - low >= SLIVER:
+                    gaps.append((left, low, right, cover_low))
+                low = max(low, cover_high)
+            if high - low >= SLIVER:
+                gaps.append((left, low, right, high))
+    return gaps
 
 
 def read_lef(path, unit):
@@ -406,6 +457,39 @@ def main():
             if [layer for layer in wanted if layer not in obstructed]:
                 problems.append(f"no obstruction on {', '.join(layer for layer in wanted if layer not in obstructed)}, "
                                 "which the block uses")
+            # pin access and fill layers
+            # Each signal pin keeps its cut-out free on its own layer, and every
+            # fill layer is obstructed over the rest of the L. On TopMetal1 the
+            # supply pins stay free too.
+            die_cells = [cell for cell in cells(xs, ys) if inside(die, (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)]
+            holes, touched = {}, {}
+            for pin_name, pin in macro["pins"].items():
+                if pin["use"] in ("POWER", "GROUND"):
+                    for layer, rect in pin["shapes"]:
+                        holes.setdefault(layer, []).append(rect)
+                        if any(overlaps(rect, obstruction) for obstruction in macro["obs"].get(layer, [])):
+                            touched.setdefault(layer, []).append(pin_name)
+                    continue
+                for layer, rect in pin["shapes"]:
+                    pieces = [piece for piece in (clip(cutout(rect, unit), cell) for cell in die_cells) if piece]
+                    holes.setdefault(layer, []).extend(pieces)
+                    if any(overlaps(piece, obstruction) for piece in pieces for obstruction in macro["obs"].get(layer, [])):
+                        touched.setdefault(layer, []).append(pin_name)
+            for layer, pin_names in sorted(touched.items()):
+                pin_names = sorted(set(pin_names))
+                more = f" and {len(pin_names) - 10} more" if len(pin_names) > 10 else ""
+                problems.append(f"{layer} obstructions over the pin or access cut-out of {' '.join(pin_names[:10])}{more}")
+            for layer in FILLED_LAYERS:
+                gaps = uncovered(die_cells, holes.get(layer, []) + macro["obs"].get(layer, []))
+                if gaps:
+                    area = sum((gap[2] - gap[0]) * (gap[3] - gap[1]) for gap in gaps) / unit ** 2
+                    largest = max(gaps, key=lambda gap: (gap[2] - gap[0]) * (gap[3] - gap[1]))
+                    problems.append(f"{layer} leaves {area:.3f} um2 of the L unobstructed outside the pins' access, "
+                                    f"in {len(gaps)} pieces, the largest at "
+                                    f"({largest[0] / unit:g}, {largest[1] / unit:g}) to ({largest[2] / unit:g}, {largest[3] / unit:g})")
+            signal_shapes = sum(len(pin["shapes"]) for pin in macro["pins"].values()
+                                if pin["use"] not in ("POWER", "GROUND"))
+
             on_chip_layer = sorted(pin_name for pin_name, pin in macro["pins"].items()
                                    if any(layer == CHIP_LAYER for layer, _ in pin["shapes"]))
             if on_chip_layer:
@@ -486,6 +570,8 @@ def main():
             detail = (f"SIZE {box[2] / unit:g} x {box[3] / unit:g} um, {len(outline)} OVERLAP rectangles form the die "
                       f"outline and read back clean, {obstructions} obstructions on {'-'.join([obstructed[0], obstructed[-1]]) if obstructed else 'no layer'} "
                       f"({len(obstructed)} layers, the block uses {len(wanted)}), none in the notch, {CHIP_LAYER} free, "
+                      f"{'-'.join([FILLED_LAYERS[0], FILLED_LAYERS[-1]])} obstructed over the L but for the access "
+                      f"cut-outs of {signal_shapes} signal pin shapes, none touched, and the supply pins on {SUPPLY_LAYER}, "
                       f"{len(signals)} signal pins ({', '.join(f'{k} {v}' for k, v in sorted(layers.items()))}) "
                       f"equal the netlist's ports, each with its antenna area (gate area up to {max(gates, default=0):.4f} um2, "
                       f"partial metal up to {max(partial_metal, default=0):.2f} um2) "

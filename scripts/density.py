@@ -18,6 +18,11 @@ TECH_RULES = "ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_
 # DEF layer map). Cells and the SRAM carry their own 189/4 outlines, so only
 # the top cell's shapes are read.
 OUTLINE = (189, 4)
+# On the chip the windows are anchored to the chip's origin. A 25 um step
+# from the block's corner, with a last row and column on the box's edges,
+# leaves every other anchoring within 12.5 um of a measured window.
+GRID_STEP = 25.0
+LARGEST_RASTER = 400
 
 # layer, deck name, global max, window max, global min, window min, window size, step
 LAYERS = [
@@ -31,10 +36,14 @@ LAYERS = [
     ("TopMetal1", "topmetal1", "TM1_d", None, "TM1_c", None, "MFil_h_w", "met"),
 ]
 
-# Figures above a maximum that the block accepts, by the key printed in the
-# table, with their cause. An entry whose figure is no longer above its
-# maximum fails, so that the list stays current.
-ACCEPTED = {}
+# Global minima that the block leaves to the chip, by layer and rule, with
+# their cause. Windows and maxima are never accepted. An entry whose figure
+# is no longer below its minimum fails, so that the list stays current.
+ACCEPTED = {
+    "Activ AFil.g": "the kit's technology LEF has no Activ layer, so the block's database cannot hold "
+                    "Activ fill, and filler cells take the free room in the rows; the chip makes the "
+                    "global figure up outside the block",
+}
 
 
 class Fail(Exception):
@@ -154,20 +163,20 @@ def material(layout, top, derivation, skip):
 
 
 # WINDOWS
-def windows(box, size, step):
+def deck_windows(box, size, step):
     # Placement follows the deck's with_density_backup: a grid from the
     # lower-left corner, then a top row, a right column and a top-right pair
     # that end on the box edge. Windows reaching past the box are dropped,
     # as the deck drops them.
     spans = []
     for low, length in ((box.left, box.width()), (box.bottom, box.height())):
-        origin = low + ((size - step) / 2 if length >= size else 0)
-        count = max(1 + math.floor((length - size) / step), 1)
+        origin = low + ((size - step) // 2 if length >= size else 0)
+        count = max(1 + (length - size) // step, 1)
         last = origin + max(length - size, 0)
         backup = length > size + (count - 1) * step
         spans.append((origin, count, last, backup, length))
     (x0, nx, x_last, right_column, width), (y0, ny, y_last, top_row, height) = spans
-    offset = (size - step) / 2
+    offset = (size - step) // 2
     origins = [(x0 + i * step, y0 + j * step) for i in range(nx) for j in range(ny)]
     if top_row:
         origins += [(x0 + i * step, y_last) for i in range(max(2, nx))]
@@ -177,17 +186,55 @@ def windows(box, size, step):
         origins += [(x_last, y_last), (x_last, y_last + step)]
 
     kept, dropped = [], []
-    slack = 1e-6
     for x, y in dict.fromkeys(origins):
-        window = db.DBox(x - offset, y - offset, x - offset + size, y - offset + size)
-        inside = (window.left >= box.left - slack and window.bottom >= box.bottom - slack
-                  and window.right <= box.right + slack and window.top <= box.top + slack)
-        (kept if inside else dropped).append(window)
+        window = db.Box(x - offset, y - offset, x - offset + size, y - offset + size)
+        (kept if box.contains(window.p1) and box.contains(window.p2) else dropped).append(window)
     return kept, dropped
 
 
-def label(window):
-    return f"{window.left:.2f},{window.bottom:.2f}"
+def grid_windows(box, size, step):
+    spans = []
+    for low, length in ((box.left, box.width()), (box.bottom, box.height())):
+        if length < size:
+            raise Fail(f"the box is narrower than a {size} dbu window")
+        positions = list(range(low, low + length - size + 1, step))
+        if positions[-1] != low + length - size:
+            positions.append(low + length - size)
+        spans.append(positions)
+    return [db.Box(x, y, x + size, y + size) for x in spans[0] for y in spans[1]], []
+
+
+def window_areas(region, windows, pixel):
+    """Area of a merged region inside each window, in dbu2, keyed by the
+    window's corners. Windows whose corners share a phase on the pixel grid
+    are summed from one raster."""
+    phases = {}
+    for window in windows:
+        phases.setdefault((window.left % pixel, window.bottom % pixel), []).append(window)
+    areas = {}
+    for members in phases.values():
+        left = min(window.left for window in members)
+        bottom = min(window.bottom for window in members)
+        columns = (max(window.right for window in members) - left) // pixel
+        rows = (max(window.top for window in members) - bottom) // pixel
+        pixels = region.rasterize(db.Point(left, bottom), db.Vector(pixel, pixel), columns, rows)
+        sums = [[0.0] * (columns + 1)]
+        for row in pixels:
+            running, line = 0.0, [0.0]
+            for value in row:
+                running += value
+                line.append(running)
+            sums.append([above + here for above, here in zip(sums[-1], line)])
+        for window in members:
+            i0, i1 = (window.left - left) // pixel, (window.right - left) // pixel
+            j0, j1 = (window.bottom - bottom) // pixel, (window.top - bottom) // pixel
+            areas[(window.left, window.bottom, window.right, window.top)] = (
+                sums[j1][i1] - sums[j0][i1] - sums[j1][i0] + sums[j0][i0])
+    return areas
+
+
+def label(window, dbu):
+    return f"{window.left * dbu:.2f},{window.bottom * dbu:.2f}"
 
 
 # MEASUREMENT
@@ -200,30 +247,48 @@ def measure(args):
     rules = read_rules(deck_path, Path(pdk))
     layout, top, outline, sram, placements = read_layout(Path(args.gds), args.macro)
     dbu = layout.dbu
-    box = outline.bbox().to_dtype(dbu)
-    outline_area = outline.area() * dbu * dbu
+    box = outline.bbox()
+    outline_area = outline.area()
 
     print(f"density: {args.gds}, top cell {top.name}")
-    print(f"outline {box.width():.2f} x {box.height():.2f} um box, {outline_area:,.0f} um2 inside the outline")
+    print(f"outline {box.width() * dbu:.2f} x {box.height() * dbu:.2f} um box, "
+          f"{outline_area * dbu * dbu:,.0f} um2 inside the outline")
     print(f"{args.macro}: {placements} placements, its layout is in the GDS")
 
-    rows = []
-    window_sets = {}
-    for name, deck_name, global_max, window_max, global_min, window_min, size_key, prefix in LAYERS:
-        size = rules[size_key]
-        step = args.step if args.step else steps[prefix] * size
-        if (size, step) not in window_sets:
-            window_sets[(size, step)] = windows(box, size, step)
-        kept, dropped = window_sets[(size, step)]
+    window_sets, layer_windows = {}, {}
+    for name, _, _, _, _, _, size_key, prefix in LAYERS:
+        size = round(rules[size_key] / dbu)
+        step = round((args.step if args.step else
+                      steps[prefix] * rules[size_key] if args.deck_windows else GRID_STEP) / dbu)
+        layer_windows[name] = (size, step)
+        if (size, step) in window_sets:
+            continue
+        pixel = math.gcd(size, step)
+        if size // pixel > LARGEST_RASTER:
+            raise Fail(f"a step of {step * dbu:g} um splits the {size * dbu:g} um window into "
+                       f"{size // pixel} pixels a side, more than {LARGEST_RASTER}")
+        placement = deck_windows if args.deck_windows else grid_windows
+        kept, dropped = placement(box, size, step)
+        frames = window_areas(outline, kept, pixel)
+        kept = [window for window in kept if frames[(window.left, window.bottom, window.right, window.top)] > 0]
         if not kept:
-            raise Fail(f"{name}: no {size:g} um window fits the outline's box")
+            raise Fail(f"no {size * dbu:g} um window fits the outline's box")
+        window_sets[(size, step)] = (kept, dropped, frames, pixel)
+        columns = len({window.left for window in kept})
+        rows = len({window.bottom for window in kept})
+        print(f"{size * dbu:g} um windows at {step * dbu:g} um "
+              + ("as the deck places them" if args.deck_windows else
+                 "from the box's south-west corner, the last row and column on its north and east edges")
+              + f": {len(kept)} measured ({columns} x {rows})"
+              + (f", {len(dropped)} reaching past the box dropped ("
+                 + "; ".join(label(window, dbu) for window in dropped) + ")" if dropped else ""))
 
+    results = []
+    for name, deck_name, global_max, window_max, global_min, window_min, size_key, prefix in LAYERS:
         derivation = derivations[deck_name]
         members, removed = derivation
         if layout.find_layer(*members[0]) is None:
             raise Fail(f"{name}: the GDS has no {members[0][0]}/{members[0][1]} layer")
-        print(f"{name}: " + " + ".join(f"{l}/{d}" for l, d in members)
-              + "".join(f" - {l}/{d}" for l, d in removed))
         whole = material(layout, top, derivation, None)
         own = material(layout, top, derivation, sram)
         outside = (whole - outline).area() * dbu * dbu
@@ -232,114 +297,115 @@ def measure(args):
         whole &= outline
         own &= outline
 
-        rows.append(dict(layer=name, scope="global", window=None,
-                         whole=whole.area() * dbu * dbu / outline_area,
-                         own=own.area() * dbu * dbu / outline_area,
-                         maximum=global_max, minimum=global_min))
+        kept, _, frames, pixel = window_sets[layer_windows[name]]
+        areas = window_areas(whole, kept, pixel)
+        windows = []
         for window in kept:
-            frame = outline & db.Region(window.to_itype(dbu))
-            area = frame.area() * dbu * dbu
-            if area == 0:
-                continue
-            rows.append(dict(layer=name, scope=label(window), window=window,
-                             whole=(whole & frame).area() * dbu * dbu / area,
-                             own=(own & frame).area() * dbu * dbu / area,
-                             maximum=window_max, minimum=window_min))
-    for (size, step), (kept, dropped) in sorted(window_sets.items()):
-        print(f"{size:g} um windows at {step:g} um: {len(kept)} measured"
-              + (f", {len(dropped)} reaching past the box dropped ("
-                 + "; ".join(label(w) for w in dropped) + ")" if dropped else ""))
-    if not any(row["window"] for row in rows):
-        raise Fail("no window measured")
-    return rows, rules
+            key = (window.left, window.bottom, window.right, window.top)
+            windows.append((areas[key] / frames[key], window))
+        results.append(dict(frames=frames,
+            layer=name, source=" + ".join(f"{l}/{d}" for l, d in members) + "".join(f" - {l}/{d}" for l, d in removed),
+            whole=whole.area() / outline_area, own=own.area() / outline_area, windows=windows,
+            own_region=own, global_max=global_max, window_max=window_max,
+            global_min=global_min, window_min=window_min))
+    return results, rules, dbu
 
 
 # REPORT
-def report(rows, rules, accepted, every_window, minima=False):
+def limit(rules, key, layer):
+    if not key:
+        return "-"
+    return f"{100 * rules[key]:5.2f} {rule_name(key, layer)}"
+
+
+def report(results, rules, dbu, accepted, every_window):
     print()
-    print("Coverage (%) of the block's shapes, over the outline or over the part of each window inside it")
-    print(f"{'layer':<10} {'scope':<22} {'all':>7} {'no SRAM':>8}  {'rule':<9} {'max':>6}  result")
-    over, used = [], set()
-    for name, *_ in LAYERS:
-        layer_rows = [row for row in rows if row["layer"] == name]
-        windows_of_layer = [row for row in layer_rows if row["window"]]
-        worst = max(windows_of_layer, key=lambda row: row["whole"])
-        for row in layer_rows:
-            key = maximum = None
-            if row["maximum"]:
-                maximum = rules[row["maximum"]]
-                key = f"{name} {rule_name(row['maximum'], name)} {row['scope']}"
-            above = maximum is not None and row["whole"] > maximum
-            if not (row["window"] is None or row is worst or above or every_window):
-                continue
-            if maximum is None:
-                result, rule, limit = "no maximum", "", ""
+    print("Layers as the deck counts them: " + ", ".join(f"{row['layer']} {row['source']}" for row in results))
+
+    # global figures
+    print()
+    print("Global coverage over the L (%)")
+    print(f"{'layer':<10} {'all':>6} {'no SRAM':>8}  {'minimum':<14} {'maximum':<14} result")
+    failures, used = [], set()
+    for row in results:
+        name = row["layer"]
+        verdicts = []
+        if row["global_max"] and row["whole"] > rules[row["global_max"]]:
+            verdicts.append("ABOVE")
+            failures.append(f"{name} {rule_name(row['global_max'], name)}: global {100 * row['whole']:.2f}% "
+                            f"is above {100 * rules[row['global_max']]:.2f}% "
+                            f"({100 * row['own']:.2f}% without the SRAMs)")
+        if row["global_min"] and row["whole"] < rules[row["global_min"]]:
+            key = f"{name} {rule_name(row['global_min'], name)}"
+            if key in accepted:
+                used.add(key)
+                verdicts.append("below, accepted")
             else:
-                rule, limit = rule_name(row["maximum"], name), f"{100 * maximum:6.2f}"
-                result = "ok"
-                if above:
-                    over.append((key, row, maximum))
-                    if key in accepted:
-                        used.add(key)
-                        result = f"accepted: {accepted[key]}"
-                    else:
-                        result = "OVER"
-            scope = row["scope"] if row["window"] is None else "window " + row["scope"]
-            print(f"{name:<10} {scope:<22} {100 * row['whole']:7.2f} {100 * row['own']:8.2f}  {rule:<9} {limit:>6}  {result}")
+                verdicts.append("BELOW")
+                failures.append(f"{key}: global {100 * row['whole']:.2f}% is below "
+                                f"{100 * rules[row['global_min']]:.2f}% and no cause is accepted")
+        print(f"{name:<10} {100 * row['whole']:6.2f} {100 * row['own']:8.2f}  "
+              f"{limit(rules, row['global_min'], name):<14} {limit(rules, row['global_max'], name):<14} "
+              f"{', '.join(verdicts) or 'ok'}")
 
+    # windows
     print()
-    print("Minimum side, for the chip's fill (%)")
-    print(f"{'layer':<10} {'scope':<22} {'all':>7}  {'rule':<9} {'min':>6}  result")
-    under = []
-    for name, *_ in LAYERS:
-        layer_rows = [row for row in rows if row["layer"] == name]
-        lowest = min((row for row in layer_rows if row["window"]), key=lambda row: row["whole"])
-        if minima:
-            under += [row for row in layer_rows
-                      if row["minimum"] and row["whole"] < rules[row["minimum"]]]
-        for row in (layer_rows[0], lowest):
-            scope = row["scope"] if row["window"] is None else "window " + row["scope"]
-            if not row["minimum"]:
-                print(f"{name:<10} {scope:<22} {100 * row['whole']:7.2f}  {'':<9} {'':>6}  no minimum")
-                continue
-            minimum = rules[row["minimum"]]
-            result = ("BELOW" if minima else "below") if row["whole"] < minimum else "ok"
-            print(f"{name:<10} {scope:<22} {100 * row['whole']:7.2f}  {rule_name(row['minimum'], name):<9} "
-                  f"{100 * minimum:6.2f}  {result}")
+    print("Windows, coverage over each window's part inside the L (%), a window named by its south-west corner in um")
+    print(f"{'layer':<10} {'lowest':>6} {'at':<16} {'highest':>7} {'at':<16} {'minimum':<14} {'maximum':<14} "
+          f"{'below':>5} {'above':>5}")
+    for row in results:
+        name = row["layer"]
+        windows = row["windows"]
+        lowest, highest = min(windows, key=lambda item: item[0]), max(windows, key=lambda item: item[0])
+        below = [item for item in windows if row["window_min"] and item[0] < rules[row["window_min"]]]
+        above = [item for item in windows if row["window_max"] and item[0] > rules[row["window_max"]]]
+        print(f"{name:<10} {100 * lowest[0]:6.2f} {label(lowest[1], dbu):<16} {100 * highest[0]:7.2f} "
+              f"{label(highest[1], dbu):<16} {limit(rules, row['window_min'], name):<14} "
+              f"{limit(rules, row['window_max'], name):<14} "
+              f"{len(below) if row['window_min'] else '-':>5} {len(above) if row['window_max'] else '-':>5}")
+        if below:
+            failures.append(f"{name} {rule_name(row['window_min'], name)}: {len(below)} of {len(windows)} windows "
+                            f"below {100 * rules[row['window_min']]:.2f}%, lowest {100 * lowest[0]:.2f}% "
+                            f"at {label(lowest[1], dbu)}")
+        if above:
+            window = highest[1]
+            own = (row["own_region"] & db.Region(window)).area()
+            own /= row["frames"][(window.left, window.bottom, window.right, window.top)]
+            failures.append(f"{name} {rule_name(row['window_max'], name)}: {len(above)} of {len(windows)} windows "
+                            f"above {100 * rules[row['window_max']]:.2f}%, highest {100 * highest[0]:.2f}% "
+                            f"at {label(window, dbu)}, {100 * own:.2f}% there without the SRAMs")
 
-    if over:
+    if every_window:
         print()
-        print("Above a maximum")
-        for key, row, maximum in over:
-            sram = row["whole"] - row["own"]
-            cause = ("the SRAMs, below the maximum without them" if row["own"] <= maximum
-                     else "the block's own cells and wires, above the maximum without the SRAMs")
-            print(f"{key}: {100 * row['whole']:.2f}% against {100 * maximum:.2f}%, "
-                  f"{100 * row['own']:.2f}% without the SRAMs ({100 * sram:.2f} points from them), so caused by {cause}")
+        print(f"{'layer':<10} {'window':<16} {'coverage':>8}")
+        for row in results:
+            for coverage, window in sorted(row["windows"], key=lambda item: (item[1].left, item[1].bottom)):
+                print(f"{row['layer']:<10} {label(window, dbu):<16} {100 * coverage:8.2f}")
 
-    stale = sorted(set(accepted) - used)
-    for key in stale:
-        print(f"density: accepted figure is not above its maximum: {key}")
-    failed = [key for key, _, _ in over if key not in accepted]
-    for key in failed:
-        print(f"density: {key} is above its maximum")
-    for row in under:
-        minimum = rules[row["minimum"]]
-        print(f"density: {row['layer']} {rule_name(row['minimum'], row['layer'])} {row['scope']} "
-              f"is below its minimum, {100 * row['whole']:.2f}% against {100 * minimum:.2f}%")
-    return 1 if failed or stale or under else 0
+    if used:
+        print()
+        for key in sorted(used):
+            print(f"accepted: {key}: {accepted[key]}")
+    for key in sorted(set(accepted) - used):
+        failures.append(f"accepted entry {key} names no global minimum that the block misses")
+    for line in failures:
+        print(f"density: {line}")
+    return 1 if failures else 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Coverage of the block's shapes against the kit's density maxima.")
+    parser = argparse.ArgumentParser(
+        description="Coverage of the block's shapes against the kit's density minima and maxima.")
     parser.add_argument("gds", nargs="?", default=str(DEFAULT_GDS))
     parser.add_argument("--macro", default=SRAM_MASTER, help="SRAM cell whose shapes are also left out")
     parser.add_argument("--accept", action="append", default=[], metavar="KEY=CAUSE",
-                        help="accept a figure above its maximum, keyed as in the table")
-    parser.add_argument("--step", type=float, help="window step in um instead of the deck's")
+                        help="accept a global figure below its minimum, keyed as 'layer rule' (Activ AFil.g)")
+    parser.add_argument("--deck-windows", action="store_true",
+                        help="place the windows as the kit's deck does, at its own step, instead of the 25 um grid")
+    parser.add_argument("--step", type=float, help="window step in um, in place of 25 um or of the deck's")
     parser.add_argument("--all-windows", action="store_true", help="print every window")
     parser.add_argument("--minima", action="store_true",
-                        help="also fail on a global or window figure below the kit's minimum (for a filled GDS)")
+                        help="minima are always held now; accepted for callers that still pass it")
     args = parser.parse_args()
 
     accepted = dict(ACCEPTED)
@@ -350,11 +416,11 @@ def main():
             return 2
         accepted[key.strip()] = cause.strip()
     try:
-        rows, rules = measure(args)
+        results, rules, dbu = measure(args)
     except Fail as error:
         print(f"density: error: {error}")
         return 2
-    status = report(rows, rules, accepted, args.all_windows, args.minima)
+    status = report(results, rules, dbu, accepted, args.all_windows)
     print(f"density: {'FAIL' if status else 'PASS'}")
     return status
 

@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
-# VIEWS_ODB names the database, by default the ECO round's final one, whose GDS
+# VIEWS_ODB names the database, by default the filled final one, whose GDS
 # lies beside it under the same stem.
 # VIEWS_UNROUTED = 1 accepts an unrouted database for development only: its
 # parasitics are then estimated from placement and a missing GDS is allowed.
-VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_OUT ?= build/views
 VIEWS_UNROUTED ?= 0
 VIEWS_THREADS ?= 2

@@ -46,6 +46,36 @@ proc subtract {rect hole} {
   return $pieces
 }
 
+# rectangles less holes, as few rectangles, in database units
+# odb slices a region along x only, so the region is also sliced with x and
+# y swapped, and the shorter list is kept.
+proc region_rects {solid holes} {
+  set best {}
+  foreach swap {0 1} {
+    set order [expr {$swap ? "1 0 3 2" : "0 1 2 3"}]
+    set region ""
+    foreach rect $solid {
+      set piece [odb::newSetFromRect {*}[lmap index $order {lindex $rect $index}]]
+      if {$region eq ""} {
+        set region $piece
+      } else {
+        set region [odb::orSet $region $piece]
+      }
+    }
+    foreach hole $holes {
+      set region [odb::subtractSet $region [odb::newSetFromRect {*}[lmap index $order {lindex $hole $index}]]]
+    }
+    set rects [lmap box [odb::getRectangles $region] {
+      set values [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lmap index $order {lindex $values $index}
+    }]
+    if {$swap == 0 || [llength $rects] < [llength $best]} {
+      set best $rects
+    }
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $best]]
+}
+
 proc prepend {path line} {
   set handle [open $path]
   set text [read $handle]
@@ -212,11 +242,20 @@ if {$step eq "layout"} {
   }
   puts "views: die outline [llength $outline] corners, [llength $die_rects] rectangles, [llength $notch_rects] notch rectangles, box [microns [$die xMax]] x [microns [$die yMax]] um"
 
+  # pin access cut-outs
+  source flow/pin_cutouts.tcl
+  set holes [dict create]
+  set cutouts [pin_cutouts]
+  foreach cutout $cutouts {
+    lassign $cutout pin layer x0 y0 x1 y1
+    dict lappend holes $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
+  }
+
   # abstract
   # The floorplan's routing obstructions over the notch are removed here, in
   # this session only. odb keeps system obstructions for the notch on every
-  # layer and refuses to delete them, so every OBS rectangle of the written
-  # abstract is clipped to the die outline instead.
+  # layer and refuses to delete them, so the abstract's own OBS rectangles are
+  # clipped to the die outline, and only the layers left are kept from them.
   set removed 0
   foreach obstruction [$block getObstructions] {
     if {![$obstruction isSystemReserved]} {
@@ -310,13 +349,31 @@ if {$step eq "layout"} {
   file delete $raw
   set lef {}
   set in_obs 0
-  set layer ""
+  set obs_layer ""
+  set abstract_layers {}
   set seen_obs 0
-  set kept 0
-  set clipped 0
   set lef_pin ""
+  set pin_name ""
+  set supply 0
+  set supply_shapes 0
   set annotated 0
+  set placeholder "@OBSTRUCTIONS@"
   foreach line $lines {
+    # supply pin shapes
+    if {!$in_obs} {
+      if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin_name]} {
+        set supply 0
+      } elseif {[regexp {^\s*USE\s+(POWER|GROUND)\s*;\s*$} $line]} {
+        set supply 1
+      } elseif {$supply && [regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> pin_layer]} {
+      } elseif {$supply && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x0 y0 x1 y1]} {
+        dict lappend holes $pin_layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
+        incr supply_shapes
+      } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin_name} {
+        set supply 0
+      }
+    }
+
     if {!$in_obs && [regexp {^\s*PIN\s+(\S+)\s*$} $line -> lef_pin]} {
     } elseif {!$in_obs && $lef_pin ne "" && [regexp {^\s*USE\s+SIGNAL\s*;\s*$} $line]} {
       if {![dict exists $pin_antenna $lef_pin]} {
@@ -344,7 +401,7 @@ if {$step eq "layout"} {
     if {!$in_obs && [regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
       set seen_obs 1
-      lappend lef $line {*}$overlap
+      lappend lef $line $placeholder
       continue
     }
     if {$in_obs && [regexp {^\s*END\s*$} $line]} {
@@ -355,28 +412,17 @@ if {$step eq "layout"} {
       foreach hole $notch_rects {
         set pieces [concat {*}[lmap piece $pieces {subtract $piece $hole}]]
       }
-      if {[llength $pieces] && $layer ne ""} {
-        lappend lef $layer
-        set layer ""
-      }
-      foreach piece $pieces {
-        lappend lef "     RECT  [join [lmap value $piece {microns $value}]] ;"
-      }
-      if {$pieces eq [list [list $x0 $y0 $x1 $y1]]} {
-        incr kept
-      } else {
-        incr clipped
+      if {[llength $pieces] && $obs_layer ni $abstract_layers} {
+        lappend abstract_layers $obs_layer
       }
       continue
-    } elseif {$in_obs && [regexp {^\s*LAYER\s+\S+\s*;\s*$} $line]} {
-      # a layer is written with its first rectangle, so one left empty goes
-      set layer $line
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> obs_layer]} {
       continue
     } elseif {$in_obs} {
       error "views: unexpected line in the abstract's OBS: $line"
     }
     if {!$seen_obs && [regexp "^END $design\\s*$" $line]} {
-      lappend lef "  OBS" {*}$overlap "  END"
+      lappend lef "  OBS" $placeholder "  END"
       set seen_obs 1
     }
     lappend lef $line
@@ -384,10 +430,51 @@ if {$step eq "layout"} {
   if {$annotated != [dict size $pin_antenna]} {
     error "views: antenna areas written for $annotated pins of [dict size $pin_antenna]"
   }
+
+  # obstructions
+  # The block's fill covers Metal1 to Metal5 and TopMetal1, so each of them is
+  # obstructed over the whole L, less the cut-out of each signal pin on the
+  # pin's own layer. On TopMetal1 the VDD and VSS pin shapes are left out
+  # too, so that a via from the chip's TopMetal2 onto a supply stripe lands
+  # on the pin and on no obstruction. TopMetal2 belongs to the chip.
+  set obstructed {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+  set unexpected {}
+  foreach layer $abstract_layers {
+    if {$layer ni $obstructed} {
+      lappend unexpected $layer
+    }
+  }
+  if {[llength $unexpected]} {
+    error "views: the block has shapes on $unexpected inside the outline, which the LEF does not obstruct"
+  }
+  if {$supply_shapes == 0} {
+    error "views: no VDD or VSS pin shape read from the abstract"
+  }
+  set obstruction $overlap
+  set counts {}
+  foreach layer $obstructed {
+    set layer_holes {}
+    if {[dict exists $holes $layer]} {
+      set layer_holes [dict get $holes $layer]
+    }
+    set rects [region_rects $die_rects $layer_holes]
+    if {![llength $rects]} {
+      error "views: no obstruction left on $layer"
+    }
+    lappend obstruction "    LAYER $layer ;"
+    foreach rect $rects {
+      lappend obstruction "     RECT  [join [lmap value $rect {microns $value}]] ;"
+    }
+    lappend counts "$layer [llength $rects]"
+  }
+  set at [lsearch -exact $lef $placeholder]
+  set lef [lreplace $lef $at $at {*}$obstruction]
   set handle [open $out/$design.lef w]
   puts -nonewline $handle [join [concat [list "# $generator"] $lef] \n]
   close $handle
-  puts "views: $out/$design.lef written, $kept obstruction rectangles kept, $clipped clipped to the outline"
+  puts "views: $out/$design.lef written, the abstract's own obstructions on [join $abstract_layers {, }]"
+  puts "views: obstructions over the L less [llength $cutouts] pin cut-outs and $supply_shapes supply pin shapes,\
+    rectangles by layer: [join $counts {, }]"
 
   # netlist
   set physical {}
