@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reading alone. Each
+The plan was reviewed against the requirements by reading alone, twice
+before the RTL and twice more for the spare cells and fill of release 1.3. Each
 finding below held for the plan as it then stood, and the specification now
 carries the fix. The last column names the testbench run or flow run that
 covers it.
@@ -59,4 +60,75 @@ S3    After an odd number of aborts a reset of one domain         medium    Abor
 S4    An abort written with ``run_en`` low gives a one-cycle      medium    The abort stays pending on the free-running side until the   bench ``test=abort``,
       pulse that the held sequencer never sees, so the packet               sequencer takes it on an enabled edge, and is acknowledged   ``test=apb``
       resumes.                                                              only then.
+====  ==========================================================  ========  ===========================================================  ==========================
+
+Spare cells and fill plan review
+--------------------------------
+
+The plan for spare cells and the block's own fill was reviewed against its
+budgets and limits, the released block's documents and run records, the kit's
+fill rules and density deck, and the sign-off rules.
+
+====  ==========================================================  ========  ===========================================================  ==========================
+#     Failing case                                                Severity  Fix                                                          Covered by
+====  ==========================================================  ========  ===========================================================  ==========================
+F1    The filled block's LEF obstructs Metal3 over the whole L,   high      The LEF obstructs the L less an access cut-out around each   views check (fails on an
+      and ``run_en``'s 1.0 x 0.3 um Metal3 pin at the west edge             signal pin on its own layer, open to the edge and 2.3 um     obstruction over a
+      lies inside it, so the chip's router finds no access                  wide, and the fill keeps out of the same cut-out.            cut-out), run 020
+      point on it (DRT-0073).
+F2    A spare ``sg13g2_sdfrbpq_1`` with CLK and D tied low and    medium    Spare flops are held in reset with their clock tied low,     X check on the netlist
+      RESET_B tied high stays X for the whole four-state run.               and each cluster carries a buffer that takes a spare flop    with spares, floorplan
+      Hung later on a leaf net that already drives 8 sinks, it              onto a clock branch above the leaf clusters.                 check (spare ties)
+      breaks the kit's fanout limit.
+F3    A window passes at 25.0% at a 100 um step, and a chip       medium    Windows are measured at a 25 um step from the block's        ``make check-density``,
+      window 50 um away swaps a 50 x 800 um strip whose                     south-west corner, so every chip window lies within          run 020
+      coverage differs by over 40 points next to the SRAMs, so              12.5 um of a measured one.
+      it can read about 24%.
+F4    The kit's technology LEF has no Activ layer, so the         medium    Fill goes into the database on Metal1 to TopMetal1. Activ    density tables of the
+      database cannot hold Activ fill, and filler cells occupy              stays as drawn, every Activ window passes, and the global    filled block, run 020
+      the rows. The global Activ figure would reach about 33 to             figure is listed with its cause.
+      34% against the 35% minimum.
+====  ==========================================================  ========  ===========================================================  ==========================
+
+Floorplan review, release 1.3
+-----------------------------
+
+The specification's floorplan with its new sections on spare cells, fill and
+pin access cut-outs was reviewed against the requirements alone. Where a
+finding did not hold for the block as built, the last column says so and
+names the figure that shows it.
+
+====  ==========================================================  ========  ===========================================================  ==========================
+#     Failing case                                                Severity  Fix                                                          Covered by
+====  ==========================================================  ========  ===========================================================  ==========================
+G1    Counted over the area where registers can sit, the 88 um    high      The lattice keeps only points with a register in their       floorplan check
+      lattice needs 86 to 101 clusters, 3.2% of the synthesised             diamond, so it follows the registers. The spare area is      ``spares/area``, run 020
+      standard-cell area at 161.5 um2 a cluster.                            measured against the other standard cells on the final
+                                                                            database and fails above 3%.
+G2    The lower row's outer tie cell is 10 um from the point, so  medium    The distance of every register to each kind is measured on   floorplan check
+      a register at a diamond's vertex has 2 um left for                    the final database, not assumed from the lattice.            ``spares/distance`` on the
+      legalization drift.                                                                                                                final database, run 020
+G3    A branch net with 8 leaf buffers and the spare buffer       medium    The change takes a branch net with fewer than 8 loads; the   ``make spare-clock-trial``,
+      drives 9 loads, over the kit's fanout limit.                          trial finds one for every cluster and hangs one spare flop   run 020
+                                                                            from it in memory.
+G4    The first Metal2 pass covers 74% of open area, above the    high      Coverage is measured after fill, every window against        ``make check-density``,
+      60% global maximum, and the strips reach 70% of narrow                both limits and each layer against its global maximum. The   run 020 (did not occur:
+      gaps.                                                                 routed Metal2 leaves little open area.                       highest Metal2 window
+                                                                                                                                         given there)
+G5    The plan gives no Activ or GatPoly figure, and the chip     high      Activ and GatPoly are measured with the rest; every window    ``make check-density``,
+      fills nothing below TopMetal2 inside the block.                       passes, GatPoly meets its global minimum, and the global     run 020
+                                                                            Activ figure is listed with its cause (F4).
+G6    The windows' anchor, step and denominator are not stated,   medium    The interface description gives them: 800 um windows at a    ``make check-density``
+      and a window over the notch can never reach 25%.                      25 um step from the block's south-west corner, over their
+                                                                            part inside the L. The chip fills the notch, and sign-off's
+                                                                            density rules stay off for the block.
+G7    Strips 0.42 um from the Metal2 and Metal3 wires of the      medium    The fill's coupling is bounded by extracting the fill as     ``make fill-timing``,
+      search loop add coupling that the timing does not see.                grounded metal, at both corners in both modes.               run 020
+G8    The spare flop is not dont_touch, so a pass that removes    medium    No step of the flow removes unloaded cells after the         floorplan check
+      unloaded cells could delete it, and its D pin could count             floorplan, and every cluster is checked complete on the      ``spares/clusters``,
+      as an unconstrained endpoint.                                         final database. Sign-off's constraint check passes with the  sign-off ``constrained``
+                                                                            flop's pins on constants.
+G9    Spare names repeat for the two inverters and the three tie  low       Not a fault: the kinds are ``inv_a``, ``inv_b`` and          floorplan check
+      cells, and two digits stop at 99 clusters.                            ``tie_flop``, ``tie_gates``, ``tie_logic``, and the index    ``spares/clusters``
+                                                                            widens past 99.
 ====  ==========================================================  ========  ===========================================================  ==========================

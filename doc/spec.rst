@@ -422,6 +422,159 @@ TopMetal1. Signals route on Metal2 to Metal5; TopMetal2 belongs to the chip.
 Static IR drop stays under 3% per rail, fed where the chip's TopMetal2 straps
 cross our TopMetal1 stripes.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells serve a later metal-only change: a few gates and at most a
+register or two, anywhere in the logic. They stand in clusters, and each
+cluster holds one cell of every kind below.
+
+=============  ======================  =====  ================================================
+Kind           Cell                    Count  Reason
+=============  ======================  =====  ================================================
+inverter       ``sg13g2_inv_1``        2      the commonest fix, an inverted select or enable
+NAND2          ``sg13g2_nand2_1``      1      with the inverters, any gating of a signal
+NOR2           ``sg13g2_nor2_1``       1      a gate on active-low terms without an inverter
+AOI21          ``sg13g2_a21oi_1``      1      a term added to an existing condition, the
+                                              block's most used complex gate
+MUX2           ``sg13g2_mux2_1``       1      a select or an override of a register input
+XOR2           ``sg13g2_xor2_1``       1      a polarity or parity fix in the metric and
+                                              codeword datapaths
+flop           ``sg13g2_sdfrbpq_1``    1      a retimed or added state bit, of the block's
+                                              own scan type
+buffer         ``sg13g2_buf_2``        1      hangs the spare flop on a clock branch, or
+                                              drives a long new wire
+tie-low        ``sg13g2_tielo``        3      ties the inputs above
+=============  ======================  =====  ================================================
+
+A cluster takes 161.6 um2. Each register of the logic must lie within
+100 um (Manhattan, centre to centre) of a spare of every kind, and the
+spares may take at most 3% of the other standard-cell area.
+
+The clusters stand on a checkerboard lattice: rows 88 um apart, points
+176 um apart in a row and offset by half that in every other row. The
+diamonds of Manhattan radius 88 um around these points tile the plane, so
+every register lies within 88 um of a point. ``flow/spares.tcl`` runs after
+global placement, reads the register positions from the database, and keeps
+only the points that have a register in their diamond. A point inside an
+SRAM row (the SRAM bloated by 10 um) moves to the nearer channel edge, and a
+point in the notch or the margins moves into the core. A register that such
+a move leaves uncovered gets a cluster of its own at its place. Four lattice
+offsets are tried, and the one with the fewest clusters is kept.
+
+A cluster is three rows high. The flop is centred on the point, the
+inverters, NAND2, NOR2, AOI21 and buffer lie in the row above, and the MUX2,
+XOR2 and tie cells in the row below, so every kind lies within about 10 um
+of the point. The cells are placed among the logic at global placement, the
+detailed placement legalizes them into the rows next to it, and they are
+held in place (FIRM) from then on. The 12 um between the 88 um lattice and
+the 100 um rule covers the cluster's size and the legalization, and the
+floorplan check measures the distance of every register to each kind on the
+final database.
+
+Every input is tied low by a tie cell of the cluster: one tie cell for the
+flop's five inputs, one for the inverters, NAND2, NOR2 and buffer (7 loads)
+and one for the AOI21, MUX2 and XOR2 (8 loads), so no tie net exceeds the
+kit's fanout limit of 8. The flop has D, SCD, SCE, CLK and RESET_B low. It
+is held in reset, so it is 0 and never unknown in four-state simulation, and
+with its clock low it is off the tree and takes no clock power. The scan
+chains are stitched before the spares exist, and the flop's scan enable is
+low, so it is on no chain.
+
+A later change hangs a spare flop on a clock by the cluster's buffer: its
+input goes to a branch net of the right clock or gate that feeds a leaf
+buffer and drives fewer than 8 loads, and its output to the flop's clock
+pin. A leaf net already drives up to 8 sinks, the kit's fanout limit, but
+most branch nets above the leaves drive fewer, so the buffer takes the flop
+without a net over the limit. ``make spare-clock-trial`` finds the nearest
+such net for every cluster on the final database and makes the connection
+for one cluster in memory. Leaving room in the tree instead, with leaf
+clusters of 7, would add about a seventh more leaf buffers to every branch
+and their clock power for flops that may never be used. The change must
+then time the new flop's clock arrival and hold.
+
+Repair and sizing leave the spares alone: the gates, tie cells and tie nets
+are dont_touch. The flop is not, since a dont_touch flop stops the tree
+builder (ODB-0370), but no timing path reaches it, because its clock is a
+constant, so neither repair nor the tree builder sees it. The tree is built
+only on the nets below the clock ports. Spare cells are named
+``spare_NN_kind`` and are counted apart from the logic wherever a cell count
+is given.
+
+Fill
+~~~~
+
+The block carries its own metal fill, so that every density window inside
+the L meets the kit's rules without fill from the chip. The chip neither
+fills nor routes inside the block below TopMetal2, and fills only the notch
+and TopMetal2 over the block. ``flow/fill.tcl`` runs after the ECO round: it
+writes the keep-outs from the database, ``scripts/fill.py`` computes the
+fill from the routed GDS with KLayout, and the rectangles go into the
+database as fill shapes, so that the GDS, the LEF and sign-off's comparison
+of the GDS with the database all see them.
+
+The rules are those of the kit's layout rules ("SG13G2 Process Layout
+Rules", sections 5.16 to 5.18, 5.22 and 5.23):
+
+==========================  =========================  =========================
+Rule                        Metal1 to Metal5           TopMetal1
+==========================  =========================  =========================
+filler width                1.0 to 5.0 um (MnFil.a1,   5.0 to 10.0 um (TM1Fil.a,
+                            MnFil.a2)                  TM1Fil.a1)
+filler space                0.42 um (MnFil.b)          3.0 um (TM1Fil.b)
+space to drawn metal        0.42 um (MnFil.c), 0.6 um  3.0 um (TM1Fil.c)
+                            to metal wider than 10 um
+                            (Mn.f)
+space to TRANS              1.0 um (MnFil.d)           4.9 um (TM1Fil.d)
+window of 800 x 800 um      25% to 75% (MFil.h,        none
+                            MFil.k)
+global                      35% to 60% (Mn.j, Mn.k)    25% to 70% (TM1.c, TM1.d)
+==========================  =========================  =========================
+
+Fill stays 1.0 um (TopMetal1 3.0 um) inside the die edge and the notch
+edges, so that the chip's shapes that abut the block stay legal, and keeps
+the same distance from the SRAMs, which are black boxes to the chip. It
+keeps out of each signal pin's access cut-out (below) by the space to drawn
+metal. Metal1 fill lies only outside the logic cells, in runs of filler
+cells, between their rails. Activ is left as drawn: the kit's technology LEF
+has no Activ layer, so the database cannot hold Activ fill, and filler cells
+occupy the rows. Every Activ window passes without it, and the global Activ
+figure stays below its minimum, which the chip makes up outside the block.
+
+Each layer is filled in passes. The first places large squares with a gap
+that sets the coverage of open areas. Later passes place strips and small
+squares at the minimum spacing in the narrow room between wires, kept clear
+of the first pass by its gap so that they do not fill it again. The routed
+Metal2 and Metal3 leave mostly gaps of a few tracks, which is why their
+later passes use 1 um strips.
+
+==========  ======================================  ===============================
+Layer       First pass (size, gap)                  Later passes, at 0.42 um
+==========  ======================================  ===============================
+Metal1      5.0 x 2.5 um, 5.0 um across             2.5 x 2.5 um
+Metal2      5.0 x 5.0 um, 0.8 um                    1 x 5, 1 x 2, 2 x 1, 1 x 1 um
+Metal3      5.0 x 5.0 um, 1.2 um                    5 x 1, 2 x 1, 1 x 2, 1 x 1 um
+Metal4      5.0 x 5.0 um, 3.0 um                    1 x 5 um
+Metal5      5.0 x 5.0 um, 2.8 um                    5 x 1, 1 x 1 um
+TopMetal1   10 x 10 um, 6.0 um                      5 x 5 um at 3.0 um
+==========  ======================================  ===============================
+
+The fill script checks every rectangle it writes against the width, space
+and keep-out rules and fails on any miss. ``make check-density`` measures
+the filled GDS (Interface description, Density and fill).
+
+Pin access cut-outs
+~~~~~~~~~~~~~~~~~~~
+
+Each signal pin keeps a cut-out on its own layer that neither the fill nor
+the LEF's obstruction enters, so that the chip's router finds an access
+point on the pin: the pin's box widened by 1.0 um on both sides along its
+edge and carried 1.0 um past its inner end, open to the die edge. A cut-out
+is 2.3 um wide, against a track pitch plus spacing of 0.69 um on Metal2
+(0.48 + 0.21 um) and 0.63 um on Metal3. The LEF obstructs the L on Metal1
+to Metal5 and TopMetal1 less these cut-outs and, on TopMetal1, less the
+supply pin stripes (``flow/pin_cutouts.tcl``).
+
 Clocks
 ~~~~~~
 

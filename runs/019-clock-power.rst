@@ -220,8 +220,8 @@ Window                   Run 016,        Run 016,        Run 019,        Run 019
 busy, whole window       23.23                           18.43
 busy, 312 cycles         28.62 (run      34.71 (run      22.76           28.96
                          017)            017)
-idle, whole window       2.716           2.724 (an       1.886           IDLE_DELAYED
-                                         estimate)
+idle, whole window       2.716           2.724 (an       1.886           1.895 (an
+                                         estimate)                       estimate)
 =======================  ==============  ==============  ==============  ==============
 
 In run 019's busy replay the 2,244 output samples matched the zero-delay
