@@ -200,6 +200,8 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 # CLOCK_ODB names another database in place of the flow's latest.
 if {[info exists ::env(CLOCK_ODB)]} {
   set odb $::env(CLOCK_ODB)
+} elseif {[file exists $results/../fill/6_final.odb]} {
+  set odb [file normalize $results/../fill/6_final.odb]
 } elseif {[file exists $results/../eco/6_final.odb]} {
   set odb [file normalize $results/../eco/6_final.odb]
 } elseif {[file exists $results/6_final.odb]} {

@@ -10,7 +10,7 @@ from pathlib import Path
 import klayout.db as db
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_GDS = ROOT / "build/flow/results/ihp-sg13g2/cck_demod/eco/6_final.gds"
+DEFAULT_GDS = ROOT / "build/flow/results/ihp-sg13g2/cck_demod/fill/6_final.gds"
 SRAM_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc"
 TECH_RULES = "ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json"
