@@ -115,7 +115,7 @@ G4    The first Metal2 pass covers 74% of open area, above the    high      Cove
       60% global maximum, and the strips reach 70% of narrow                both limits and each layer against its global maximum. The   run 020 (did not occur:
       gaps.                                                                 routed Metal2 leaves little open area.                       highest Metal2 window
                                                                                                                                          given there)
-G5    The plan gives no Activ or GatPoly figure, and the chip     high      Activ and GatPoly are measured with the rest; every window    ``make check-density``,
+G5    The plan gives no Activ or GatPoly figure, and the chip     high      Activ and GatPoly are measured with the rest; every window   ``make check-density``,
       fills nothing below TopMetal2 inside the block.                       passes, GatPoly meets its global minimum, and the global     run 020
                                                                             Activ figure is listed with its cause (F4).
 G6    The windows' anchor, step and denominator are not stated,   medium    The interface description gives them: 800 um windows at a    ``make check-density``

@@ -265,11 +265,16 @@ fill there, and the LEF's OVERLAP rectangles give the L so that the chip's
 tools treat the notch as free.
 
 TopMetal2 is free over the whole block and belongs to the chip. The block's
-signals route on Metal2 to Metal5 only. The LEF obstructs Metal1 over the
-whole core, TopMetal1 over the core between its outer stripes, and Metal2 to
-Metal5 where the block's own shapes lie, merged (Density and fill below gives
-how much of each layer is left free). TopMetal2 carries no obstruction, so the
-chip must time the coupling of any TopMetal2 wire that it runs over the block.
+signals route on Metal2 to Metal5 only. The block carries its own fill on
+Metal1 to Metal5 and TopMetal1, so the LEF obstructs each of these layers
+over the whole L. The only openings are an access cut-out at each signal pin,
+on the pin's own layer, and the VDD and VSS stripes on TopMetal1 (Hand-off
+views, Outline, pins and obstructions).
+
+The chip neither fills nor routes inside the block below TopMetal2. It fills
+only the notch and TopMetal2 over the block. TopMetal2 carries no
+obstruction, so the chip must time the coupling of any TopMetal2 wire that it
+runs over the block.
 
 Pins
 ~~~~
@@ -397,7 +402,8 @@ clocked by ``clk_core`` alone. Chain 7 passes from
 ``clk_core`` to ``pclk`` through the one lockup latch, ``scan_lockup_7``
 (``sg13g2_dllrq_1``, open while ``clk_core`` is low), and ends in the APB
 registers. The chains were traced on the sign-off netlist of run 016, and the
-stitching comes from placement.
+stitching comes from placement. Run 020's chains are the same. The 82 spare
+flops (specification, Spare cells) are on no chain.
 
 - ``test_mode`` is 0 in function. At 1 the raw ``core_rst_n`` and ``presetn``
   drive the resets, past their synchronisers.
@@ -428,202 +434,105 @@ simulation without cell delays, so glitch power is not counted.
 Density and fill
 ~~~~~~~~~~~~~~~~
 
-The block carries no fill, so the kit's density rules can only be met on the
-chip. The chip's filler can add shapes in the block's free area but cannot
-remove any, and the block must therefore stay below the kit's maxima by
-itself. It does, with a wide margin on every layer.
+The block carries its own fill on Metal1 to Metal5 and TopMetal1, written
+into its database by the flow's fill step after the ECO round (specification,
+Fill), so it is part of the released GDS. Every window that lies over the
+block must meet the kit's window rules with the block's own shapes. The
+global rules apply to the whole chip, and the chip can make up a global
+minimum outside the block.
 
-We measure the block's own coverage with ``make check-density``, which runs
-``scripts/density.py`` on the ECO round's final GDS (``PYTHON_EXE`` names a
-Python with the klayout module, and ``PDK_ROOT`` must be set). The script
-reads the layer numbers, the window size and the window step from the kit's
-density rule deck, and the rule values from the kit's rule tables in the same
-order of precedence as the deck. It fails when a figure is above its maximum
-and is not accepted with a written cause, and when the GDS, the deck, a rule
-value, the die outline or the SRAM layout is missing or no window is measured.
-No figure is accepted at present. The figures here are from the ECO round's
-GDS of run 018. The kit's deck itself is not run on the
-block, because without fill it would report every minimum.
-
-Shapes are counted as the deck counts them:
+We measure the coverage with ``make check-density``, which runs
+``scripts/density.py`` on the final GDS (``PYTHON_EXE`` names a Python with
+the klayout module, and ``PDK_ROOT`` must be set). The script reads the layer
+numbers and the window size from the kit's density rule deck, and the rule
+values from the kit's rule tables in the same order of precedence as the
+deck. Shapes are counted as the deck counts them:
 
 - Activ is 1/0 with its filler (1/22) and mask (1/20) datatypes, and GatPoly
   is 5/0 with its filler (5/22).
 - Metal1 to TopMetal1 are the drawing (n/0) and filler (n/22) datatypes less
   the slits (n/24). Pin shapes (n/2) are left out as in the deck, and every
   pin is drawn on n/0 as well.
-- The hierarchy is flattened. The flow's GDS contains the SRAM layout itself,
-  merged from the kit's GDS, and not just a reference, so the four SRAMs are
-  counted. The script fails if the SRAM cell is empty.
+- The hierarchy is flattened. The GDS contains the SRAM layout itself, so the
+  four SRAMs are counted. The script fails if the SRAM cell is empty.
 - Coverage is taken over the L (1,285,510 um2, the die outline on 189/4 in
   the top cell) rather than the box, because the notch belongs to the chip.
 
-The windows are 800 x 800 um at the deck's step of 400 um, placed on the box
-as the deck places them: a grid from the south-west corner, a row that ends on
-the north edge and a column that ends on the east edge. The deck drops windows
-that reach past the box, and so do we. That leaves eight windows, with their
-south-west corners at x = 0, 400 and 800 um and at x = 804.16 um, each with
-y = 0 and y = 269.74 um. A window's coverage is taken over its part inside the
-L. The deck divides by the whole window, so for the six windows that overlap
-the notch our figure is the higher one, before the chip adds what it places in
-the notch.
+On the chip the 800 x 800 um windows are anchored to the chip's origin, so
+their position over the block is not known. The script measures every window
+inside the block's box at a 25 um step from the box's south-west corner, with
+a last row and column that end on the north and east edges. That is 34 x 12 =
+408 windows, and any position of the chip's grid is within 12.5 um of a
+measured window. A window's coverage is taken over its part inside the L,
+since the chip's own block fills the notch. A window is named by its
+south-west corner in um. ``make check-density DENSITY_OPTIONS=--deck-windows``
+places the eight windows as the kit's deck does instead (400 um step).
 
-On the chip the windows are anchored to the chip's origin, not to the block.
-At a 100 um step (``--step 100``) the highest window of each layer rose by at
-most 2.2 points (Metal4, to 24.51%), so the margins do not depend on where the
-chip's grid falls.
+=========  ==============  ==============  ==============  ==============
+Layer      Global min.     Global max.     Window min.     Window max.
+=========  ==============  ==============  ==============  ==============
+Activ      35% (AFil.g)    55% (AFil.g1)   25% (AFil.g2)   65% (AFil.g3)
+GatPoly    15% (GFil.g)    none            none            none
+Metal1     35% (M1.j)      60% (M1.k)      25% (MFil.h)    75% (MFil.k)
+Metal2-5   35% (Mn.j)      60% (Mn.k)      25% (MFil.h)    75% (MFil.k)
+TopMetal1  25% (TM1.c)     70% (TM1.d)     none            none
+=========  ==============  ==============  ==============  ==============
 
-=========  ========  =======================  ================  ==============  =============  =====================
-Layer      Global    Global maximum           Highest window    Without SRAMs   Window at      Window maximum
-=========  ========  =======================  ================  ==============  =============  =====================
-Activ      31.87%    55% (AFil.g1)            33.45%            33.45%          800, 269.74    65% (AFil.g3)
-GatPoly    18.26%    none                     18.61%            18.61%          800, 0         none
-Metal1     26.91%    60% (M1.k)               29.00%            21.25%          400, 269.74    75% (MFil.k)
-Metal2     13.17%    60% (Mn.k)               19.18%            2.52%           0, 0           75% (MFil.k)
-Metal3     18.13%    60% (Mn.k)               27.09%            8.70%           0, 0           75% (MFil.k)
-Metal4     10.01%    60% (Mn.k)               22.33%            2.93%           0, 0           75% (MFil.k)
-Metal5     5.76%     60% (Mn.k)               14.48%            14.48%          0, 0           75% (MFil.k)
-TopMetal1  5.64%     70% (TM1.d)              5.99%             5.99%           400, 0         none
-=========  ========  =======================  ================  ==============  =============  =====================
+The check fails when any window is below its minimum or above its maximum,
+when a global figure is above its maximum, and when a global figure is below
+its minimum without a cause in the script's accepted table. An accepted entry
+whose figure is no longer below its minimum fails too, so the table stays
+current. It also fails when the GDS, the deck, a rule value, the die outline
+or the SRAM layout is missing, or when no window is measured. One cause is
+accepted: Activ's global minimum (AFil.g). The kit's technology LEF has no
+Activ layer, so the database cannot hold Activ fill, and filler cells take
+the free room in the rows. The chip makes the global figure up outside the
+block.
 
-A window is named by its south-west corner in um. TM1.d is a global rule, and
-the deck has no window rule for TopMetal1 or GatPoly. No window is above a
-maximum. The highest Metal2 to Metal4 windows are the west ones, which hold
-the SRAM column, and most of their coverage is the SRAMs' own. Within its own
-footprint the SRAM covers at most 46.3% of a layer (Metal4), which is below
-every maximum, so no window over the SRAMs can exceed one because of them.
+The filled block, from ``make check-density`` on the final GDS of run 020,
+with the same block before fill (the ECO round's GDS) for comparison:
 
-What the chip's fill must cover:
+=========  ================  ================  ==================  ==================  ==============
+Layer      Global, before    Global, filled    Lowest window,      Lowest window,      Highest window,
+                                               before              filled              filled
+=========  ================  ================  ==================  ==================  ==============
+Activ      31.46%            31.46%, accepted  30.80% (25, 25)     30.80% (25, 25)     33.61%
+GatPoly    18.10%            18.10%            17.65%              17.65%              18.66%
+Metal1     26.63%, below     37.85%            25.87% (804, 0)     37.28% (804, 0)     40.18%
+Metal2     13.19%, below     35.55%            10.18%, below       28.71% (775, 175)   40.31%
+Metal3     18.11%, below     36.29%            13.77%, below       31.72% (700, 200)   38.13%
+Metal4     10.01%, below     35.93%            3.90%, below        33.47% (804, 270)   40.61%
+Metal5     5.79%, below      36.12%            1.49%, below        29.18% (0, 75)      39.38%
+TopMetal1  5.64%, below      32.44%            no window rule      no window rule      no window rule
+=========  ================  ================  ==================  ==================  ==============
 
-- The block's free area inside the L on Activ, GatPoly and Metal1 to
-  TopMetal1. The block alone is below the global minimum on Activ, Metal1 to
-  Metal5 and TopMetal1, and below the window minimum on Metal2 to Metal5 in
-  every window (table below), so the fill must add shapes inside the block as
-  well as around it.
-- The notch, which is not part of the block. It holds the receive ADC's clock
-  and reference block and is filled with the chip.
-- TopMetal2 over the whole block, which belongs to the chip.
+Every window of every layer lies between 25% and 75%, every global figure is
+below its maximum, and every global minimum but Activ's is met. Before fill,
+all 408 windows were below 25% on Metal2 and Metal5, 377 on Metal3 and 405
+on Metal4, and the check failed, as it must. A synthetic layout with Metal1
+at 80% of the L (``tests/cases/density_over_maximum.py``) fails on M1.k and
+on MFil.k in all 408 windows.
 
-The kit asks for no fill keep-out around its SRAM. The macro's datasheet gives
-none, and its GDS carries none of the markers that the kit's filler scripts
-respect (the nofill datatype 23 of each layer, TRANS, or the metal fill
-blockage on 160/0). The SRAM's LEF obstructs Metal1 and Metal3 over the whole
-macro and Metal2 and Metal4 by shapes. A filler that spaces its shapes from
-drawn shapes therefore treats the SRAMs like the rest of the block.
+Sign-off's own density rules are not switched on for the block. They judge
+the box, in which the notch is empty until the chip places its block there,
+so every window over the notch would miss the minimum. ``make signoff`` runs
+``make check-density`` after sign-off instead.
 
-The block's LEF does not leave this space to a filler that works from the
-abstract. Its obstructions cover the share of the L given below.
+The kit asks for no fill keep-out around its SRAM. The macro's datasheet
+gives none, and its GDS carries none of the markers that the kit's filler
+scripts respect (the nofill datatype 23 of each layer, TRANS, or the metal
+fill blockage on 160/0). The block's fill keeps 1.0 um (TopMetal1 3.0 um)
+from the SRAMs all the same, because they are black boxes to the chip.
 
-=========  ===============  ==========================================
-Layer      Obstructed       Extent
-=========  ===============  ==========================================
-Metal1     95.3%            the whole core, free only at the die edge
-Metal2     86.0%            merged from the block's shapes
-Metal3     87.2%            merged from the block's shapes
-Metal4     52.4%            merged from the block's shapes
-Metal5     26.4%            merged from the block's shapes
-TopMetal1  94.6%            the whole core between the outer stripes
-TopMetal2  none
-=========  ===============  ==========================================
-
-In the east window (804.16, 0) the LEF leaves 13.7% of Metal2 free, while that
-window needs 14.8 more points of Metal2 to reach 25%. It leaves 3.3% of Metal1
-and 5.0% of TopMetal1 free. The chip's fill must therefore be placed from the
-block's GDS, spaced from its shapes as the kit's KLayout filler does, and not
-from the LEF. Trials with the kit's filler (below) show that its fill is not
-enough for the window minimum on Metal2 and Metal3 in the block's north-east.
-
-For information, the minimum rules and the block's figures against them. A
-minimum marked below must be brought up by the chip's fill.
-
-=========  =============  ==============  ==============  ===============  ==============
-Layer      Global min.    Block           Window min.     Lowest window    Window at
-=========  =============  ==============  ==============  ===============  ==============
-Activ      35% (AFil.g)   31.87%, below   25% (AFil.g2)   31.49%           0, 269.74
-GatPoly    15% (GFil.g)   18.26%          none            18.10%           0, 0
-Metal1     35% (M1.j)     26.91%, below   25% (MFil.h)    26.34%           804.16, 0
-Metal2     35% (Mn.j)     13.17%, below   25% (MFil.h)    10.16%, below    804.16, 0
-Metal3     35% (Mn.j)     18.13%, below   25% (MFil.h)    13.78%, below    804.16, 0
-Metal4     35% (Mn.j)     10.01%, below   25% (MFil.h)    3.92%, below     804.16, 0
-Metal5     35% (Mn.j)     5.76%, below    25% (MFil.h)    1.50%, below     804.16, 0
-TopMetal1  25% (TM1.c)    5.64%, below    none            5.64%            0, 269.74
-=========  =============  ==============  ==============  ===============  ==============
-
-The global minima apply to the whole chip, so the chip can also make them up
-outside the block. The window minima apply to every window, and those that
-fall inside the block need fill in it.
-
-We ran the kit's KLayout filler on a copy of the ECO round's GDS with
-``make fill-trial``. The filler fills only inside the holes of a seal ring
-(EdgeSeal, 39/0), which the block does not have, so the target first draws a
-5 um ring around the die outline in the copy. The filler then runs in batch
-with its default settings and places fill on Activ, GatPoly, Metal1 to Metal5,
-TopMetal1 and TopMetal2 inside the L. ``scripts/density.py --minima`` measures
-the filled copy as above and fails on every global or window figure below its
-minimum as well. The target fails when the kit's filler or klayout is missing,
-when the filler does not finish within an hour or adds no shape on one of its
-layers, and when the measurement fails. The run takes about 9 minutes on one
-thread. The filled copy is a trial only, and the released GDS stays without
-fill.
-
-=========  ========  ==============  ===============  ==============  ================
-Layer      Global    Global min.     Lowest window    Window at       Highest window
-=========  ========  ==============  ===============  ==============  ================
-Activ      33.00%    35%, below      32.77%           804.16, 0       34.40%
-GatPoly    18.94%    15%             18.48%           804.16, 269.74  19.35%
-Metal1     28.44%    35%, below      27.52%           804.16, 0       30.83%
-Metal2     19.41%    35%, below      13.82%, below    804.16, 269.74  25.86%
-Metal3     22.43%    35%, below      18.12%, below    804.16, 269.74  28.93%
-Metal4     26.39%    35%, below      17.17%, below    804.16, 269.74  38.99%
-Metal5     28.92%    35%, below      25.73%           0, 0            30.17%
-TopMetal1  31.92%    25%             31.53%           0, 269.74       32.67%
-=========  ========  ==============  ===============  ==============  ================
-
-No figure comes near a maximum. After the kit's filler the window minimum is
-still not met on Metal2, Metal3 and Metal4 in the six windows at x = 400, 800
-and 804.16 um. Only the two west windows, which hold the SRAM column, reach
-25% on these layers.
-
-The room is there, and the filler's pattern uses little of it. We measured the
-window at (804.16, 269.74) once with KLayout, outside the target. The area
-that lies 0.42 um clear of the block's shapes and takes a 1 um square is 38.1%
-of the window on Metal2, 32.0% on Metal3 and 75.4% on Metal4, while the filler
-added 2.3 points of Metal2, 1.8 of Metal3 and 12.3 of Metal4 there. In batch
-the filler keeps 1.5 um (Metal1, Metal2) or 2.0 um (Metal3 to Metal5) between
-its squares. Its 1 um squares therefore cover at most 16% or 11% of the area
-they fit in, and its larger squares (3.5 um and 4 um) fit only in the wider
-gaps between the block's wires. The spacing can be lowered to the rule's 0.42
-um only in the filler's dialog in the GUI, so ``make fill-trial
-FILL_TRIAL_DISTANCE=0.42`` hands the filler a run-time copy of its macros,
-outside the repository, with every metal distance set to 0.42 um. That run
-takes about 8 minutes and gives:
-
-=========  ========  ==============  ===============  ==============  ================
-Layer      Global    Global min.     Lowest window    Window at       Highest window
-=========  ========  ==============  ===============  ==============  ================
-Metal1     34.88%    35%, below      33.36%           800, 0          38.19%
-Metal2     29.52%    35%, below      21.11%, below    800, 269.74     37.21%
-Metal3     31.30%    35%, below      24.67%, below    800, 269.74     36.64%
-Metal4     52.29%    35%             44.11%           800, 269.74     59.91%
-Metal5     58.53%    35%             51.05%           0, 0            61.75%
-=========  ========  ==============  ===============  ==============  ================
-
-Metal4 and Metal5 then meet every minimum, but the two north-east windows
-(x = 800 and 804.16 um, y = 269.74 um) stay below 25% on Metal2 (21.11% and
-21.22%) and Metal3 (24.67% and 24.70%). The filler places its squares on a
-fixed grid, so it uses only part of the free room there. Those two window
-minima remain open for the chip's fill, which needs a filler that follows the
-gaps between the block's wires more closely. The dense fill also brings
-Metal5 in the block to 58.53%, so a fill this dense over the whole chip would
-come close to the global maximum of 60% (M5.k).
-
-The global minima are not met inside the block on Activ and Metal1 to Metal5
-either, and the chip must make them up outside it. The filler added only 1.1
-points of Activ. Its Activ squares keep 1.1 um from GatPoly and Cont and 1.0
-um from every NWell edge, which leaves little room in the cell rows. On
-TopMetal2, which belongs to the chip, the filler covered 46.36% of the L with
-5 x 10 um squares, between TM2.c (25%) and TM2.d (70%). Whether the chip fills
-TopMetal2 over the block is the chip's choice.
+``make fill-trial`` runs the kit's KLayout filler on a copy of the final GDS
+and measures the copy as ``make check-density`` does, to show what the
+chip's own filler would still add if it were run over the block. On run
+020's filled GDS, with the filler's batch defaults, it added no shape on
+Metal3 and one on Metal2, and 2,670 on Metal1, 3,198 on Metal4, 6,036 on
+Metal5 and 1,139 on TopMetal1, with 1,255 each on Activ and GatPoly in the
+die margins and beside the SRAMs. That raises the global figures by at most
+4.4 points (TopMetal1, to 36.87%) and Activ only to 32.59%. The block needs
+none of it, and the chip does not fill inside the block.
 
 Budgets as met
 ~~~~~~~~~~~~~~
@@ -648,29 +557,29 @@ with 0.2 ns of skew between the clock pins. Power is at the typical corner.
 ============================  ====================================================  ======================
 Figure                        Value                                                 Run
 ============================  ====================================================  ======================
-``clk_core`` mean arrival     2.82, 1.73, 1.12 ns                                   019, ``check-clock``
-``clk_core`` spread           0.37, 0.23, 0.16 ns                                   019, ``check-clock``
-``clk_core`` clock tree path  2.72, 1.72, 1.15 ns                                   019, timing models
-``pclk`` mean arrival         2.85, 1.78, 1.20 ns                                   019, ``check-clock``
-``pclk`` clock tree path      2.74, 1.72, 1.16 ns                                   019, timing models
-SRAM clock lead               0.681 to 0.683, 0.411 to 0.413, 0.261 to 0.264 ns     019, ``check-clock``
+``clk_core`` mean arrival     2.82, 1.73, 1.13 ns                                   020, ``check-clock``
+``clk_core`` spread           0.42, 0.25, 0.16 ns                                   020, ``check-clock``
+``clk_core`` clock tree path  2.73, 1.73, 1.15 ns                                   020, timing models
+``pclk`` mean arrival         2.80, 1.75, 1.19 ns                                   020, ``check-clock``
+``pclk`` clock tree path      2.70, 1.70, 1.14 ns                                   020, timing models
+SRAM clock lead               0.689 to 0.793, 0.415 to 0.476, 0.264 to 0.304 ns     020, ``check-clock``
 Reset release latencies       ``tap_ready`` at clk_core edge 17 at start-up,        bench
                               first APB transfer at pclk edge 4 (Resets)
-Chip inputs, 2.8 ns           +1.989 / +0.580, +2.819 / +0.288, +3.280 / +0.108     019, ``port_slack.py``
-Tap inputs, 3.1 ns            +0.949 / +0.593, +2.059 / +0.309, +2.696 / +0.136     019, ``port_slack.py``
-``tap_ready``, 3.1 ns         +2.368 / +1.055, +2.875 / +0.622, +3.144 / +0.410     019, ``port_slack.py``
-``run_en``, 3.5 ns            +1.644 / +0.713, +2.347 / +0.351, +2.744 / +0.152     019, ``port_slack.py``
-Decisions, 2.8 ns             +2.838 / +0.620, +3.278 / +0.361, +3.516 / +0.230     019, ``port_slack.py``
-APB inputs, 12.5 ns           +7.420 / +0.363, +9.341 / +0.202, +10.412 / +0.101    019, ``port_slack.py``
-APB outputs, 12.5 ns          +11.098 / +0.597, +11.579 / +0.338, +11.854 / +0.199  019, ``port_slack.py``
-Reset ports, one period       +6.516, +6.709, +6.812 (setup only)                   019, ``port_slack.py``
-Shift hold, pclk to clk_core  +0.550, +0.256, +0.094 ns                             019, ``port_slack.py``
-Shift hold, clk_core to pclk  +0.835, +0.368, +0.110 ns                             019, ``port_slack.py``
-Static IR drop                0.142% (1.7 mV)                                       019, sign-off
-Cell power, busy and idle     18.43 and 1.89 mW, idle 10.24% of busy                019, ``check-power``
-SRAM power                    8.26 of 24.95 mW (33%)                                019, sign-off
-Largest pin partial metal     239.84 um2 on one pin's net                           019, ``make views``
-Highest window coverage       32.68% Activ, 28.37% Metal1, 26.91% Metal3            019, ``check-density``
+Chip inputs, 2.8 ns           +1.998 / +0.554, +2.838 / +0.268, +3.313 / +0.101     020, ``port_slack.py``
+Tap inputs, 3.1 ns            +0.845 / +0.618, +2.007 / +0.323, +2.667 / +0.144     020, ``port_slack.py``
+``tap_ready``, 3.1 ns         +2.364 / +1.055, +2.872 / +0.620, +3.144 / +0.409     020, ``port_slack.py``
+``run_en``, 3.5 ns            +1.747 / +0.630, +2.408 / +0.306, +2.779 / +0.125     020, ``port_slack.py``
+Decisions, 2.8 ns             +2.914 / +0.630, +3.332 / +0.367, +3.563 / +0.234     020, ``port_slack.py``
+APB inputs, 12.5 ns           +7.468 / +0.385, +9.364 / +0.212, +10.420 / +0.105    020, ``port_slack.py``
+APB outputs, 12.5 ns          +11.081 / +0.599, +11.569 / +0.342, +11.848 / +0.203  020, ``port_slack.py``
+Reset ports, one period       +6.495, +6.697, +6.806 (setup only)                   020, ``port_slack.py``
+Shift hold, pclk to clk_core  +0.570, +0.289, +0.135 ns                             020, ``port_slack.py``
+Shift hold, clk_core to pclk  +0.659, +0.303, +0.095 ns                             020, ``port_slack.py``
+Static IR drop                0.124% (1.5 mV)                                       020, sign-off
+Cell power, busy and idle     18.39 and 1.88 mW, idle 10.22% of busy                020, ``check-power``
+SRAM power                    8.26 of 24.92 mW (33%)                                020, sign-off
+Largest pin partial metal     241.04 um2 on one pin's net                           020, ``make views``
+Metal window coverage         28.71% (Metal2) to 40.61% (Metal4), 408 windows       020, ``check-density``
 ============================  ====================================================  ======================
 
 The shift hold rows include the 0.2 ns of inter-clock hold uncertainty. The
@@ -700,8 +609,8 @@ File                       Contents                                    Made by
 ``cck_demod_shift.sdc``    constraints, mode shift                     ``write_sdc``
 =========================  ==========================================  ==============================================
 
-Outline and pins
-~~~~~~~~~~~~~~~~
+Outline, pins and obstructions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The die is an L, a 1604.16 x 1069.74 um box with its south-west 802.08 x
 536.76 um cut away, and the notch holds nothing. The abstract's SIZE is the
@@ -709,19 +618,45 @@ box, and two OBS rectangles on the OVERLAP layer give the L, so that the
 integrator's tools treat the notch as free. The technology LEF, in the kit and
 in the platform alike, declares OVERLAP as a layer of type OVERLAP.
 
-The database holds obstructions over the notch on every layer. The
-floorplan's own are removed in the session that writes the abstract, and odb
-refuses to delete the ones it creates for a polygonal die, so every
-obstruction rectangle of the abstract is clipped to the L afterwards. No
-obstruction covers the notch. The obstructions are the block's own shapes,
-bloated and merged by the abstract writer, rather than whole layers, because
-``-bloat_occupied_layers`` would also obstruct TopMetal2 over the whole box.
-On Metal1 and TopMetal1 the merged shapes still cover nearly the whole core
-(Density and fill gives each layer's share). The top must time the coupling
-of any wire that it routes over the block.
-
 Signal pins are on Metal2 and Metal3 at the die's edge. VDD and VSS are pins
 on their TopMetal1 stripes, where the top joins them from TopMetal2.
+
+The block is full on Metal1 to Metal5 and TopMetal1 once it is filled, so the
+obstructions are drawn from the outline and the pins rather than from the
+block's shapes. Each of these layers is obstructed over the whole L, less:
+
+- an access cut-out at each signal pin, on the pin's own layer. The cut-out
+  is the pin's box widened by 1.0 um on both sides along the die edge and
+  carried 1.0 um past the pin's inner end, clipped to the L, so it is open to
+  the edge. A 1.0 x 0.3 um pin gets a cut-out of 2.0 um into the block by
+  2.3 um along the edge. The layers above and below stay obstructed over it,
+  so the chip reaches the pin on its own layer from outside the block.
+- on TopMetal1, the VDD and VSS stripes. The obstruction stops at the edges
+  of each stripe, so a TopVia2 from the chip's grid lands on the pin and on no
+  obstruction.
+
+TopMetal2 carries no obstruction. The rectangles are the L less these
+openings, decomposed along x or along y, whichever gives fewer. The figures
+below are of run 020's LEF.
+
+=========  ==============================  ==========  =============================
+Layer      Obstructed                      Rectangles  Left open
+=========  ==============================  ==========  =============================
+Metal1     the whole L                     2           none
+Metal2     the L less 101 cut-outs         105         464.9 um2, north and south pins
+Metal3     the L less 47 cut-outs          52          216.5 um2, west, east and
+                                                       notch-east pins
+Metal4     the whole L                     2           none
+Metal5     the whole L                     2           none
+TopMetal1  the L less the 42 stripes       69          72,448 um2 (5.64%), the
+                                                       VDD and VSS stripes
+TopMetal2  none                            0           the whole block, for the chip
+=========  ==============================  ==========  =============================
+
+The abstract writer's own obstructions are read only for their layers, after
+they are clipped to the L (the database keeps obstructions over the notch on
+every layer, and odb refuses to delete them). ``make views`` fails if the
+block has a shape inside the L on a layer that the LEF does not obstruct.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -777,7 +712,28 @@ The check fails unless every file is present and not empty, and
   its corner's voltage and temperature, with clock-to-output arcs and setup
   checks;
 - each SPEF names the design and holds nets, and each constraint file creates
-  both clocks and holds ``scan_en`` and ``test_mode`` at its mode's value.
+  both clocks and holds ``scan_en`` and ``test_mode`` at its mode's value;
+- each signal pin's cut-out, recomputed from the LEF's own pin shapes with the
+  rule above, is free of obstructions on the pin's layer, and no TopMetal1
+  obstruction overlaps a supply pin;
+- Metal1 to Metal5 and TopMetal1 are obstructed over the whole L outside
+  those cut-outs and supply pins. A gap narrower than 2 database units is
+  taken as rounding.
+
+``tests/cases/lef_cutout_obstructed.py`` writes a copy of a views folder
+whose LEF has one more obstruction, over a signal pin and its cut-out. The
+check must fail on it and name the pin:
+
+.. code-block:: sh
+
+   python3 tests/cases/lef_cutout_obstructed.py --views build/views \
+       --out build/views_cutout_obstructed --pin tap_valid
+   make views-check VIEWS_OUT=build/views_cutout_obstructed
+
+On run 019's database it failed with ``Metal3 obstructions over the pin or
+access cut-out of tap_valid``, and likewise for a pin on each of the other
+edges. Release 1.2's LEF, written before the fill, fails on every one of the
+six layers.
 
 For development, ``VIEWS_ODB`` and ``VIEWS_OUT`` select another database and
 folder. ``VIEWS_UNROUTED = 1`` accepts an unrouted database, estimates its
@@ -785,5 +741,5 @@ parasitics from placement and allows a missing GDS, and the check then reports
 the views as unfit for hand-off. Without it, the target fails on a database
 that has unrouted nets or no GDS beside it.
 
-The target has run on the final database of run 016 (the ECO round's), with
+The target has run on the final database of run 020 (the fill variant's), with
 extraction and the GDS, and its check passed for every file.

@@ -367,6 +367,60 @@ one pclk cycle away from the zero-delay run from 89.9 us on. A control
 write then lands a cycle apart, and from 160.9 us 43 decision samples
 differ. Its idle figures are printed as an estimate and listed as a miss.
 
+Run 020 (release 1.3) added the spare cells and the fill, with their
+checks: the floorplan check's spares items, the scan and X checks' spare
+flops, the clock check's unclocked-register item, the fill script's own rule
+check, the density check's minima at a 25 um step, the views check's
+cut-out and full-obstruction items, ``make fill-timing`` and ``make
+spare-clock-trial``. Each was fed a bad input once; the runs on run 019's
+data were made while the checks were written, those marked 020 on run 020's
+final database (flow inputs of commit 219112a, sign-off's netlist and
+extraction):
+
+================  ==================================================  ==============================================================  ====
+Check             Input                                               Printed                                                         Exit
+================  ==================================================  ==============================================================  ====
+fill.py           run 020's ECO GDS and keep-outs with 13 planted     fill: FAIL, 13 rule problems, no output written (grid,          1
+                  rectangles (``tests/cases/fill_planted.txt``)       MnFil.a1, a2, b, c, TM1Fil.b, c, outside the L, on an SRAM,
+                                                                      in a logic cell)
+fill.py           ``tests/cases/fill_keepouts_unknown_layer.txt``     unknown layer Metal9 for a pin                                  2
+check-density     run 020's GDS before fill                           Metal1 M1.j: global 26.63% is below 35.00% and no cause is      1
+                                                                      accepted; Metal2 to Metal5 windows below 25%
+check-density     ``tests/cases/density_over_maximum.py`` (Metal1 at  M1.k: global 80.05% is above 60.00%; MFil.k: 408 of 408         1
+                  80% of the L), run 019                              windows above 75.00%
+views check       run 020's views with an obstruction over            FAIL cck_demod.lef: Metal3 obstructions over the pin or         2
+                  ``run_en``'s cut-out                                access cut-out of run_en
+                  (``tests/cases/lef_cutout_obstructed.py``)
+views check       release 1.2's LEF                                   72 Metal2 and 47 Metal3 pins obstructed, supply pins covered,   2
+                                                                      six layers open
+fill-timing       run 019's database, which holds no fill             fill_timing: FAIL: the database holds no fill                   1
+spare-clock-      run 019's database, which holds no spares           spare_clock_trial: FAIL: no spare cluster found                 1
+trial
+floorplan check   run 019's database (no spares)                      FAIL spares/clusters: no spare cluster in the database          1
+floorplan, scan,  run 020's placement, each fault planted in a copy   spare flop on chain 7 (floorplan and scan), RESET_B tied high   1
+X and clock       (``tests/cases/spares_cases.sh``): a spare flop on  (floorplan and X: spare_00_flop.Q is x), every kind beyond
+checks            a chain, its RESET_B tied high, cluster 11          160 um of some register, a tie net of 9 loads, 1 logic
+                  removed, a tie net of 9 loads, a register           register without a clock; every case caught in 54 s
+                  unclocked
+check-floorplan   run 020, final database                             32 passed, 0 failed; worst spare distance 99.0 um (a21oi),      0
+                                                                      spares 2.75%
+check-density     run 020, final GDS                                  density: PASS, lowest window 28.71% (Metal2)                    0
+views check       run 020's views                                     PASS, 148 cut-outs none touched, Metal1 to TopMetal1            0
+                                                                      obstructed over the L
+fill-timing       run 020                                             worst slack with grounded fill +0.011 ns, PASS                  0
+spare-clock-      run 020                                             82 clusters, a branch net with room within 139.6 um of each;    0
+trial                                                                 spare_00_flop clocked 0.066 ns ahead of its leaf
+check-clock       run 020                                             clk_core spread 0.420 ns slow, SRAM clocks 0.689 to 0.793 ns    0
+                                                                      ahead at slow, 82 spare flops unclocked, PASS
+check-xprop       RTL and run 020's final netlist                     XPROP PASS on both, 82 spare flops at 0                         0
+check-power       run 020                                             busy 18.3889 mW, idle 1.8789 mW, ratio 10.22%, PASS             0
+clock-power       run 020                                             busy 4.7182 mW, idle 0.7222 mW, 1,216 clock cells               0
+check-scan        run 020                                             8 chains of 405 to 406 flops, 3244 logic flops, 82 spare        0
+                                                                      flops on no chain, PASS
+fill-trial        run 020's final GDS                                 the kit's filler added 0 shapes on Metal3, 1 on Metal2,         0
+                                                                      density: PASS
+================  ==================================================  ==============================================================  ====
+
 What was not run
 ----------------
 

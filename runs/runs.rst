@@ -59,6 +59,17 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 DRC deck), release
                 run, clean-clone
                 make signoff
+020a  -         GDS after ECO       +0.217     0          +0.094    0         -    481,083      ``020-release-1.3.rst``
+                (spares), timing                                                   + 13,242
+                only; tie nets                                                     spares
+                named as cells,
+                fixed in 9dc5f99
+020   219112a   GDS after ECO and   +0.217     0          +0.094    0         0    481,083      ``020-release-1.3.rst``,
+                fill, whole run                                                    + 13,242     ``020-paths.rst``
+                (full DRC deck),                                                   spares
+                release run,
+                clean-clone make
+                signoff
 
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 

@@ -7,16 +7,16 @@ cck_demod,bench_decision_latency,75
 cck_demod,bench_idle_end_ns,231953
 cck_demod,bench_idle_start_ns,215063
 cck_demod,bench_symbol_cycles,104
-cck_demod,cell_area_um2,481997
+cck_demod,cell_area_um2,494547
 cck_demod,core_area_um2,1.65854e+06
 cck_demod,die_area_um2,1.71603e+06
-cck_demod,excepted_endpoints,606
+cck_demod,excepted_endpoints,610
 cck_demod,exceptions,8
-cck_demod,hold_slack_ns,0.08735
+cck_demod,hold_slack_ns,0.094445
 cck_demod,max_delays_ns,71.993
 cck_demod,period_ns,6.993
-cck_demod,power_mw,24.9518
-cck_demod,setup_slack_ns,0.236729
+cck_demod,power_mw,24.917
+cck_demod,setup_slack_ns,0.216758
 cck_demod,synth_cells,33733
-cck_demod,timed_endpoints,14068
-cck_demod,wire_length_um,1.46331e+06
+cck_demod,timed_endpoints,14070
+cck_demod,wire_length_um,1.46849e+06
