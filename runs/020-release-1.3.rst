@@ -90,6 +90,13 @@ Metal5     5.79%           36.12%          1.49%                 29.18%
 TopMetal1  5.64%           32.44%          no window rule        no window rule
 =========  ==============  ==============  ====================  ====================
 
+``runs/020-fill-detail.png`` shows Metal2 (red, upright) and Metal3 (green,
+across) with their fill in pale tints, in a 40 x 26 um window at (1295, 600)
+um of the east arm, drawn from the final GDS by ``python3
+scripts/layout_detail.py GDS --png FILE --window 1295 600 1335 626``: 5 um
+squares where the routing leaves room, 1 um strips and squares between the
+wires elsewhere.
+
 No window is above 41% on any layer. Before fill the check failed on every
 metal global minimum and on 408, 377, 405 and 408 windows of Metal2 to
 Metal5. After fill it passes, with Activ's global minimum accepted for its
