@@ -689,6 +689,13 @@ The platform's OpenRCX rules hold a single model and no separate maximum and
 minimum corners. Both SPEF files are extracted with that model and carry the
 same values, and the two timing models differ only in their cells' corner.
 
+OpenRCX extracts the nets' wires only, so neither the SPEF files nor the
+timing models include the coupling to the block's fill. Extracted as
+grounded metal, which bounds it from above, the fill took 0.206 ns from the
+worst setup path at the slow corner (+0.217 to +0.011 ns) and 0.007 ns from
+the worst hold path at the fast corner (run 020, ``make fill-timing``). The
+timing models' arcs were not measured with the fill.
+
 Netlist and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
