@@ -168,9 +168,24 @@ spread at the slow corner grew from 0.373 to 0.420 ns, within the 0.5 ns
 plan, and the SRAM lead moved from 0.68 to 0.69 to 0.79 ns, within 0.6 to
 0.9 ns.
 
+Clean clones
+------------
+
+A clean clone of 219112a, the commit of run 020's flow and sign-off inputs,
+ran ``make signoff`` on 8 threads in 97 min 17 s. It rebuilt the block to
+the same figures (setup +0.21676 ns, hold +0.094445 ns, ``power_mw``
+24.917 mW, 984 spares, the views equal to the committed ones), and every
+own check passed. Sign-off gave SIGNOFF FAIL on ``record`` alone (30
+passed): the recorded figures at that commit were run 019's (cell area
+4.82e+05 against 4.9455e+05 um2, 606 against 610 excepted endpoints), since
+run 020's were recorded after it. A clean clone of fdaece0, which holds
+them, was started next.
+
 What failed or went unchecked
 -----------------------------
 
+- The clean clone of 219112a failed sign-off's ``record`` against run 019's
+  figures, as above.
 - Run 020a failed sign-off's parasitics check (tie nets named like their
   cells), fixed in run 020.
 - Sign-off's density rules stay off for the block, since they judge the box

@@ -27,7 +27,7 @@ pin (`runs/020-release-1.3.rst`). The whole `signoff run --record` on run
 extra DRC rules run and no marker, the planted run-enable fault caught and
 the `power_mw` goal met. `signoff run --release` gave SIGNOFF PASS with
 `signoff/pending` empty (32 groups passed, the lock compared).
-A clean-clone `make signoff` of 219112a had not finished when these figures were committed. The own checks pass. The RTL and the outline are frozen at
+A clean clone of 219112a rebuilt the block with `make signoff` in 97 minutes to the same figures (identical views, setup +0.217 ns, hold +0.094 ns, `power_mw` 24.92 mW) with every own check passing, and failed only sign-off's `record`, since run 020's figures were recorded after that commit. A clean clone of fdaece0, which holds them, was still running when this was written. The own checks pass. The RTL and the outline are frozen at
 commit 9260e40 (the specification's Outline section), and the LEF's pins
 equal release 1.1's (the views check compares them). Sign-off's own
 utilisation and cell figures count the core's bounding box and the spare
