@@ -179,7 +179,8 @@ own check passed. Sign-off gave SIGNOFF FAIL on ``record`` alone (30
 passed): the recorded figures at that commit were run 019's (cell area
 4.82e+05 against 4.9455e+05 um2, 606 against 610 excepted endpoints), since
 run 020's were recorded after it. A clean clone of fdaece0, which holds
-them, was started next.
+them, ran ``make signoff`` in 96 min 14 s to the same figures: SIGNOFF PASS
+(31 passed) and every own check passing. Release 1.3 is named by fdaece0.
 
 What failed or went unchecked
 -----------------------------

@@ -64,7 +64,7 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 only; tie nets                                                     spares
                 named as cells,
                 fixed in 9dc5f99
-020   219112a   GDS after ECO and   +0.217     0          +0.094    0         0    481,083      ``020-release-1.3.rst``,
+020   fdaece0   GDS after ECO and   +0.217     0          +0.094    0         0    481,083      ``020-release-1.3.rst``,
                 fill, whole run                                                    + 13,242     ``020-paths.rst``
                 (full DRC deck),                                                   spares
                 release run,

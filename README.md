@@ -18,7 +18,7 @@ is `runs/019-clock-tree.png`.
 
 ## Status
 
-Signed off as release 1.3 at commit 219112a (run 020). Release 1.3 adds 82
+Signed off as release 1.3 at commit fdaece0 (run 020, flow inputs of commit 219112a). Release 1.3 adds 82
 spare clusters for a later metal-only change and the block's own metal fill,
 on the frozen RTL, outline, pins and SRAM placement, and the LEF now
 obstructs the L on Metal1 to TopMetal1 less an access cut-out at each signal
@@ -27,7 +27,7 @@ pin (`runs/020-release-1.3.rst`). The whole `signoff run --record` on run
 extra DRC rules run and no marker, the planted run-enable fault caught and
 the `power_mw` goal met. `signoff run --release` gave SIGNOFF PASS with
 `signoff/pending` empty (32 groups passed, the lock compared).
-A clean clone of 219112a rebuilt the block with `make signoff` in 97 minutes to the same figures (identical views, setup +0.217 ns, hold +0.094 ns, `power_mw` 24.92 mW) with every own check passing, and failed only sign-off's `record`, since run 020's figures were recorded after that commit. A clean clone of fdaece0, which holds them, was still running when this was written. The own checks pass. The RTL and the outline are frozen at
+A clean clone of 219112a rebuilt the block with `make signoff` in 97 minutes to the same figures (identical views, setup +0.217 ns, hold +0.094 ns, `power_mw` 24.92 mW) with every own check passing, and failed only sign-off's `record`, since run 020's figures were recorded after that commit. A clean clone of fdaece0, which holds them, rebuilt the block with `make signoff` in 96 minutes to SIGNOFF PASS with every own check passing. The own checks pass. The RTL and the outline are frozen at
 commit 9260e40 (the specification's Outline section), and the LEF's pins
 equal release 1.1's (the views check compares them). Sign-off's own
 utilisation and cell figures count the core's bounding box and the spare
@@ -58,7 +58,7 @@ cells with the logic; the rows below count the L and give the spares apart.
 | Idle power | <= 15% of full load | 10.22% (1.88 of 18.39 mW) with the tree and extracted parasitics | 020 |
 | Power, workload | at most 26.5 mW (goal) | 24.92 mW typical (`power_mw`) | 020 |
 | Scan | eight chains within one flop | 8 chains of 405 and 406, shift simulation passes, spare flops on no chain | 020 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: whole run with the full DRC deck (020, recorded), release run (020), clean-clone `make signoff` of 219112a not finished at this commit | 020 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: whole run with the full DRC deck (020, recorded), release run (020), clean-clone `make signoff` of fdaece0 (020) | 020 |
 
 Nothing is open in `signoff/pending`. Weaknesses that stay listed:
 
@@ -107,7 +107,7 @@ project's own scripts, none of which sign-off reads.
 | 1.0 | 5c65db7 | whole runs 016 and 017 (run 017 from a clean clone of 8f4d3db, same flow inputs), release run 017 | first release |
 | 1.1 | 9e6925c | whole run 018 at 5475e0f (recorded, full DRC deck, same sign-off inputs), release run 018 | LEF pins carry partial metal and cut areas; integration notes give the block's density and what the chip's fill must cover; bench run `run_enable_stages` and its sign-off fault; worst paths recorded (`runs/018-paths.rst`); whole runs keep the kit's extra DRC rules. Layout, RTL and timing views unchanged |
 | 1.2 | 67266e5 | whole run 019 (recorded, full DRC deck), release run 019, clean-clone `make signoff` of 67266e5 | clock tree sized to its loads, no dummy loads: clock power 9.54 to 4.74 mW busy, `power_mw` 29.29 to 24.95 mW, idle 10.24%; new layout, Liberty and LEF antenna figures; the LEF's pins equal release 1.1's |
-| 1.3 | 219112a | whole run 020 (recorded, full DRC deck), release run 020 | 82 spare clusters for a metal-only change; the block's own fill on Metal1 to TopMetal1, every density window inside the L between 25% and 75%; the LEF obstructs the L on Metal1 to TopMetal1 less an access cut-out at each signal pin; new layout, Liberty and LEF; the LEF's pins equal release 1.1's |
+| 1.3 | fdaece0 | whole run 020 (recorded, full DRC deck), release run 020, clean-clone `make signoff` of fdaece0 | 82 spare clusters for a metal-only change; the block's own fill on Metal1 to TopMetal1, every density window inside the L between 25% and 75%; the LEF obstructs the L on Metal1 to TopMetal1 less an access cut-out at each signal pin; new layout, Liberty and LEF; the LEF's pins equal release 1.1's |
 
 Release 1.3 is the `cck_demod` hard macro of run 020: GDS with its fill, LEF
 with the pins' antenna areas and the full obstructions, Liberty at the slow,
@@ -163,7 +163,7 @@ Set the environment before any target:
 | `make fill` | the block's own metal fill on the ECO round's layout (`flow/fill.tcl`, `scripts/fill.py`), then the final report and GDS of variant `fill`, which sign-off reads and the views are made from |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, SDC, integration SDCs), with their check |
 | `make views-commit` | copies the checked LEF, Liberty and integration SDCs into `views/`, which sign-off compares with the built ones |
-| `make signoff` | every stage from a clean checkout, the fill, the views, the whole sign-off run and the own checks; it took 102 minutes on 8 threads for release 1.2 (run 019) |
+| `make signoff` | every stage from a clean checkout, the fill, the views, the whole sign-off run and the own checks; it took 96 minutes on 8 threads (run 020) |
 | `make check-xprop`, `check-power`, `check-clock`, `check-scan` | the project's own checks; all but the X check on the RTL need the ECO database and a whole sign-off run |
 | `make clock-power` | the clock network's power by branch, kind and level, for the busy and idle windows of `make check-power`, which it needs |
 | `make check-floorplan`, `check-floorplan-final` | the floorplan check (outline, notch keep-out, SRAM column, pins, layers, scan chains, spare clusters with their distance, area, ties and names) on the placed database, and on the final routed one with its wires |
