@@ -34,6 +34,7 @@ SPARE_REACH = 100.0
 SPARE_SHARE = 3.0
 TIE_LOADS = 8
 FLOP_TIED = ("CLK", "D", "SCD", "SCE", "RESET_B")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 # The flow's repair sessions read the platform's Liberty revision as corner
 # views over the kit's (flow/signoff_timing.tcl). The timer then warns
 # (STA-1111) that these arcs, which the two revisions split differently, keep
@@ -255,6 +256,33 @@ def dump(odb, legal=False):
     return records, result.stdout
 
 
+def read_used_spares(path):
+    """The list of spare pins that a change connects: instance, pin and net on
+    each line, separated by tabs, after comment lines that begin with #. A
+    line that is not understood stops the check."""
+    listed = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        sys.exit(f"check_floorplan.py: cannot read the list of used spares {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3 or any(not field or field != field.strip() for field in fields):
+            sys.exit(f"check_floorplan.py: {path} line {number} is not 'instance, pin, net' separated by tabs: {line!r}")
+        name, pin, net = fields
+        match = SPARE.match(name)
+        if not match or match.group(2) not in SPARE_CELLS or match.group(2).startswith("tie_"):
+            sys.exit(f"check_floorplan.py: {path} line {number}: {name} is not a spare gate or flop")
+        if pin in listed.get(name, {}):
+            sys.exit(f"check_floorplan.py: {path} line {number}: {name}/{pin} is listed twice")
+        listed.setdefault(name, {})[pin] = net
+    if not listed:
+        sys.exit(f"check_floorplan.py: {path} lists no connection")
+    return listed
+
+
 def area(points):
     total = 0.0
     for i in range(0, len(points), 2):
@@ -287,9 +315,14 @@ def main():
     parser.add_argument("--logs", action="store_true", help="also check the flow's logs and legality")
     parser.add_argument("--floorplan-odb", help="the floorplan's database, for the utilization "
                         "(default: 2_1_floorplan.odb beside --odb)")
+    parser.add_argument("--used-spares", help="list of spare pins that a change connects, checked as logic")
     args = parser.parse_args()
     report = Report()
     odb = Path(args.odb)
+    listed = read_used_spares(args.used_spares) if args.used_spares else {}
+
+    def spare(name):
+        return name.startswith("spare_") and name not in listed
 
     # OUTLINE
     die_points, core_points = outline(args.work)
@@ -407,19 +440,21 @@ def main():
     # The band above is the outline's, from the floorplan. Here the spares
     # are placed cells too, and shown apart.
     kinds = {r[0]: r[1] for r in records.get("master", [])}
-    spare_area = sum(float(r[-1]) for r in insts if r[0].startswith("spare_"))
-    placed = sum(float(r[-1]) for r in insts if not r[0].startswith("spare_") and kinds.get(r[1]) in ("CORE", "BLOCK"))
+    spare_area = sum(float(r[-1]) for r in insts if spare(r[0]))
+    placed = sum(float(r[-1]) for r in insts if not spare(r[0]) and kinds.get(r[1]) in ("CORE", "BLOCK"))
     report.note("utilization/placed", f"cells and SRAMs {100 * placed / core_area:.2f}%, spares "
                 f"{100 * spare_area / core_area:.2f}%, together {100 * (placed + spare_area) / core_area:.2f}% "
                 f"of the L core in {odb.name}")
 
     # SCAN
     scan = [r for r in records.get("scan", []) if r[1] != "sg13g2_dllrq_1"]
-    flops = [r for r in scan if not r[0].startswith("spare_")]
+    flops = [r for r in scan if not spare(r[0])]
     spare_flops = len(scan) - len(flops)
     plain = [r[0] for r in insts if re.match(r"sg13g2_df", r[1])]
+    used_flops = [r[0] for r in flops if r[0].startswith("spare_")]
     report.item("scan/replaced", not plain and flops,
-                f"{len(flops)} scan flops, {len(plain)} plain flops, {spare_flops} spare flops apart")
+                f"{len(flops)} scan flops, {len(plain)} plain flops, {spare_flops} spare flops apart"
+                + (f"; listed {', '.join(used_flops)} counted as logic" if used_flops else ""))
     chains = None
     if args.chains:
         chains, problems = trace_chains(records)
@@ -432,7 +467,7 @@ def main():
                         f"lengths {lengths}, {sum(lengths)} of {len(flops)} flops; {'; '.join(problems[:4])}")
 
     # SPARE CELLS
-    check_spares(report, records, chains)
+    check_spares(report, records, chains, listed)
 
     # FLOW
     if args.logs:
@@ -471,10 +506,11 @@ def centre(record):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def check_spares(report, records, chains):
+def check_spares(report, records, chains, listed):
     insts = records.get("inst", [])
     kinds = {r[0]: (r[1], r[2]) for r in records.get("master", [])}
     spares = {r[0]: r for r in insts if r[0].startswith("spare_")}
+    used_clusters = sorted({SPARE.match(name).group(1) for name in listed})
     pins = {}
     for name, pin, direction, net in records.get("spare_pin", []):
         pins.setdefault(name, []).append((pin, direction, net))
@@ -502,33 +538,43 @@ def check_spares(report, records, chains):
                 f"{'; '.join((incomplete + wrong + stray)[:4]) or 'each complete'}")
 
     # distance from every register to a spare of each kind
-    registers = [r for r in insts if not r[0].startswith("spare_")
+    registers = [r for r in insts if (not r[0].startswith("spare_") or r[0] in listed)
                  and kinds.get(r[1], ("", "0")) == ("CORE", "1")]
-    by_kind = {}
-    for name, record in spares.items():
-        match = SPARE.match(name)
-        if match and match.group(2) in SPARE_CELLS:
-            by_kind.setdefault(SPARE_CELLS[match.group(2)][1], []).append(centre(record))
-    worst, beyond = {}, {}
-    for kind in dict.fromkeys(kind for _, kind in SPARE_CELLS.values()):
-        places = by_kind.get(kind, [])
-        worst[kind] = (0.0, "")
-        for record in registers:
-            x, y = centre(record)
-            distance = min((abs(x - px) + abs(y - py) for px, py in places), default=float("inf"))
-            if distance > worst[kind][0]:
-                worst[kind] = (distance, record[0])
-            if distance > SPARE_REACH:
-                beyond.setdefault(record[0], f"{record[0]} {distance:.1f} um from a {kind}")
+
+    def reach(free):
+        by_kind = {}
+        for name, record in spares.items():
+            match = SPARE.match(name)
+            if match and match.group(2) in SPARE_CELLS and (name not in listed or not free):
+                by_kind.setdefault(SPARE_CELLS[match.group(2)][1], []).append(centre(record))
+        worst, beyond = {}, {}
+        for kind in dict.fromkeys(kind for _, kind in SPARE_CELLS.values()):
+            places = by_kind.get(kind, [])
+            worst[kind] = (0.0, "")
+            for record in registers:
+                x, y = centre(record)
+                distance = min((abs(x - px) + abs(y - py) for px, py in places), default=float("inf"))
+                if distance > worst[kind][0]:
+                    worst[kind] = (distance, record[0])
+                if distance > SPARE_REACH:
+                    beyond.setdefault(record[0], f"{record[0]} {distance:.1f} um from a {kind}")
+        return (", ".join(f"{kind} {distance:.1f}" for kind, (distance, _) in worst.items())
+                + f" um, at most {SPARE_REACH:.0f}; {len(beyond)} registers beyond, e.g. {list(beyond.values())[:3]}",
+                beyond)
+
+    # The rule is the lattice's, so the listed cells still count where they
+    # stand. What the next change will find is noted from the free cells.
+    detail, beyond = reach(free=False)
     report.item("spares/distance", bool(registers) and not beyond,
-                f"worst per kind over {len(registers)} registers: "
-                + ", ".join(f"{kind} {distance:.1f}" for kind, (distance, _) in worst.items())
-                + f" um, at most {SPARE_REACH:.0f}; {len(beyond)} registers beyond, e.g. {list(beyond.values())[:3]}")
+                f"worst per kind over {len(registers)} registers"
+                + (" (the clusters as placed, listed cells included)" if listed else "") + f": {detail}")
+    if listed:
+        report.note("spares/distance_free", f"without the listed cells, worst per kind {reach(free=True)[0]}")
 
     # area against the other standard cells: LEF class CORE, so fill and
     # decap (CORE SPACER) and taps (CORE WELLTAP) stay out
-    spare_area = sum(float(r[-1]) for r in spares.values())
-    cell_area = sum(float(r[-1]) for r in insts if not r[0].startswith("spare_")
+    spare_area = sum(float(r[-1]) for name, r in spares.items() if name not in listed)
+    cell_area = sum(float(r[-1]) for r in insts if (not r[0].startswith("spare_") or r[0] in listed)
                     and kinds.get(r[1], ("", ""))[0] == "CORE" and not re.search(r"fill|decap|tap", r[1]))
     share = 100 * spare_area / cell_area if cell_area else float("inf")
     report.item("spares/area", share <= SPARE_SHARE,
@@ -540,7 +586,7 @@ def check_spares(report, records, chains):
         return net in nets and len(nets[net][2]) == 1 and nets[net][2][0][1] == "sg13g2_tielo"
 
     faults = []
-    for name in sorted(n for n in spares if re.match(r"^spare_\d{2}_flop$", n)):
+    for name in sorted(n for n in spares if re.match(r"^spare_\d{2}_flop$", n) and n not in listed):
         connected = {pin: net for pin, _, net in pins.get(name, [])}
         for pin in FLOP_TIED:
             if not tie_driven(connected.get(pin, "-")):
@@ -554,7 +600,7 @@ def check_spares(report, records, chains):
     faults = []
     for name in sorted(spares):
         match = SPARE.match(name)
-        if not match or match.group(2).startswith("tie_"):
+        if not match or match.group(2).startswith("tie_") or name in listed:
             continue
         for pin, direction, net in pins.get(name, []):
             if direction == "OUTPUT":
@@ -567,7 +613,36 @@ def check_spares(report, records, chains):
             if not own:
                 faults.append(f"{name}/{pin} on {net} from {['/'.join(d) for d in drivers]}")
     report.item("spares/inputs", not faults,
-                f"inputs tied low by the own cluster's tie cells, outputs open; {len(faults)} faults {faults[:4]}")
+                f"inputs tied low by the own cluster's tie cells, outputs open; {len(faults)} faults {faults[:4]}"
+                + (f"; {len(listed)} listed cells checked as logic below" if listed else ""))
+
+    # listed cells: each signal pin on its listed net, no input tied, every
+    # output loaded
+    if listed:
+        faults, count = [], 0
+        for name, wanted in sorted(listed.items()):
+            if name not in spares:
+                faults.append(f"{name} is not in the database")
+                continue
+            found = {pin: (direction, net) for pin, direction, net in pins.get(name, [])}
+            faults += [f"{name}/{pin} is not listed" for pin in sorted(set(found) - set(wanted))]
+            faults += [f"{name} has no signal pin {pin}" for pin in sorted(set(wanted) - set(found))]
+            for pin, net in sorted(wanted.items()):
+                if pin not in found:
+                    continue
+                count += 1
+                direction, actual = found[pin]
+                _, loads, drivers = nets.get(actual, (False, 0, []))
+                ties = [driver[0] for driver in drivers if TIE.match(driver[1])]
+                if direction != "OUTPUT" and ties:
+                    faults.append(f"{name}/{pin} is tied by {ties[0]}, listed on {net}")
+                elif actual != net:
+                    faults.append(f"{name}/{pin} is on {'no net' if actual == '-' else actual}, listed on {net}")
+                elif direction == "OUTPUT" and loads == 0:
+                    faults.append(f"{name}/{pin} drives {net}, which has no load")
+        report.item("spares/used", not faults,
+                    f"{count} listed pins of {len(listed)} cells in cluster {', '.join(used_clusters)} on their "
+                    f"listed nets, no input tied, every output loaded; {len(faults)} faults {faults[:4]}")
 
     ties = {net: value for net, value in nets.items()
             if any(SPARE.match(d[0]) and d[1] == "sg13g2_tielo" for d in value[2])}
@@ -576,20 +651,49 @@ def check_spares(report, records, chains):
     report.item("spares/tie_fanout", bool(ties) and not over,
                 f"{len(ties)} tie nets, {loads[-1][0] if loads else 0} loads at most, limit {TIE_LOADS}; over: {over[:4]}")
 
+    # A tie cell whose inputs all went to the change stays in place without
+    # a load. That is accepted in a cluster with listed cells only.
+    if listed:
+        idle, accepted = [], []
+        for name in sorted(spares):
+            match = SPARE.match(name)
+            if not match or not match.group(2).startswith("tie_"):
+                continue
+            net = next((net for pin, _, net in pins.get(name, []) if pin == "L_LO"), "-")
+            if nets.get(net, (False, 0, []))[1] == 0:
+                (accepted if match.group(1) in used_clusters else idle).append(name)
+        report.item("spares/idle_ties", not idle,
+                    f"tie cells without a load: {len(accepted)} accepted in cluster {', '.join(used_clusters)}, "
+                    f"which has listed cells {accepted}; {len(idle)} in other clusters {idle[:4]}")
+
     # A net that shares its name with an instance makes the written netlist
     # illegal Verilog, which keeps one name space for both.
     clashes = sorted(set(nets) & set(spares))
     report.item("spares/names", not clashes, f"{len(clashes)} spare nets named as an instance {clashes[:4]}")
 
     # dont_touch: every spare but the flop, and the tie nets
-    loose = [name for name in sorted(spares) if not re.match(r"^spare_\d{2}_flop$", name) and not touch.get(name)]
+    loose = [name for name in sorted(spares) if not re.match(r"^spare_\d{2}_flop$", name) and not touch.get(name)
+             and name not in listed]
     loose += [net for net in sorted(ties) if not ties[net][0]]
     report.item("spares/dont_touch", not loose,
-                f"gates, tie cells and tie nets; {len(loose)} without dont_touch {loose[:4]}")
+                f"gates, tie cells and tie nets{', listed cells apart' if listed else ''}; "
+                f"{len(loose)} without dont_touch {loose[:4]}")
 
     if chains is not None:
-        chained = [f"{r[0]} on chain {k}" for k, chain in enumerate(chains) for r in chain if r[0].startswith("spare_")]
+        chained = [f"{r[0]} on chain {k}" for k, chain in enumerate(chains) for r in chain
+                   if r[0].startswith("spare_") and r[0] not in listed]
         report.item("spares/scan", not chained, f"{len(chained)} spare cells on a scan chain {chained[:4]}")
+        if listed:
+            wanted = sorted(name for name in listed if re.match(r"^spare_\d{2}_flop$", name))
+            places = {}
+            for k, chain in enumerate(chains):
+                flops = [r[0] for r in chain if r[1] != "sg13g2_dllrq_1"]
+                places.update({name: f"{name} on chain {k} at {i + 1} of {len(flops)}"
+                               for i, name in enumerate(flops) if name in listed})
+            missing = [name for name in wanted if name not in places]
+            report.item("spares/used_scan", not missing,
+                        f"listed flops on a chain: {[places[name] for name in wanted if name in places]}; "
+                        f"on no chain: {missing}")
 
 
 def clock_source(net, steps):

@@ -22,6 +22,12 @@ for file in "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   [[ -f "$file" ]] || fail "$file is missing"
 done
 
+used_spares=${USED_SPARES:-}
+if [[ -n "$used_spares" ]]; then
+  [[ -f "$used_spares" ]] || fail "list of used spares $used_spares is missing"
+  [[ -f tests/scan/used_spares.py ]] || fail "tests/scan/used_spares.py is missing"
+fi
+
 if [[ -n "$netlist" ]]; then
   [[ -f "$netlist" ]] || fail "netlist $netlist is missing"
   label=$(basename "$netlist")
@@ -48,13 +54,27 @@ else
   cell_model=$cells/sg13g2_stdcell.v
 fi
 
+# USED SPARES
+# The netlist must make every connection of the list before the listed flop
+# is simulated as a register.
+used=()
+if [[ -n "$used_spares" && -n "$netlist" ]]; then
+  if ! python3 tests/scan/used_spares.py --list "$used_spares" "$netlist" > "$work/used_spares.txt"; then
+    grep '^LIST ERROR' "$work/used_spares.txt" | head -10 >&2 || true
+    fail "$label does not make the connections of $used_spares, $(grep -c '^LIST ERROR' "$work/used_spares.txt") faults, first: $(grep -m1 '^LIST ERROR' "$work/used_spares.txt" | cut -d' ' -f3-)"
+  fi
+  mapfile -t used < <(awk '$1 == "USED" && $2 ~ /^spare_[0-9][0-9]_flop$/ {print $2}' "$work/used_spares.txt")
+fi
+
 # SPARE FLOPS
 # The spare flops are held in reset with their clock low, so each must read
 # 0 at every sample from the resets' release on. A monitor is written for the
-# flops that the netlist holds.
+# flops that the netlist holds. A listed flop is a register: 0 when the
+# resets are released and never unknown after.
 spares=()
 if [[ -n "$netlist" ]]; then
-  mapfile -t spares < <(grep -oE '^\s*sg13g2_sdfrbpq_1\s+spare_[0-9]{2}_flop\b' "$netlist" | awk '{print $2}')
+  mapfile -t spares < <(grep -oE '^\s*sg13g2_sdfrbpq_1\s+spare_[0-9]{2}_flop\b' "$netlist" | awk '{print $2}' \
+    | grep -vxF -f <(printf '%s\n' "${used[@]}") || true)
 fi
 monitor=$work/xprop_spares.v
 {
@@ -62,11 +82,18 @@ monitor=$work/xprop_spares.v
   echo "  initial begin"
   echo "    @(posedge xprop_tb.armed);"
   echo "    \$display(\"spares: ${#spares[@]} spare flops watched\");"
+  for name in "${used[@]}"; do
+    echo "    \$display(\"used: $name watched as a register, %b after reset\", xprop_tb.dut.$name.Q);"
+    echo "    if (xprop_tb.dut.$name.Q !== 1'b0) xprop_tb.report_unknown(\"$name.Q after reset\", \$sformatf(\"%b\", xprop_tb.dut.$name.Q));"
+  done
   echo "  end"
   echo "  always @(negedge xprop_tb.clk_core) begin"
   echo "    if (xprop_tb.armed) begin"
   for name in "${spares[@]}"; do
     echo "      if (xprop_tb.dut.$name.Q !== 1'b0) xprop_tb.report_unknown(\"$name.Q\", \$sformatf(\"%b\", xprop_tb.dut.$name.Q));"
+  done
+  for name in "${used[@]}"; do
+    echo "      if (\$isunknown(xprop_tb.dut.$name.Q)) xprop_tb.report_unknown(\"$name.Q\", \$sformatf(\"%b\", xprop_tb.dut.$name.Q));"
   done
   echo "    end"
   echo "  end"
@@ -84,11 +111,21 @@ fi
 
 # SIMULATE
 status=0
-timeout 1200 vvp -n "$work/xprop.vvp" > "$work/sim.log" 2>&1 || status=$?
-grep -E '^(XPROP|resets|sampled|apb read|spares)' "$work/sim.log" | head -40 || true
+timeout 1200 vvp -n "$work/xprop.vvp" ${used_spares:++watch_status} > "$work/sim.log" 2>&1 || status=$?
+grep -E '^(XPROP|resets|sampled|apb read|spares|used|status)' "$work/sim.log" | head -40 || true
 [[ $status -eq 0 ]] || fail "vvp ended with status $status on $label (log: $work/sim.log)"
-grep -q '^XPROP FAIL' "$work/sim.log" && fail "unknown control output or spare flop not at 0 on $label (log: $work/sim.log)"
+grep -q '^XPROP FAIL' "$work/sim.log" && fail "unknown control output${used_spares:+, STATUS read or listed flop} or spare flop not at 0 on $label (log: $work/sim.log)"
 grep -q '^XPROP PASS$' "$work/sim.log" || fail "no verdict line in $work/sim.log"
 grep -q "^spares: ${#spares[@]} spare flops watched$" "$work/sim.log" \
   || fail "the spare monitor did not report ${#spares[@]} flops (log: $work/sim.log)"
-echo "check_xprop: PASS on $label$([[ ${#spares[@]} -gt 0 ]] && echo ", ${#spares[@]} spare flops at 0")"
+for name in "${used[@]}"; do
+  grep -q "^used: $name watched as a register" "$work/sim.log" || fail "the monitor did not report $name (log: $work/sim.log)"
+done
+status_reads=""
+if [[ -n "$used_spares" ]]; then
+  status_reads=$(sed -n 's/^status: \([0-9]*\) STATUS reads watched$/\1/p' "$work/sim.log")
+  [[ "${status_reads:-0}" -gt 0 ]] || fail "no STATUS read was watched (log: $work/sim.log)"
+fi
+echo "check_xprop: PASS on $label$([[ ${#spares[@]} -gt 0 ]] && echo ", ${#spares[@]} spare flops at 0")$(
+  [[ ${#used[@]} -gt 0 ]] && echo ", listed ${used[*]} 0 after reset and never unknown")$(
+  [[ -n "$status_reads" ]] && echo ", STATUS known in $status_reads reads")"

@@ -1,19 +1,35 @@
 # OWN CHECKS
 # Each target runs from the project's root and fails when its check fails or
 # cannot run. XPROP_NETLIST adds a gate netlist to the X check. DENSITY_GDS
-# names the layout whose coverage is measured, by default the ECO round's GDS.
+# names the layout whose coverage is measured, by default the final layout's.
 CHECK_THREADS ?= 3
 PYTHON ?= python3
 XPROP_NETLIST ?=
-DENSITY_GDS ?= $(FINAL_RESULTS)/6_final.gds
+DENSITY_GDS ?= $(CHECK_RESULTS)/6_final.gds
+
+# The final layout and its sign-off run, release 1.3's by default.
+# USED_SPARES names the list of spare pins that a metal-only change connects:
+# the floorplan, scan, clock and X checks then check those cells as logic on
+# the listed nets. The scripts are given a setting only where it differs
+# from release 1.3's, so that the scan and clock checks keep their own
+# choice of database.
+CHECK_RESULTS ?= $(FINAL_RESULTS)
+CHECK_SIGNOFF ?= build/signoff/cck_demod
+USED_SPARES ?=
+other_results = $(filter-out $(FINAL_RESULTS),$(CHECK_RESULTS))
+other_signoff = $(filter-out build/signoff/cck_demod,$(CHECK_SIGNOFF))
+used_env = $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES) )
+clock_env = $(if $(other_results),CLOCK_ODB=$(other_results)/6_final.odb )$(if $(other_signoff),CLOCK_SIGNOFF=$(other_signoff) )
+scan_env = $(if $(other_results),SCAN_RESULTS=$(other_results) )$(if $(other_signoff),SCAN_SIGNOFF=$(other_signoff) )
 FILL_TRIAL_DIR ?= build/fill_trial
 FILL_TRIAL_DISTANCE ?=
 
-.PHONY: check-xprop check-power check-clock check-scan glitch-power clock-power check-density fill-trial fill-timing spare-clock-trial
+.PHONY: check-xprop check-power check-clock check-scan glitch-power clock-power check-density fill-trial fill-timing \
+	spare-clock-trial spare-clock-trial-unit eco-checks
 
 check-xprop:
-	scripts/check_xprop.sh
-	$(if $(XPROP_NETLIST),scripts/check_xprop.sh $(XPROP_NETLIST))
+	$(used_env)scripts/check_xprop.sh
+	$(if $(XPROP_NETLIST),$(used_env)scripts/check_xprop.sh $(XPROP_NETLIST))
 
 check-power:
 	$(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS)
@@ -24,10 +40,10 @@ clock-power:
 	$(PYTHON) scripts/clock_power.py
 
 check-clock:
-	openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl
+	$(clock_env)$(used_env)openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl
 
 check-scan:
-	THREADS=$(CHECK_THREADS) scripts/scan_shift.sh
+	THREADS=$(CHECK_THREADS) $(scan_env)$(used_env)scripts/scan_shift.sh
 
 # The timed replay of a busy window (312 cycles) and of the whole idle window.
 glitch-power:
@@ -56,11 +72,30 @@ fill-trial:
 # grounded metal, against the same extraction without it, in both modes at
 # both corners. It fails on a negative slack with fill.
 fill-timing:
-	$(PYTHON) scripts/fill_timing.py --threads $(CHECK_THREADS) --odb $(FINAL_RESULTS)/6_final.odb
+	$(PYTHON) scripts/fill_timing.py --threads $(CHECK_THREADS) --odb $(CHECK_RESULTS)/6_final.odb
 
 # The metal-only change that hangs a spare flop on a clock branch, tried in
 # memory on the final database.
 SPARE_TRIAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
+# TRIAL_GATE keeps the branches below one clock gate and TRIAL_CLUSTER names
+# the cluster hung; spare-clock-trial-unit is release 1.4's flag on the
+# sequencer's unit gate.
+TRIAL_GATE ?=
+TRIAL_CLUSTER ?=
 spare-clock-trial:
 	TRIAL_ODB=$(SPARE_TRIAL_ODB) CCK_FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		TRIAL_GATE=$(TRIAL_GATE) TRIAL_CLUSTER=$(TRIAL_CLUSTER) \
 		openroad -exit -no_init -no_splash -threads 1 scripts/spare_clock_trial.tcl
+
+spare-clock-trial-unit:
+	$(MAKE) --no-print-directory spare-clock-trial TRIAL_GATE=u_sequencer.u_unit_gate.u_cell TRIAL_CLUSTER=47
+
+# METAL-ONLY CHANGE
+# Release 1.4's layout (the metal_eco variant) with its own sign-off folder,
+# checked with the spares of eco/used_spares.tsv as logic.
+METAL_ECO_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/cck_demod/metal_eco
+METAL_ECO_SIGNOFF ?= build/signoff/cck_demod_eco
+eco-checks:
+	$(MAKE) --no-print-directory -k check-floorplan-final check-scan check-clock check-xprop check-density fill-timing \
+		USED_SPARES=eco/used_spares.tsv CHECK_RESULTS=$(METAL_ECO_RESULTS) CHECK_SIGNOFF=$(METAL_ECO_SIGNOFF) \
+		XPROP_NETLIST=$(METAL_ECO_RESULTS)/6_final.v

@@ -19,6 +19,51 @@ proc fail {message} {
   exit 1
 }
 
+# USED SPARES
+# USED_SPARES names a list of spare pins that a change connects, one
+# "instance pin net" line each, separated by tabs. The listed cells are
+# timed and counted as logic.
+proc read_used_spares {path} {
+  if {[catch {open $path} handle]} {
+    fail "cannot read the list of used spares $path"
+  }
+  set used [dict create]
+  set number 0
+  foreach line [split [read $handle] \n] {
+    incr number
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || [lsearch -regexp $fields {^$|\s}] >= 0} {
+      fail "$path line $number is not 'instance, pin, net' separated by tabs: $line"
+    }
+    lassign $fields name pin net
+    if {![regexp {^spare_\d\d_(\w+)$} $name -> kind] || [string match tie_* $kind]} {
+      fail "$path line $number: $name is not a spare gate or flop"
+    }
+    if {[dict exists $used $name $pin]} {
+      fail "$path line $number: $name/$pin is listed twice"
+    }
+    dict set used $name $pin $net
+  }
+  close $handle
+  if {[dict size $used] == 0} {
+    fail "$path lists no connection"
+  }
+  return $used
+}
+
+set used_spares [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+set used [dict create]
+if {$used_spares ne ""} {
+  set used [read_used_spares $used_spares]
+}
+
+proc listed {name} {
+  return [dict exists $::used $name]
+}
+
 # ONE CORNER
 # Each corner is timed in a session of its own, because with both loaded
 # OpenSTA mixes their latencies.
@@ -48,6 +93,66 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     puts "PARASITICS estimated from placement"
   }
 
+  # listed connections: each pin on its net, no input tied, every output loaded
+  set used_faults 0
+  foreach name [lsort [dict keys $used]] {
+    set pins [dict get $used $name]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      puts "USED_FAULT $name is not in the database"
+      incr used_faults
+      continue
+    }
+    set signal_pins [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        dict set signal_pins [[$iterm getMTerm] getName] $iterm
+      }
+    }
+    set faults {}
+    foreach pin [lsort [dict keys $signal_pins]] {
+      if {![dict exists $pins $pin]} {
+        lappend faults "$name/$pin is not listed"
+      }
+    }
+    foreach pin [lsort [dict keys $pins]] {
+      if {![dict exists $signal_pins $pin]} {
+        lappend faults "$name has no signal pin $pin"
+        continue
+      }
+      set iterm [dict get $signal_pins $pin]
+      set wanted [dict get $pins $pin]
+      set net [$iterm getNet]
+      set actual [expr {$net eq "NULL" ? "no net" : [string map {\\ ""} [$net getName]]}]
+      set tie ""
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          if {![$other isOutputSignal]} {
+            incr loads
+          } elseif {[regexp {^sg13g2_tie(lo|hi)$} [[[$other getInst] getMaster] getName]]} {
+            set tie [[$other getInst] getName]
+          }
+        }
+      }
+      if {$tie ne "" && ![$iterm isOutputSignal]} {
+        lappend faults "$name/$pin is tied by $tie, listed on $wanted"
+      } elseif {$actual ne $wanted} {
+        lappend faults "$name/$pin is on $actual, listed on $wanted"
+      } elseif {[$iterm isOutputSignal] && $loads == 0} {
+        lappend faults "$name/$pin drives $wanted, which has no load"
+      }
+    }
+    foreach fault $faults {
+      puts "USED_FAULT $fault"
+    }
+    incr used_faults [llength $faults]
+  }
+  if {$used_spares ne ""} {
+    puts "FIGURE used_faults $used_faults"
+  }
+
   # register trees, spare flops apart
   foreach clock $clocks {
     set arrivals {}
@@ -58,7 +163,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
       if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
         continue
       }
-      if {[regexp {^spare_\d\d_} [get_full_name $cell]]} {
+      if {[regexp {^spare_\d\d_} [get_full_name $cell]] && ![listed [get_full_name $cell]]} {
         incr spares
         continue
       }
@@ -68,6 +173,9 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         continue
       }
       lappend arrivals $arrival
+      if {[listed [get_full_name $cell]]} {
+        puts [format "USED_REGISTER %s %s %.4f" [get_full_name $cell] $clock $arrival]
+      }
     }
     set count [llength $arrivals]
     puts "FIGURE ${clock}_registers $count"
@@ -87,17 +195,21 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 
   # UNCLOCKED REGISTERS
   # A spare flop has its clock tied low until a change hangs it on the tree.
-  # Any other register without a clock fails.
+  # Any other register without a clock fails, a listed spare flop too.
   set unclocked {}
   set spare_unclocked 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[llength [get_property $pin clocks]] > 0} {
       continue
     }
-    if {[regexp {^spare_\d\d_} [get_full_name [get_cells -of_objects $pin]]]} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[regexp {^spare_\d\d_} $name] && ![listed $name]} {
       incr spare_unclocked
     } else {
       lappend unclocked [get_full_name $pin]
+      if {[listed $name]} {
+        puts "USED_UNCLOCKED $name"
+      }
     }
   }
   puts "FIGURE unclocked_registers [llength $unclocked]"
@@ -114,7 +226,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        if {[regexp {^spare_\d\d_} [$inst getName]]} {
+        if {[regexp {^spare_\d\d_} [$inst getName]] && ![listed [$inst getName]]} {
           incr spare_tree_cells
         } else {
           incr tree_cells
@@ -180,7 +292,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getType] eq "BLOCK"} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[regexp {^spare_\d\d_} [$inst getName]]} {
+    } elseif {[regexp {^spare_\d\d_} [$inst getName]] && ![listed [$inst getName]]} {
       set spare_area [expr {$spare_area + $area}]
     } elseif {[$master getType] eq "CORE" && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
@@ -253,11 +365,23 @@ foreach corner $corners {
   }
   set figures [dict create]
   set unclocked {}
+  set used_faults {}
+  set used_unclocked {}
+  set used_registers {}
   set handle [open $log]
   set spef_warnings {}
   foreach line [split [read $handle] \n] {
     if {[regexp {^UNCLOCKED (\S+)$} $line -> pin]} {
       lappend unclocked $pin
+    }
+    if {[regexp {^USED_FAULT (.*)$} $line -> fault]} {
+      lappend used_faults $fault
+    }
+    if {[regexp {^USED_UNCLOCKED (\S+)$} $line -> name]} {
+      lappend used_unclocked $name
+    }
+    if {[regexp {^USED_REGISTER (\S+) (\S+) (\S+)$} $line -> name clock arrival]} {
+      lappend used_registers [list $name $clock $arrival]
     }
     # The parasitics must belong to the database: the reader warns of each
     # instance, pin or net of the SPEF that the database does not have.
@@ -283,9 +407,33 @@ foreach corner $corners {
       lappend wanted ${clock}_$figure
     }
   }
+  if {$used_spares ne ""} {
+    lappend wanted used_faults
+  }
   foreach name $wanted {
     if {![dict exists $figures $name]} {
       fail "$corner: figure $name is missing (log: $log)"
+    }
+  }
+
+  # listed spares
+  if {$used_spares ne ""} {
+    if {[llength $used_faults] != [dict get $figures used_faults]} {
+      fail "$corner: [dict get $figures used_faults] faults counted in the listed connections, [llength $used_faults] reported (log: $log)"
+    }
+    if {[llength $used_faults]} {
+      fail "$corner: the database does not make the connections of $used_spares, [llength $used_faults] faults, first: [lindex $used_faults 0]"
+    }
+    if {[llength $used_unclocked]} {
+      fail "$corner: listed spare flop [join $used_unclocked {, }] has no clock"
+    }
+    foreach name [lsearch -all -inline -regexp [dict keys $used] {^spare_\d\d_flop$}] {
+      set register [lsearch -inline -index 0 $used_registers $name]
+      if {$register eq ""} {
+        fail "$corner: listed spare flop $name has no clock arrival (log: $log)"
+      }
+      puts [format "clock_report: %s listed %s on %s, clock arrival %.3f ns, counted as a register" \
+        $corner $name [lindex $register 1] [lindex $register 2]]
     }
   }
   if {[dict get $figures unclocked_registers] > 0} {

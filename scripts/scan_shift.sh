@@ -8,7 +8,9 @@ fail() {
 
 CHAINS=8
 THREADS=${THREADS:-3}
-RESULTS=build/flow/results/ihp-sg13g2/cck_demod/base
+RESULTS=${SCAN_RESULTS:-build/flow/results/ihp-sg13g2/cck_demod/base}
+SIGNOFF=${SCAN_SIGNOFF:-build/signoff/cck_demod}
+USED_SPARES=${USED_SPARES:-}
 work=build/checks/scan
 mkdir -p "$work"
 
@@ -21,25 +23,30 @@ done
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for file in "$liberty" "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-            tests/scan/scan_shift_tb.sv tests/scan/trace_chains.py tests/power/clock_gate_models.v; do
+            tests/scan/scan_shift_tb.sv tests/scan/trace_chains.py tests/scan/used_spares.py \
+            tests/power/clock_gate_models.v ${USED_SPARES:+"$USED_SPARES"}; do
   [[ -f "$file" ]] || fail "$file is missing"
 done
 
 # NETLIST
 # The final netlist is read when there is one, else the latest database of
-# the flow, whose chains are stitched after global placement.
+# the flow, whose chains are stitched after global placement. A variant named
+# by SCAN_RESULTS holds a final layout alone, so its netlist must be there.
 netlist=""
 odb=""
 case "${1:-}" in
   --netlist) netlist=${2:?--netlist needs a file} ;;
   --odb) odb=${2:?--odb needs a file} ;;
   "")
-    for candidate in build/signoff/cck_demod/layout/final.v "$RESULTS/6_final.v"; do
+    for candidate in "$SIGNOFF/layout/final.v" "$RESULTS/6_final.v"; do
       if [[ -f "$candidate" ]]; then
         netlist=$candidate
         break
       fi
     done
+    if [[ -z "$netlist" && -n "${SCAN_RESULTS:-}" ]]; then
+      fail "no final netlist in $SIGNOFF/layout or $RESULTS"
+    fi
     if [[ -z "$netlist" ]]; then
       for candidate in "$RESULTS/6_final.odb" "$RESULTS/5_route.odb" "$RESULTS/4_cts.odb" "$RESULTS/3_place.odb"; do
         if [[ -f "$candidate" ]]; then
@@ -66,8 +73,12 @@ echo "scan_shift: netlist ${odb:-$netlist}"
 
 # CHAINS BY STRUCTURE
 trace_status=0
-python3 tests/scan/trace_chains.py --chains "$CHAINS" "$netlist" > "$work/chains.txt" || trace_status=$?
+python3 tests/scan/trace_chains.py --chains "$CHAINS" ${USED_SPARES:+--used-spares "$USED_SPARES"} "$netlist" \
+  > "$work/chains.txt" || trace_status=$?
 cat "$work/chains.txt"
+if grep -q '^LIST ERROR' "$work/chains.txt"; then
+  fail "$netlist does not make the connections of $USED_SPARES, $(grep -c '^LIST ERROR' "$work/chains.txt") faults, first: $(grep -m1 '^LIST ERROR' "$work/chains.txt" | cut -d' ' -f3-)"
+fi
 lengths=()
 while read -r _ chain _ length _ _ _ invert; do
   lengths[$chain]=$length
@@ -121,4 +132,5 @@ grep '^SCAN' "$work/shift_$label.log" || true
 grep -q '^SCAN FAIL' "$work/shift_$label.log" && fail "a chain does not shift (log: $work/shift_$label.log)"
 [[ $(grep -c '^SCAN CHAIN ' "$work/shift_$label.log") -eq $CHAINS ]] || fail "not every chain reported"
 grep -q '^SCAN PASS$' "$work/shift_$label.log" || fail "no verdict line in $work/shift_$label.log"
-echo "scan_shift: PASS, $CHAINS chains of $shortest to $longest flops, $logic_flops logic flops, $spare_flops spare flops on no chain"
+used=$(awk '$1 == "USED" {printf "%s%s", (n++ ? ", " : ""), $2}' "$work/chains.txt")
+echo "scan_shift: PASS, $CHAINS chains of $shortest to $longest flops, $logic_flops logic flops${used:+ with the listed $used}, $spare_flops spare flops on no chain"

@@ -31,8 +31,34 @@ proc distance {a b} {
 
 # BRANCH NETS
 # A leaf buffer drives registers; the net at its input is a branch net.
+# TRIAL_GATE keeps the branches below one clock gate, and TRIAL_CLUSTER
+# names the cluster whose flop is hung (by default cluster 00).
+set trial_nets [clock_nets]
+if {[info exists ::env(TRIAL_GATE)] && $::env(TRIAL_GATE) ne ""} {
+  set gate [$block findInst $::env(TRIAL_GATE)]
+  if {$gate eq "NULL"} {
+    fail "no clock gate $::env(TRIAL_GATE)"
+  }
+  set trial_nets [list [[$gate findITerm GCLK] getNet]]
+  set frontier $trial_nets
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+          set out [[[$iterm getInst] findITerm X] getNet]
+          lappend trial_nets $out
+          lappend next $out
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "spare_clock_trial: [llength $trial_nets] clock nets below $::env(TRIAL_GATE)"
+}
+set trial_cluster [expr {[info exists ::env(TRIAL_CLUSTER)] && $::env(TRIAL_CLUSTER) ne "" ? $::env(TRIAL_CLUSTER) : "00"}]
 set branches {}
-foreach net [clock_nets] {
+foreach net $trial_nets {
   set loads [expr {[llength [$net getITerms]] - 1}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -90,12 +116,15 @@ foreach inst [$block getInsts] {
     fail "no branch net with room for cluster $index"
   }
   set worst [expr {max($worst, [lindex $best 0])}]
-  if {$chosen eq "" || $index eq "00"} {
+  if {$index eq $trial_cluster} {
     set chosen [list $index {*}$best]
   }
 }
 if {$clusters == 0} {
   fail "no spare cluster found"
+}
+if {$chosen eq ""} {
+  fail "no cluster $trial_cluster"
 }
 puts [format "spare_clock_trial: %d clusters, the farthest %.1f um from a leaf buffer on a branch net with room" $clusters $worst]
 

@@ -4,6 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
+from used_spares import check_netlist, output_ports, read_list
+
 PASS_THROUGH = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 LOCKUP = re.compile(r"^sg13g2_dl(lrq|lr|hrq|hr|hq)_1$")
@@ -61,10 +63,11 @@ def next_stage(net, cells, sinks, aliases):
     return found
 
 
-def trace(path, chain_count):
+def trace(path, chain_count, used=()):
     cells, sinks, aliases = read_netlist(path)
-    scan_flops = {name for name, (cell, pins) in cells.items() if "SCD" in pins and not SPARE.match(name)}
-    spares = {name for name, (cell, pins) in cells.items() if "SCD" in pins and SPARE.match(name)}
+    scan_flops = {name for name, (cell, pins) in cells.items()
+                  if "SCD" in pins and (not SPARE.match(name) or name in used)}
+    spares = {name for name, (cell, pins) in cells.items() if "SCD" in pins and SPARE.match(name) and name not in used}
     chains = []
     errors = []
     placed = set()
@@ -105,17 +108,38 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--used-spares", help="list of used spares (instance, pin, net)")
     args = parser.parse_args()
 
-    chains, errors, left_out, logic, spares = trace(args.netlist, args.chains)
+    # USED SPARES
+    # A listed spare flop is a logic flop, which must be on a chain.
+    faults, used = [], set()
+    if args.used_spares:
+        rows, faults = read_list(args.used_spares)
+        if not faults:
+            cells, sinks, aliases = read_netlist(args.netlist)
+            faults = check_netlist(rows, cells, sinks, aliases, output_ports(open(args.netlist).read()))
+            used = {instance for instance, _, _ in rows if SPARE.match(instance)
+                    and "SCD" in cells.get(instance, ("", {}))[1]}
+        for fault in faults:
+            print(f"LIST ERROR {fault}")
+
+    chains, errors, left_out, logic, spares = trace(args.netlist, args.chains, used)
     for chain, flops, latches, inverted in chains:
         print(f"CHAIN {chain} length {len(flops)} lockups {latches} inverted {int(inverted)}")
     print(f"FLOPS logic {len(logic)} spare {len(spares)}")
+    for name in sorted(used):
+        places = [f"chain {chain} at {flops.index(name) + 1} of {len(flops)}"
+                  for chain, flops, _, _ in chains if name in flops]
+        print(f"USED {name} {places[0] if places else 'on no chain'}")
+        if not places:
+            errors.append(f"listed spare flop {name} is on no chain")
+    left_out -= used
     for error in errors:
         print(f"TRACE ERROR {error}")
     if left_out:
         print(f"TRACE ERROR {len(left_out)} scan flops are in no chain, e.g. {sorted(left_out)[0]}")
-    return 1 if errors or left_out else 0
+    return 1 if errors or left_out or faults else 0
 
 
 if __name__ == "__main__":

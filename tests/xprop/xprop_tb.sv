@@ -127,6 +127,15 @@ module xprop_tb;
     return random_state;
   endfunction
 
+  // STATUS WATCH
+  // With +watch_status every STATUS read must return known bits, and STATUS
+  // is read once more after the packet.
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  bit watch_status = 1'b0;
+  int status_reads = 0;
+
+  initial watch_status = $test$plusargs("watch_status");
+
   // APB READ
   task automatic apb_read(input logic [11:0] address);
     int waits;
@@ -142,6 +151,10 @@ module xprop_tb;
       waits++;
     end
     $display("apb read %03h: rdata %08h slverr %b after %0d pclk cycles", address, apb_rdata, apb_slverr, waits);
+    if (watch_status && address == STATUS_ADDRESS && apb_ready === 1'b1) begin
+      status_reads++;
+      if ($isunknown(apb_rdata)) report_unknown("STATUS", $sformatf("%b", apb_rdata));
+    end
     if (apb_ready !== 1'b1) begin
       $display("XPROP FAIL apb read of %03h never ended", address);
       unknowns++;
@@ -230,6 +243,10 @@ module xprop_tb;
     end
     core_cycles(40);
     apb_read(12'h010);
+    if (watch_status) begin
+      apb_read(STATUS_ADDRESS);
+      $display("status: %0d STATUS reads watched", status_reads);
+    end
 
     // verdict
     $display("sampled %0d clk_core and %0d pclk cycles after reset, %0d decisions, last dec_data %b",
