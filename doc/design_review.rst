@@ -132,3 +132,55 @@ G9    Spare names repeat for the two inverters and the three tie  low       Not 
       cells, and two digits stop at 99 clusters.                            ``tie_flop``, ``tie_gates``, ``tie_logic``, and the index    ``spares/clusters``
                                                                             widens past 99.
 ====  ==========================================================  ========  ===========================================================  ==========================
+
+Status flag change
+------------------
+
+The plan for release 1.4's STATUS error flag was reviewed twice by reading
+alone: once against the released block's interface, specification, RTL,
+spare cells and sign-off configuration (E1 to E4), and once from the
+requirements and the changed plan only (H1 to H10). The last column names
+the run or check that covers each finding on the ECO's database (run 021).
+
+====  ==========================================================  ========  ===========================================================  ==========================
+#     Failing case                                                Severity  Fix                                                          Covered by
+====  ==========================================================  ========  ===========================================================  ==========================
+E1    ``chip_first`` in BUILD sets bit 4, and the released        high      The testbench patch in ``eco/`` narrows that check to bits   bench, all twelve runs of
+      testbench's next STATUS read stops with "has bits above               31 to 5 and checks bit 4 in every read against an expected   the patched testbench on
+      3 set".                                                               flag. The released testbench fails on the patched RTL, as    the patched RTL and the
+                                                                            expected, and stays locked.                                  ECO's netlist (gatesim)
+E2    Kept under its spare name, the used flop fails the          high      The used spares are listed in ``eco/used_spares.tsv``; the   floorplan, scan, clock and
+      floorplan check (inputs tied), the scan trace (a spare on             checks read the list and check a listed spare as logic with  X checks on the ECO's
+      a chain) and the clock check; renamed, it counts as                   the listed connections. Without a list they behave as in     database, each failing on
+      removed and added.                                                    release 1.3.                                                 a listed spare left tied
+E3    The released clock trial hung its flop below the            medium    The flag is clocked below ``u_sequencer.u_unit_gate``; the   ``make spare-clock-trial``
+      template builder's tap gate, which misses ``chip_first``              trial was run again on that gate's branches only, and the    with ``TRIAL_GATE``,
+      in IDLE and the flush's last edge.                                    reset and scan-enable nets were chosen with fewer than 8     sign-off equiv, bench
+                                                                            loads as well.                                               ``test=status_flag``
+E4    Swapping the flag's set and clear priority behaves          medium    The sign-off fault clears on the flush's last cycle without  sign-off ``faults``
+      exactly like the design, since the clear needs                        ``!packet_end``, with the clear winning, so that
+      ``!packet_end`` and every error is a packet end.                      ``chip_first`` in that cycle leaves bit 4 at 0.
+H1    The gates clear on ``emit`` AND ``search_cycle[0]`` and     high      Not a fault of the design: ``emit`` comes only in cycles 74  sign-off ``equiv`` and
+      let ``keep`` win when the flag is set, where the RTL                  and 75, in 75 only for the last symbol, and never with a     ``rtl`` (proved on the
+      clears at cycle 75 of FLUSH and lets the error win. Two               packet error. Sign-off's equivalence proves the netlist      connected netlist before
+      next states differ where those rules fail.                            against the patched RTL from matching start states.          routing, and on run 021)
+H2    The flag's scan neighbours are clocked below the            medium    Shift-mode hold is timed by sign-off at every corner with    sign-off ``slack``
+      survivor store's gate, the flag below the sequencer's; a              routed parasitics, and the scan shift simulation passes      (shift, fast), check-scan
+      fast-corner skew could break hold on the new links.                   through chain 4.
+H3    New loads on ``fetch_index[0]``, the chain link and the     medium    The run record gives the worst paths of each mode and        run 021 record
+      clock branch are not timed.                                           corner before and after, and the new paths' slack.
+H4    A long new wire on a spare gate's input can break the       medium    Sign-off's antenna check runs on the ECO's database; a       sign-off ``antenna``
+      antenna rule, and no diode can be added.                              violation would need another route.
+H5    The claim that only Metal1 to Metal3 change is not          medium    Sign-off's frozen check compares the ECO's database with     sign-off ``frozen``
+      measured.                                                             release 1.3's: base layers, placement, ports, pins, pin
+                                                                            order, outline, clock tree, and the changed layers.
+H6    No test change is planned.                                  medium    The testbench patch ``eco/status_flag_tb.patch`` and the     bench, gatesim
+                                                                            run ``test=status_flag`` (E1).
+H7    The ``emit`` query could take the inverter's input, the     medium    The plan names the inverter's output. A wrong polarity       sign-off ``equiv``
+      inverted enable.                                                      fails the equivalence.
+H8    With cluster 47 used, registers near it are farther than    low       The floorplan check measures the distance to unused spares   floorplan check on the
+      100 um from an unused spare of each kind.                             only and reports it.                                         ECO's database
+H9    The plan counted 8 new nets where there are 9.              low       Recounted when the plan was revised: 8 new nets and 21 in    sign-off ``goals``
+                                                                            all, so ``nets_rerouted`` is at most 42.
+H10   The plan said all eight chains hold 406.                    low       Chains 0 to 4 hold 406 and 5 to 7 hold 405, 3,245 in all.   check-scan
+====  ==========================================================  ========  ===========================================================  ==========================

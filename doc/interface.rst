@@ -102,7 +102,8 @@ Address    Name        Access  Reset        Fields
 =========  ==========  ======  ===========  =====================================================
 0x000      CTRL        RW      0x00000003   [2:0] template shift, used from the next packet start
 0x004      ABORT       RW      0            [0] write 1 to abort; reads 1 while an abort is pending
-0x008      STATUS      RO                   [2:0] packet state, [3] run enable (registered copy)
+0x008      STATUS      RO                   [2:0] packet state, [3] run enable (registered copy),
+                                             [4] ERROR (from release 1.4), reset 0 by ``core_rst_n``
 0x00C      PACKETS     RO      0            [15:0] packets started, wraps
 0x010      SYMBOLS     RO      0            [15:0] decisions output, wraps
 0x014      ERRORS      RO      0            [15:0] error events (see packet states), wraps
@@ -110,6 +111,14 @@ Address    Name        Access  Reset        Fields
 =========  ==========  ======  ===========  =====================================================
 
 Packet state codes: IDLE 0, TAPS 1, BUILD 2, READY 3, RUN 4, FLUSH 5.
+
+STATUS bit 4, ERROR, is set by every event that ERRORS counts and cleared by
+the normal end of a packet: the enabled edge at which the packet's last
+decision leaves after its flush. It holds otherwise, also through an abort,
+with run enable low and through a reset of ``presetn`` alone. A reset of
+``core_rst_n`` clears it. Firmware can so tell from one STATUS read whether an
+error has happened since the last packet that ended normally, without
+comparing two reads of ERRORS. Releases before 1.4 read 0 in bit 4.
 
 The template window word at ``0x800 + 32·c + 4·w`` is the lower (w even) or
 upper (w odd) half of SRAM M(w/2) at address c. It is readable only in IDLE.
@@ -157,6 +166,12 @@ CTRL write during a packet                       that packet keeps its sampled s
 counter read and a counted event                 either the old or the new count
 ``chip_first`` outside READY                     error counted, the packet ends
 ``chip_last`` not on an eighth chip              error counted, the packet ends with no further decision
+an error condition in the flush's last cycle     the error wins over the normal end: counted, no last
+                                                 decision, ERROR is 1
+a tap in BUILD, READY or RUN                     an error, and a new packet starts: ERROR is 1
+an abort and an error condition                  the abort wins: nothing counted, ERROR unchanged
+an abort in the flush's last cycle               the abort wins: no last decision, ERROR unchanged
+a STATUS read and a change of ERROR              the read returns the old or the new value
 ===============================================  =============================================================
 
 Resets
@@ -172,8 +187,9 @@ reset to end or restart a crossing.
 ``core_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~
 
-- The packet state goes to IDLE, the counters to 0, the tap buffer is emptied,
-  the pipeline and survivors are cleared, and a pending abort is dropped.
+- The packet state goes to IDLE, the counters and STATUS ERROR to 0, the tap
+  buffer is emptied, the pipeline and survivors are cleared, and a pending
+  abort is dropped.
 - ``tap_ready`` and ``dec_valid`` are low from the assertion until the
   control value has crossed again after the release. The pclk side sends it
   again when it sees the core come out of reset.
@@ -190,7 +206,7 @@ reset to end or restart a crossing.
 - CTRL returns to 3 and ABORT to 0. ``apb_ready``, ``apb_slverr`` and
   ``apb_rdata`` are 0 while it is low.
 - The clk_core side keeps running, and a packet in progress continues with its
-  sampled shift. An abort that was not yet seen by clk_core is dropped, and
+  sampled shift. The counters and STATUS ERROR keep their values. An abort that was not yet seen by clk_core is dropped, and
   never raises a false abort.
 - After the release the default CTRL value crosses again. A CTRL write in the
   first cycle after the release waits for that and then crosses itself.

@@ -611,3 +611,151 @@ best-S loop                          20-bit compare and select, under 3 ns
 head transport, channel to array     one register stage, up to 1.3 mm
 complex multiply and row sum         three stages
 ===================================  ==============================================
+
+Status error flag (release 1.4)
+-------------------------------
+
+Release 1.4 adds STATUS bit 4, ERROR (Interface description, Registers), as
+a metal-only change on release 1.3's final database: its base layers are
+taken as made, so the new logic is built from the spare cells of one
+cluster, and only Metal1 to Metal3, Via1 and Via2 change.
+
+RTL
+~~~
+
+The sequencer gains one register, ``error_flag``, on its unit clock (gated
+by ``run[3]``), so that it holds with run enable low like the packet state
+and sees every edge at which an error or a normal end can happen:
+
+- set by ``packet_error``, the event that ``error_count`` counts;
+- cleared by the normal end, ``emit`` in search cycle 75 of FLUSH, the edge
+  at which the packet's last decision leaves;
+- cleared by ``core_rst_n`` through the core reset; ``presetn`` does not
+  reach it.
+
+``emit`` requires ``!packet_end`` and every error is a packet end, so the set
+and the clear never meet. STATUS becomes ``{27'd0, error_flag, run[3],
+state_code}``, and the register read mux passes bit 4 on. The change is the
+patch ``eco/status_flag_rtl.patch``, which ``make eco-sources`` applies to a
+copy of the RTL in ``build/eco``. The released RTL stays release 1.3's.
+The decision model has no registers and is unchanged.
+
+Synthesis of the patched RTL (``make metal-eco-synth``) changes two
+registers' next-state cones: the new ``u_sequencer.error_flag`` and
+``u_apb_regs.response_data[4]``, whose bit 4 of ``register_value`` now
+selects the flag when ``register_select`` is 2. No other register's cone
+changes.
+
+Nets that the change reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco_plan.tcl`` finds every net on release 1.3's final database
+by query: registers by their RTL names, other nets by the cells around
+them, and each failed query stops the run. The names below are release
+1.3's generated names as that query finds them. Every net that gains a load
+stays below the kit's fanout limit of 8. A net that only gains a load keeps
+its wires, so it may run on any layer; the nets that are routed anew (the
+chain link and the counter term) have their wires on Metal1 to Metal3.
+
+================  ==============================================  ======================  =========
+Signal            Query                                           Net (release 1.3)       Loads
+================  ==============================================  ======================  =========
+error event,      the input of the XNOR that toggles              ``_23847_``             2 to 3
+inverted          ``error_count[0]`` other than the bit itself
+``emit``          the output of the inverter on the unbuffered,   ``_23884_``             3 to 4
+                  inverted enable of ``symbol_count[0]``
+search cycle      Q of ``u_sequencer.search_cycle[0]``            ``fetch_index[0]``      6 to 7
+bit 0
+select bit 0      Q of ``u_read_crossing.dst_data[0]``            ``tpl_addr[0]``         4 to 5
+select not 2      the inverter on the nor2 of select bit 2 and    ``_24461_``             1 to 2
+or 3              the inverted bit 1
+counter term      B1 of the o21ai that drives bit 4 of            ``_24724_``             1 (moved)
+                  ``register_value`` into the value gate of
+                  ``response_data[4]``
+clock             the branch net below                            ``clknet_2_2_0_``       4 to 5
+                  ``u_sequencer.u_unit_gate`` nearest to the      ``u_sequencer.``
+                  cluster that feeds leaf buffers                 ``u_unit_gate.gated_clk``
+core reset        the nearest net of the reset tree that reaches  ``net11028``            6 to 7
+                  sequencer registers
+scan enable       the nearest net of the ``scan_en`` tree         ``net11279``            5 to 6
+chain link        the scan net into the successor's SCD           ``survivor_tail[126]``  3 (moved)
+================  ==============================================  ======================  =========
+
+``emit`` comes only in search cycles 74 and 75, and in 75 only for the
+packet's last symbol, so the normal end is ``emit`` AND ``search_cycle[0]``.
+
+Spare cells and logic
+~~~~~~~~~~~~~~~~~~~~~
+
+The cluster whose flop lies closest to the joined logic is cluster 47, with
+its flop centred at (884.88, 704.97) um. Its cells keep their names and
+places. ``eco/used_spares.tsv`` lists every pin of the used spares with its
+net.
+
+==================  ==========================================  ================================
+Cell                Function                                    Joins (distance from the flop)
+==================  ==========================================  ================================
+``spare_47_inv_a``  event = NOT the inverted event              ``error_count[0]`` toggle, 20 um
+``spare_47_nand2``  keep = NOT (``emit`` AND cycle bit 0)       ``emit`` inverter, 55 um;
+                                                                ``search_cycle[0]``, 307 um
+``spare_47_mux2``   next = flag ? keep : event                  (local)
+``spare_47_flop``   the flag, reset by the core reset           chain neighbours, 179 and 202 um
+``spare_47_buf``    the flag's clock from the branch net        branch driver, 92 um
+``spare_47_nor2``   STATUS select = NOT bit 0 AND NOT (select   decode inverter, 118 um;
+                    not 2 or 3)                                 ``dst_data[0]``, 129 um
+``spare_47_inv_b``  NOT counter term                            counter term a22oi, 26 um
+``spare_47_a21oi``  counter term AND NOT (STATUS select AND     register_value o21ai, 25 um
+                    flag), to the o21ai's B1
+==================  ==========================================  ================================
+
+At STATUS both products of the o21ai are 1, so its output, bit 4 of
+``register_value``, reads the flag; at every other select the term passes
+unchanged. The inverter takes the counter's own toggle input, so the flag
+sees exactly the events that ERRORS counts. The XOR2 stays a spare, tied by
+``spare_47_tie_logic``; the other two tie cells stay in place without loads.
+
+The flag joins scan chain 4 (405 flops) between the clk_core flops
+``u_survivor_store.g_survivor[1].tail[42]`` and
+``u_survivor_store.g_survivor[0].tail[42]``, the pair on a chain of 405
+whose link runs on Metal1 to Metal3 and that the detour lengthens least
+(359 um). Chains 0 to 4 then hold 406 flops and chains 5 to 7 hold 405,
+3,245 in all.
+
+Clock
+~~~~~
+
+``make spare-clock-trial`` with ``TRIAL_GATE=u_sequencer.u_unit_gate.u_cell``
+and ``TRIAL_CLUSTER=47`` tried the connection on release 1.3's final
+database, on the branch nets below the sequencer's unit gate only: 4 branch
+nets feed its leaf buffers, all with fewer than 8 loads. The nearest to the
+cluster is ``clknet_2_2_0_u_sequencer.u_unit_gate.gated_clk`` (4 loads,
+then 5), 64.3 um from the leaf buffer
+``clkbuf_4_8__f_u_sequencer.u_unit_gate.gated_clk``. With estimated wires at
+the slow corner, the flop's clock arrives at 2.744 ns against 2.787 ns at
+that leaf's registers (0.044 ns early), with a slew of 0.035 ns.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The change connects or breaks 21 nets: 8 new nets (``eco_*``), 8 nets that
+only gain a pin (every net of the table above but the counter term and the
+chain link), the two that lose one (the counter term ``_24724_`` and the
+chain link ``survivor_tail[126]``, whose successor's SCD moves to the flag)
+and the cluster's three tie nets, which lose loads. Sign-off's
+``nets_rerouted`` goal is therefore at most 42.
+
+- A net that only gains a pin keeps its wires; a stub runs from the new pin
+  to a tap on its nearest Metal2 or Metal3 wire.
+- The new nets, the two that lose a pin and the tie net that keeps the XOR2
+  are routed anew; the other two tie nets lose their wires.
+- Routing uses Metal1 to Metal3 in a scratch copy read from the DEF, in
+  which every other net is held as special wiring and a stub's tap is an
+  I/O pin over its net's wire (``flow/metal_eco_route.py``), so no other
+  net's wire moves and Metal4 and above stay as made. The router's only
+  remaining violations must be stubs touching their own nets' wires, and a
+  gap it reports between the two is closed by a patch.
+- Fill closer than 0.42 um (MnFil.c) to a new wire is removed, and the
+  freed space is filled again on the same layer with rectangles of at least
+  1 um (MnFil.a1) (``flow/metal_eco_splice.py``).
+
+The changed layers are therefore Metal1, Via1, Metal2, Via2 and Metal3.
