@@ -26,6 +26,14 @@ proc spare_um {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# The core's lower left corner is the origin of the rows and of the sites.
+proc spare_grid {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  return [list [spare_um [$core xMin]] [spare_um [$core yMin]] [spare_um [$site getWidth]] [spare_um [$site getHeight]]]
+}
+
 proc spare_registers {} {
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -47,9 +55,10 @@ proc spare_registers {} {
 # of the notch, and out of the SRAM rows into the nearer channel.
 proc spare_legal {x y} {
   set margin $::spare_margin
+  lassign [spare_grid] core_x core_y
   lassign $::floorplan(core) - notch_top notch_right - - - right - - top
-  set x [expr {min(max($x, 10.08 + $margin), $right - $margin)}]
-  set y [expr {min(max($y, 11.34 + $margin), $top - $margin)}]
+  set x [expr {min(max($x, $core_x + $margin), $right - $margin)}]
+  set y [expr {min(max($y, $core_y + $margin), $top - $margin)}]
   if {$x < $notch_right + $margin && $y < $notch_top + $margin} {
     if {$notch_right + $margin - $x < $notch_top + $margin - $y} {
       set x [expr {$notch_right + $margin}]
@@ -159,7 +168,8 @@ proc spare_cluster {index centre} {
     set net($tie) [odb::dbNet_create $block ${name}_${tie}_low]
   }
   lassign $centre cx cy
-  set row_y [spare_site $cy 11.34 3.78]
+  lassign [spare_grid] core_x core_y site_width row_height
+  set row_y [spare_site $cy $core_y $row_height]
   set rows {0 {} 1 {} -1 {}}
   set ties_of {}
   foreach {kind master row tie} $::spare_kinds {
@@ -177,8 +187,8 @@ proc spare_cluster {index centre} {
     foreach cell $cells {
       set width [expr {$width + [spare_um [[$db findMaster [lindex $cell 1]] getWidth]]}]
     }
-    set x [spare_site [expr {$cx - $width / 2.0}] 10.08 0.48]
-    set y [expr {$row_y + 3.78 * $row}]
+    set x [spare_site [expr {$cx - $width / 2.0}] $core_x $site_width]
+    set y [expr {$row_y + $row_height * $row}]
     foreach cell $cells {
       lassign $cell kind master_name
       set master [$db findMaster $master_name]

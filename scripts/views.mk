@@ -7,11 +7,13 @@ VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_OUT ?= build/views
 VIEWS_UNROUTED ?= 0
 VIEWS_THREADS ?= 2
+VIEWS_DEST ?= views
 VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_UNROUTED=$(VIEWS_UNROUTED) \
 	openroad -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 
-# The views under views/ in the repository, copied from VIEWS_OUT by
-# views-commit once they pass the check.
+# The views under VIEWS_DEST in the repository (views/, release 1.4's in
+# views/release_1.4/), copied from VIEWS_OUT by views-commit once they pass
+# the check.
 VIEWS_COMMITTED = cck_demod.lef cck_demod_slow.lib cck_demod_typ.lib cck_demod_fast.lib \
 	cck_demod_integration_func.sdc cck_demod_integration_shift.sdc
 
@@ -42,5 +44,5 @@ views-check:
 views-commit:
 	@test "$(VIEWS_UNROUTED)" != 1 || { echo "views-commit: views of an unrouted database are not committed"; exit 1; }
 	$(MAKE) --no-print-directory views-check
-	mkdir -p views
-	cp $(addprefix $(VIEWS_OUT)/,$(VIEWS_COMMITTED)) views/
+	mkdir -p $(VIEWS_DEST)
+	cp $(addprefix $(VIEWS_OUT)/,$(VIEWS_COMMITTED)) $(VIEWS_DEST)/
