@@ -111,5 +111,5 @@ signoff-eco: metal-eco
 	$(MAKE) --no-print-directory metal-eco-views
 	status=0; \
 	$(SIGNOFF_ECO) -j $(FUNCTION_CORES) --out build/signoff/cck_demod_eco || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks status-flag-mutants mask-diff || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-power eco-paths status-flag-mutants mask-diff || status=1; \
 	exit $$status

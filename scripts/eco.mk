@@ -84,3 +84,29 @@ mask-diff:
 	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set (a Python with the klayout module)"; exit 1; }
 	$(PYTHON_EXE) scripts/mask_diff.py $(FINAL_RESULTS)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds \
 		--allowed $(ECO_LAYERS) --threads $(CHECK_THREADS)
+
+# The new logic's paths at both corners in both modes, from the ECO's
+# sign-off run (scripts/eco_paths.tcl).
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p build/checks/eco_paths
+	@for mode in func shift; do for corner in slow fast; do \
+		log=build/checks/eco_paths/$$mode.$$corner.log; \
+		ECO_SIGNOFF=build/signoff/cck_demod_eco ECO_CORNER=$$corner MODE=$$mode CCK_FLOW_DIR=$(CURDIR)/flow \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		openroad -exit -no_init -no_splash -threads 2 scripts/eco_paths.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+		grep "^eco_paths" $$log; \
+		! grep -q "eco_paths: FAIL\|^Error" $$log || exit 1; \
+		test $$(grep -c "slack" $$log) -eq 10 || { echo "eco_paths: $$log lacks paths"; exit 1; }; \
+	done; done
+
+# Idle share and clock power of release 1.4's final netlist with the ECO's
+# sign-off parasitics, on the workload of the released testbench (it has no
+# error, so STATUS bit 4 stays 0 there).
+ECO_SIGNOFF_OUT = build/signoff/cck_demod_eco
+.PHONY: eco-power
+eco-power:
+	$(PYTHON) scripts/idle_power.py --threads $(CHECK_THREADS) --netlist $(ECO_SIGNOFF_OUT)/layout/final.v --tree \
+		--spef $(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+	$(PYTHON) scripts/clock_power.py --odb $(ECO_SIGNOFF_OUT)/layout/final.odb \
+		--spef $(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef

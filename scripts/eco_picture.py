@@ -2,7 +2,9 @@
 """Renders a window of the changed layout with the metal that the change
 added or removed drawn over the layout's Metal2 and Metal3."""
 import argparse
+import os
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -48,7 +50,7 @@ def main():
         target = after.layer(MARK + 10 + number, 0)
         top.shapes(target).insert(removed)
         marks.append((MARK + 10 + number, name, colour, True))
-    path = args.png + ".gds"
+    path = os.path.join(tempfile.mkdtemp(), "marked.gds")
     after.write(path)
 
     view = lay.LayoutView()
