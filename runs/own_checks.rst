@@ -421,6 +421,57 @@ fill-trial        run 020's final GDS                                 the kit's 
                                                                       density: PASS
 ================  ==================================================  ==============================================================  ====
 
+Run 021 (release 1.4) added the list of used spares to the floorplan, scan,
+clock and X checks (``eco/used_spares.tsv``; without it they print what they
+printed for release 1.3, compared line by line on run 020's data), the
+metal-only change's own checks (the plan's comparison of its connections
+with the list, the route stage's check of the router's last violations, the
+mask comparison, the flag's mutants) and the ECO targets of the power and
+path reports. Each was fed a bad input once:
+
+================  ==================================================  ==============================================================  ====
+Check             Input                                               Printed                                                         Exit
+================  ==================================================  ==============================================================  ====
+floorplan, scan,  the list on release 1.3's final database, where     floorplan ``FAIL spares/used``, 26 faults, first               1
+clock and X       cluster 47 is still tied                            ``spare_47_a21oi/A1 is tied by spare_47_tie_logic``; scan,
+checks            (``tests/cases/used_spares_cases.sh``)              clock and X: "does not make the connections of
+                                                                      eco/used_spares.tsv, 26 faults"
+floorplan, scan,  ``tests/cases/used_spares_wrong_net.tsv`` on run    ``spare_47_nor2/A is on tpl_addr[0], listed on tpl_addr[1]``   1
+clock and X       021's database                                      in each check
+checks
+metal_eco_plan    the list of the first plan against the revised      ``metal_eco: FAIL: the connections differ from                 1
+                  plan's connections                                  eco/used_spares.tsv``, each differing pin printed
+metal_eco_route   the router's report of the third routing attempt    ``router violation Short between net:_23814_                   1
+                  (run record 021), with its stubs                    net:eco_error_event``
+mask-diff         release 1.3's GDS against itself                    ``mask_diff: FAIL: the layouts are identical``                  1
+mask-diff         run 021's GDS with a Metal4 box added               ``layers outside Metal1 Via1 Metal2 Via2 Metal3 changed:        1
+                  (``tests/cases/mask_diff_cases.sh``)                Metal4 (50/0)``
+status-flag-      ``tests/cases/status_flag_mutants_bad/`` (a         "1 mutants survived"                                            2
+mutants           comment-only patch)
+check-floorplan   run 021, with the list                              35 passed, 0 failed; ``spares/used`` 26 pins of 8 cells,        0
+                                                                      ``spares/idle_ties`` two in cluster 47, the flag on chain 4
+                                                                      at 158 of 406; 44 registers over 100 um from an unused spare
+                                                                      (noted)
+check-scan        run 021, with the list                              8 chains of 405 to 406 flops, 3245 logic flops with the         0
+                                                                      listed spare_47_flop, 81 spare flops on no chain, PASS
+check-clock       run 021, with the list                              clk_core spread 0.420 ns slow, the flag at 2.756 ns, SRAM       0
+                                                                      clocks 0.690 to 0.794 ns ahead at slow, 81 spare flops
+                                                                      unclocked
+check-xprop       RTL and run 021's final netlist, with the list      XPROP PASS on both, 81 spare flops at 0, the flag 0 after       0
+                                                                      reset and never unknown, STATUS known in 3 reads
+check-density     run 021's GDS                                       density: PASS, lowest window 28.69% (Metal2)                    0
+fill-timing       run 021                                             worst slack with grounded fill +0.011 ns, PASS                  0
+eco-power         run 021                                             busy 18.4059 mW, idle 1.8796 mW, ratio 10.21%, PASS; clock      0
+                                                                      4.7259 mW busy
+eco-paths         run 021                                             every path of the change positive, closest setup 2.516 ns,      0
+                                                                      closest hold 0.093 ns (``runs/021-paths.rst``)
+status-flag-      release 1.4's RTL and testbench                     10 of 10 mutants killed, each in ``test=status_flag``           0
+mutants
+mask-diff         runs 020 and 021                                    only Metal1, Metal2, Metal3, Via1, Via2 changed                 0
+spare-clock-      release 1.3's database, the sequencer's unit gate,  4 branch nets, all under 8 loads; ``clknet_2_2_0_`` at          0
+trial-unit        cluster 47                                          64.3 um, the flop 0.044 ns ahead of its leaf
+================  ==================================================  ==============================================================  ====
+
 What was not run
 ----------------
 
@@ -437,3 +488,4 @@ What was not run
   without cell delays, so glitches are not counted. One busy window timed
   from the final netlist's delays bounds them (runs 015 and 017, ``make
   glitch-power``).
+

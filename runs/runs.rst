@@ -70,6 +70,12 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 release run,
                 clean-clone make
                 signoff
+021   19f1b5e   metal-only change   +0.217     0          +0.093    0         0    481,208      ``021-release-1.4.rst``,
+                on 020's GDS                                                       + 13,116     ``021-paths.rst``
+                (STATUS bit 4),                                                    spares
+                whole run (full
+                DRC deck),
+                release run
 
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
