@@ -569,6 +569,10 @@ the block's registers, and a clock tree path is the timing models' minimum to
 maximum. The SRAM lead is over the ``clk_core`` register mean. Port slack is
 setup / hold in ns in mode func, against the budget named, and shift hold is
 with 0.2 ns of skew between the clock pins. Power is at the typical corner.
+The table gives release 1.3's figures (run 020). Release 1.4 (run 021) moves
+each port slack by at most 5 ps and each arrival and SRAM lead by at most
+2 ps; its cell power is 18.41 mW busy and 1.88 mW idle (10.21%), its SRAM
+power 8.26 of 24.93 mW, and its lowest metal window 28.69% (Metal2).
 
 ============================  ====================================================  ======================
 Figure                        Value                                                 Run

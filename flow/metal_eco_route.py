@@ -24,6 +24,26 @@ def fail(message):
     sys.exit(1)
 
 
+# Every violation that the router leaves must be a stub's tap on its own
+# net's wire, which is one net once the stub joins it.
+def check_violations(report_path, stubs_path):
+    own = dict(line.split()[:2] for line in open(stubs_path) if line.strip())
+    left = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", open(report_path).read())
+    for kind, sources, box in left:
+        nets = sorted(re.findall(r"net:(\S+)", sources))
+        if len(nets) != 2 or not any(own.get(a) == b for a, b in (nets, nets[::-1])):
+            fail(f"router violation {kind} between {sources} at {box}")
+        if kind not in ("Short", "Metal Spacing") or "on Layer Metal" not in box:
+            fail(f"router violation {kind} of a stub on its own net at {box}")
+    print(f"router violations: {len(left)}, each a stub's metal on its own net's wire or beside it")
+
+
+# ECO_CHECK_REPORT checks a router report against its stubs and stops.
+if os.environ.get("ECO_CHECK_REPORT"):
+    check_violations(os.environ["ECO_CHECK_REPORT"], os.environ["ECO_CHECK_STUBS"])
+    sys.exit(0)
+
+
 # route: a net routed anew; stub: a net that keeps its wires and gains a pin;
 # unloaded: a tie net left without loads
 routed = set()
@@ -237,17 +257,6 @@ tcl(f"global_route -guide_file {work}/scratch.guide -verbose")
 # as shorts that it cannot mend, so it stops after a set number of passes.
 iterations = int(os.environ.get("ECO_ROUTE_ITERATIONS", "30"))
 tcl(f"detailed_route -output_drc {work}/scratch_drc.rpt -droute_end_iter {iterations} -verbose 1")
-# Every violation left must be a stub's tap on its own net's wire, which is
-# one net once the stub joins it.
-own = {line[0]: line[1] for line in stub_map}
-report = open(f"{work}/scratch_drc.rpt").read()
-left = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", report)
-for kind, sources, box in left:
-    nets = sorted(re.findall(r"net:(\S+)", sources))
-    if len(nets) != 2 or not any(own.get(a) == b for a, b in (nets, nets[::-1])):
-        fail(f"router violation {kind} between {sources} at {box}")
-    if kind not in ("Short", "Metal Spacing") or "on Layer Metal" not in box:
-        fail(f"router violation {kind} of a stub on its own net at {box}")
-print(f"router violations: {len(left)}, each a stub's metal on its own net's wire or beside it")
+check_violations(f"{work}/scratch_drc.rpt", f"{work}/stubs.txt")
 tcl(f"write_def {routed_def}")
 print("metal_eco_route: done")
