@@ -56,7 +56,11 @@ if {[info exists ::env(TRIAL_GATE)] && $::env(TRIAL_GATE) ne ""} {
   }
   puts "spare_clock_trial: [llength $trial_nets] clock nets below $::env(TRIAL_GATE)"
 }
-set trial_cluster [expr {[info exists ::env(TRIAL_CLUSTER)] && $::env(TRIAL_CLUSTER) ne "" ? $::env(TRIAL_CLUSTER) : "00"}]
+# expr would read "00" as the number 0, so the default is set by if
+set trial_cluster 00
+if {[info exists ::env(TRIAL_CLUSTER)] && $::env(TRIAL_CLUSTER) ne ""} {
+  set trial_cluster $::env(TRIAL_CLUSTER)
+}
 set branches {}
 foreach net $trial_nets {
   set loads [expr {[llength [$net getITerms]] - 1}]
