@@ -170,8 +170,35 @@ the release 1.4 sources, and the flag's clear planted without
 ``!packet_end``, which fails ``test=status_flag,seed=10``), the committed
 views rebuilt, and the figures recorded in ``runs/signoff.csv``.
 
+Clean clone
+-----------
+
+A clean clone of 19f1b5e ran ``make signoff`` with 8 threads in about 190
+minutes. It rebuilt release 1.3's final database byte for byte as run 020's
+(same MD5) and gave SIGNOFF PASS with ``signoff/cck_demod.toml`` (31 passed,
+the record compared). It then made release 1.4 on that database: the plan
+matched ``eco/used_spares.tsv``, and the connected, routed and final
+databases and the views equal run 021's. It gave SIGNOFF PASS with
+``signoff/cck_demod_eco.toml`` (32 passed, DRC 1,531 s, LVS 273 s, the record
+compared). Every own check passed on both releases but one: release 1.3's
+``make spare-clock-trial`` stopped with "no cluster 0". The trial's default
+cluster, 00, went through ``expr``, which reads it as the number 0; the
+change that let the trial take a cluster (3edc475) brought the fault in, and
+the checks were tried only with a cluster named. Commit 2e82720 sets the
+default without ``expr``. Pulled into the same clone and run on its rebuilt
+database, the trial gave run 020's figures again (``spare_00_flop`` 0.066 ns
+ahead of its leaf), and ``make spare-clock-trial-unit`` passed. Because of
+that check, the clean clone's ``make signoff`` ended with an error; it was
+not run again from a clean clone after the fix. The release 1.4 part of the
+clone also ran ``eco-checks``, ``eco-power`` (idle 10.21%), ``eco-paths``,
+``status-flag-mutants`` (10 of 10 killed) and ``mask-diff`` (only Metal1 to
+Metal3, Via1 and Via2 changed), all passing.
+
 What failed or went unchecked
 -----------------------------
+
+- The clean clone's ``make signoff`` failed on release 1.3's spare-clock
+  trial (above).
 
 - The attempts above; none of their databases was signed off.
 - The spare-clock trial on the unit gate estimated wires; the routed flop's

@@ -470,6 +470,9 @@ mutants
 mask-diff         runs 020 and 021                                    only Metal1, Metal2, Metal3, Via1, Via2 changed                 0
 spare-clock-      release 1.3's database, the sequencer's unit gate,  4 branch nets, all under 8 loads; ``clknet_2_2_0_`` at          0
 trial-unit        cluster 47                                          64.3 um, the flop 0.044 ns ahead of its leaf
+spare-clock-      release 1.3's database in the clean clone of        ``spare_clock_trial: FAIL: no cluster 0``: a fault of the       1
+trial             19f1b5e, no cluster named                           check, whose default 00 ``expr`` read as 0; fixed in 2e82720,
+                                                                      after which it gives run 020's figures
 ================  ==================================================  ==============================================================  ====
 
 What was not run

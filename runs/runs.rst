@@ -75,7 +75,11 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 (STATUS bit 4),                                                    spares
                 whole run (full
                 DRC deck),
-                release run
+                release run,
+                clean-clone make
+                signoff (one own
+                check failed,
+                fixed in 2e82720)
 
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
