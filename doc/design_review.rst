@@ -182,5 +182,6 @@ H8    With cluster 47 used, registers near it are farther than    low       The 
       100 um from an unused spare of each kind.                             only and reports it.                                         ECO's database
 H9    The plan counted 8 new nets where there are 9.              low       Recounted when the plan was revised: 8 new nets and 21 in    sign-off ``goals``
                                                                             all, so ``nets_rerouted`` is at most 42.
-H10   The plan said all eight chains hold 406.                    low       Chains 0 to 4 hold 406 and 5 to 7 hold 405, 3,245 in all.   check-scan
+H10   The plan said all eight chains hold 406.                    low       Chains 0 to 4 hold 406 and 5 to 7 hold 405,                  check-scan
+                                                                            3,245 in all.
 ====  ==========================================================  ========  ===========================================================  ==========================

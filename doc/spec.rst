@@ -672,9 +672,9 @@ or 3              the inverted bit 1
 counter term      B1 of the o21ai that drives bit 4 of            ``_24724_``             1 (moved)
                   ``register_value`` into the value gate of
                   ``response_data[4]``
-clock             the branch net below                            ``clknet_2_2_0_``       4 to 5
-                  ``u_sequencer.u_unit_gate`` nearest to the      ``u_sequencer.``
-                  cluster that feeds leaf buffers                 ``u_unit_gate.gated_clk``
+clock             the branch net below                            ``clknet_2_2_0_u_``     4 to 5
+                  ``u_sequencer.u_unit_gate`` nearest to the      ``sequencer.u_unit_``
+                  cluster that feeds leaf buffers                 ``gate.gated_clk``
 core reset        the nearest net of the reset tree that reaches  ``net11028``            6 to 7
                   sequencer registers
 scan enable       the nearest net of the ``scan_en`` tree         ``net11279``            5 to 6

@@ -194,11 +194,32 @@ clone also ran ``eco-checks``, ``eco-power`` (idle 10.21%), ``eco-paths``,
 ``status-flag-mutants`` (10 of 10 killed) and ``mask-diff`` (only Metal1 to
 Metal3, Via1 and Via2 changed), all passing.
 
+A second clean clone, of fd9d909, ran ``make signoff`` with 8 threads from
+an empty build folder to the end in 173 minutes, with exit status 0
+(``021-clean-clone.txt``). Its inputs are 19f1b5e's but for two scripts: the
+route stage's check of the router's last violations, restructured in e98638e
+so that it can run alone, and the spare-clock trial's fix of 2e82720. It
+rebuilt release 1.3's final database with run 020's MD5 and gave SIGNOFF
+PASS with ``signoff/cck_demod.toml`` (31 passed, DRC 1,400 s, LVS 400 s, the
+committed views rebuilt equal, the record compared). It made release 1.4 on
+it with run 021's MD5 for the final database and views equal to
+``views/release_1.4``, and gave SIGNOFF PASS with
+``signoff/cck_demod_eco.toml`` (32 passed, DRC 1,485 s, LVS 266 s, both
+faults caught, the record compared). Every own check passed on both: on
+release 1.3 the floorplan (32 passed), clock, X, scan shift, idle power
+(10.22%), density, fill-timing (+0.011 ns) and both spare-clock trials
+(``spare_00_flop`` 0.066 ns and ``spare_47_flop`` 0.044 ns ahead of their
+leaves); on release 1.4 the floorplan (35 passed), scan shift (3,245 logic
+flops with ``spare_47_flop``), clock, X, density, fill-timing (+0.011 ns),
+``eco-power`` (idle 10.21%, clock 4.7259 mW busy), ``eco-paths``,
+``status-flag-mutants`` (10 of 10 killed) and ``mask-diff`` (only Metal1 to
+Metal3, Via1 and Via2 changed).
+
 What failed or went unchecked
 -----------------------------
 
-- The clean clone's ``make signoff`` failed on release 1.3's spare-clock
-  trial (above).
+- The first clean clone's ``make signoff`` (of 19f1b5e) failed on release
+  1.3's spare-clock trial (above); the second, of fd9d909, passed in full.
 
 - The attempts above; none of their databases was signed off.
 - The spare-clock trial on the unit gate estimated wires; the routed flop's

@@ -432,16 +432,16 @@ path reports. Each was fed a bad input once:
 ================  ==================================================  ==============================================================  ====
 Check             Input                                               Printed                                                         Exit
 ================  ==================================================  ==============================================================  ====
-floorplan, scan,  the list on release 1.3's final database, where     floorplan ``FAIL spares/used``, 26 faults, first               1
+floorplan, scan,  the list on release 1.3's final database, where     floorplan ``FAIL spares/used``, 26 faults, first                1
 clock and X       cluster 47 is still tied                            ``spare_47_a21oi/A1 is tied by spare_47_tie_logic``; scan,
 checks            (``tests/cases/used_spares_cases.sh``)              clock and X: "does not make the connections of
                                                                       eco/used_spares.tsv, 26 faults"
-floorplan, scan,  ``tests/cases/used_spares_wrong_net.tsv`` on run    ``spare_47_nor2/A is on tpl_addr[0], listed on tpl_addr[1]``   1
+floorplan, scan,  ``tests/cases/used_spares_wrong_net.tsv`` on run    ``spare_47_nor2/A is on tpl_addr[0], listed on tpl_addr[1]``    1
 clock and X       021's database                                      in each check
 checks
-metal_eco_plan    the list of the first plan against the revised      ``metal_eco: FAIL: the connections differ from                 1
+metal_eco_plan    the list of the first plan against the revised      ``metal_eco: FAIL: the connections differ from                  1
                   plan's connections                                  eco/used_spares.tsv``, each differing pin printed
-metal_eco_route   the router's report of the third routing attempt    ``router violation Short between net:_23814_                   1
+metal_eco_route   the router's report of the third routing attempt    ``router violation Short between net:_23814_                    1
                   (run record 021), with its stubs                    net:eco_error_event``
 mask-diff         release 1.3's GDS against itself                    ``mask_diff: FAIL: the layouts are identical``                  1
 mask-diff         run 021's GDS with a Metal4 box added               ``layers outside Metal1 Via1 Metal2 Via2 Metal3 changed:        1
@@ -473,6 +473,9 @@ trial-unit        cluster 47                                          64.3 um, t
 spare-clock-      release 1.3's database in the clean clone of        ``spare_clock_trial: FAIL: no cluster 0``: a fault of the       1
 trial             19f1b5e, no cluster named                           check, whose default 00 ``expr`` read as 0; fixed in 2e82720,
                                                                       after which it gives run 020's figures
+spare-clock-      release 1.3's database in the clean clone of        ``spare_00_buf`` on ``clknet_4_0__leaf_u_template_builder``     0
+trial             fd9d909, no cluster named                           ``.tap_clk`` at 102.1 um, the flop 0.066 ns ahead of its leaf
+                                                                      (``runs/021-clean-clone.txt``)
 ================  ==================================================  ==============================================================  ====
 
 What was not run

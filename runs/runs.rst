@@ -77,9 +77,12 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 DRC deck),
                 release run,
                 clean-clone make
-                signoff (one own
+                signoff of
+                19f1b5e (one own
                 check failed,
                 fixed in 2e82720)
+                and of fd9d909
+                (all passed)
 
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 

@@ -30,17 +30,17 @@ signoff/cck_demod_eco.toml --record` with the kit's extra DRC rules gave
 SIGNOFF PASS (32 groups passed, frozen 16 of 16, `nets_rerouted` 22 of at
 most 42), and the patched testbench's twelve runs pass on the patched RTL
 and on the final netlist; `signoff run --release` gave SIGNOFF PASS (33
-passed). A clean clone of 19f1b5e ran `make signoff` in about 190 minutes
-on 8 threads: it rebuilt release 1.3's final database byte for byte as run
-020's and signed it off (SIGNOFF PASS, 31 passed, record compared), then
-made release 1.4 on it, byte for byte as run 021's database with the same
-views, and signed that off (SIGNOFF PASS, 32 passed, record compared). Every
-own check passed on both but one: release 1.3's `make spare-clock-trial`
-stopped with "no cluster 0", because the trial's default cluster 00 was
-read as a number. Commit 2e82720 fixes that own script; pulled into the
-same clone, the trial then gave run 020's figures on the rebuilt database,
-and the unit-gate trial for cluster 47 passed too. The clean clone's `make
-signoff` itself ended with that error, listed below. `signoff/pending` is empty.
+passed). A clean clone of fd9d909 (19f1b5e's inputs, with the route
+stage's violation check restructured in e98638e and the own-check fix of
+2e82720) ran `make signoff` to the
+end in 173 minutes on 8 threads (`runs/021-clean-clone.txt`): it rebuilt
+release 1.3's final database byte for byte as run 020's and signed it off
+(SIGNOFF PASS, 31 passed, record compared), then made release 1.4 on it,
+byte for byte as run 021's database with the same views, and signed that off
+(SIGNOFF PASS, 32 passed, record compared), with every own check passing on
+both. An earlier clean clone, of 19f1b5e, had ended with one own check
+failing (release 1.3's `make spare-clock-trial`, "no cluster 0", a fault of
+that script fixed in 2e82720). `signoff/pending` is empty.
 
 Release 1.3 (commit fdaece0, run 020) is the base and stays as it was built:
 `make signoff-base` rebuilds it from this checkout and signs it off against
@@ -83,14 +83,9 @@ Figures of release 1.4 are run 021's, those of the base run 020's.
 | Scan | eight chains within one flop | 8 chains of 405 and 406 (the flag on chain 4, 3,245 flops), shift simulation passes, unused spare flops on no chain | 021 |
 | Metal-only change (release 1.4) | no base-layer cell added, removed, moved or resized; as few masks as routing allows; at most twice the connected or broken nets rerouted | 0 cells added, removed, moved or resized; Metal1, Via1, Metal2, Via2 and Metal3 changed, nothing else (`make mask-diff`, sign-off `frozen`); 22 nets rerouted of at most 42 | 021 |
 | STATUS bit 4 (release 1.4) | set by every counted error, cleared by a normal end, held through abort, run enable low and `presetn`; the five rows where requests meet | `test=status_flag` and every STATUS read of the twelve runs, on the patched RTL and the final netlist; equivalence of the netlist to the patched RTL proved; the clear planted without `!packet_end` fails `test=status_flag` (sign-off fault) | 021 |
-| Sign-off | SIGNOFF PASS | release 1.4: whole run with the full DRC deck (021, recorded), release run (021), clean-clone `make signoff` of 19f1b5e (SIGNOFF PASS for both releases); release 1.3: whole run (020, recorded), release run (020), clean-clone `make signoff` of fdaece0 (020) | 020, 021 |
+| Sign-off | SIGNOFF PASS | release 1.4: whole run with the full DRC deck (021, recorded), release run (021), clean-clone `make signoff` of fd9d909 (SIGNOFF PASS for both releases, every own check passing); release 1.3: whole run (020, recorded), release run (020), clean-clone `make signoff` of fdaece0 (020) | 020, 021 |
 
 Nothing is open in `signoff/pending`. Weaknesses of release 1.4's change:
-
-- the clean clone's `make signoff` of 19f1b5e failed on one own check,
-  release 1.3's spare-clock trial ("no cluster 0"), through a fault in that
-  script which 2e82720 fixes; the whole clean-clone run was not repeated
-  after the fix;
 
 - the flag's new scan link is now the block's closest hold path, +0.093 ns
   at the fast corner, because the flag is clocked through the spare buffer
@@ -164,7 +159,7 @@ database.
 | 1.1 | 9e6925c | whole run 018 at 5475e0f (recorded, full DRC deck, same sign-off inputs), release run 018 | LEF pins carry partial metal and cut areas; integration notes give the block's density and what the chip's fill must cover; bench run `run_enable_stages` and its sign-off fault; worst paths recorded (`runs/018-paths.rst`); whole runs keep the kit's extra DRC rules. Layout, RTL and timing views unchanged |
 | 1.2 | 67266e5 | whole run 019 (recorded, full DRC deck), release run 019, clean-clone `make signoff` of 67266e5 | clock tree sized to its loads, no dummy loads: clock power 9.54 to 4.74 mW busy, `power_mw` 29.29 to 24.95 mW, idle 10.24%; new layout, Liberty and LEF antenna figures; the LEF's pins equal release 1.1's |
 | 1.3 | fdaece0 | whole run 020 (recorded, full DRC deck), release run 020, clean-clone `make signoff` of fdaece0 | 82 spare clusters for a metal-only change; the block's own fill on Metal1 to TopMetal1, every density window inside the L between 25% and 75%; the LEF obstructs the L on Metal1 to TopMetal1 less an access cut-out at each signal pin; new layout, Liberty and LEF; the LEF's pins equal release 1.1's |
-| 1.4 | 19f1b5e | whole run 021 (recorded, full DRC deck), release run 021, clean-clone `make signoff` of 19f1b5e (sign-off of both releases passed; one own check failed, fixed in 2e82720) | STATUS bit 4, ERROR, as a metal-only change on release 1.3's base layers: Metal1, Via1, Metal2, Via2 and Metal3 changed, no cell added, removed, moved or resized; new GDS, Liberty, netlist and SPEF; the LEF equals release 1.3's |
+| 1.4 | 19f1b5e | whole run 021 (recorded, full DRC deck), release run 021, clean-clone `make signoff` of 19f1b5e (sign-off of both releases passed; one own check failed, fixed in 2e82720), clean-clone `make signoff` of fd9d909 (everything passed) | STATUS bit 4, ERROR, as a metal-only change on release 1.3's base layers: Metal1, Via1, Metal2, Via2 and Metal3 changed, no cell added, removed, moved or resized; new GDS, Liberty, netlist and SPEF; the LEF equals release 1.3's |
 
 Release 1.4 is the `cck_demod` hard macro of run 021: release 1.3's base
 layers with new Metal1 to Metal3 and Via1 and Via2 masks, GDS with its fill,
