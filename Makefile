@@ -10,7 +10,6 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cck_demod/base
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run signoff/cck_demod.toml
-SIGNOFF_ECO = signoff run signoff/cck_demod_eco.toml
 
 include scripts/checks.mk
 include scripts/views.mk
@@ -78,38 +77,21 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory eco-sources
-	$(SIGNOFF_ECO) --only lock,design,bench -j $(FUNCTION_CORES) --out build/signoff/ci-eco
 
 ci-layout: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --work $(WORK_HOME) --chains --logs
 
 # SIGN-OFF
-# From a clean checkout: release 1.3 (every stage to GDS, the hand-off views,
-# the whole sign-off run and the project's own checks), then release 1.4's
-# metal-only change on that database with its views, sign-off run and own
-# checks. It takes hours, so CI runs only the function checks and the flow
-# through placement.
-.PHONY: signoff signoff-base signoff-eco
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
-
-signoff-base: fill
+# From a clean checkout: release 2.0, every stage to GDS, the hand-off views,
+# the whole sign-off run and the project's own checks. It takes hours, so CI
+# runs only the function checks and the flow through placement.
+.PHONY: signoff
+signoff: fill
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
 	$(MAKE) --no-print-directory -k check-clock check-xprop check-power clock-power check-scan check-floorplan-final check-density \
 		fill-timing spare-clock-trial spare-clock-trial-unit \
 		XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	exit $$status
-
-signoff-eco: metal-eco
-	$(MAKE) --no-print-directory metal-eco-views
-	status=0; \
-	$(SIGNOFF_ECO) -j $(FUNCTION_CORES) --out build/signoff/cck_demod_eco || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-power eco-paths status-flag-mutants mask-diff || status=1; \
 	exit $$status

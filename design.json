@@ -45,7 +45,8 @@
       "+test=apb +seed=5",
       "+test=packets +seed=6",
       "+test=errors +seed=7",
-      "+test=abort +seed=8"
+      "+test=abort +seed=8",
+      "+test=status_flag +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

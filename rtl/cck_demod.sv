@@ -85,6 +85,7 @@ module cck_demod #(
   logic [15:0] packet_count;
   logic [15:0] symbol_count;
   logic [15:0] error_count;
+  logic        error_flag;
   logic        tpl_req;
   logic [8:0]  tpl_addr;
   logic        tpl_done;
@@ -110,7 +111,7 @@ module cck_demod #(
     .ctrl_valid    (ctrl_valid),
     .abort_pending (abort_pending),
     .abort_taken   (abort_taken),
-    .status        ({28'd0, run[3], state_code}),
+    .status        ({27'd0, error_flag, run[3], state_code}),
     .packet_count  (packet_count),
     .symbol_count  (symbol_count),
     .error_count   (error_count),
@@ -416,7 +417,8 @@ module cck_demod #(
     .core_idle       (core_idle),
     .packet_count    (packet_count),
     .symbol_count    (symbol_count),
-    .error_count     (error_count)
+    .error_count     (error_count),
+    .error_flag      (error_flag)
   );
 
   // Scan chains are stitched after placement.

@@ -52,7 +52,8 @@ module sequencer #(
   output logic        core_idle,
   output logic [15:0] packet_count,
   output logic [15:0] symbol_count,
-  output logic [15:0] error_count
+  output logic [15:0] error_count,
+  output logic        error_flag      // an error since the last normal end
 );
 
   typedef enum logic [2:0] {
@@ -245,6 +246,24 @@ module sequencer #(
       if (packet_error) begin
         error_count <= error_count + 16'd1;
       end
+    end
+  end
+
+  // ERROR FLAG
+  // Set by every event that error_count counts, cleared at the enabled edge
+  // at which the packet's last decision leaves after its flush (its normal
+  // end). It holds through an abort and with run low; rst_n clears it.
+  logic normal_end;
+
+  assign normal_end = emit && search_cycle == CYCLE_LAST && last_symbol;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_flag <= 1'b0;
+    end else if (packet_error) begin
+      error_flag <= 1'b1;
+    end else if (normal_end) begin
+      error_flag <= 1'b0;
     end
   end
 

@@ -25,7 +25,7 @@ FILL_TRIAL_DIR ?= build/fill_trial
 FILL_TRIAL_DISTANCE ?=
 
 .PHONY: check-xprop check-power check-clock check-scan glitch-power clock-power check-density fill-trial fill-timing \
-	spare-clock-trial spare-clock-trial-unit eco-checks
+	spare-clock-trial spare-clock-trial-unit
 
 check-xprop:
 	$(used_env)scripts/check_xprop.sh
@@ -89,13 +89,3 @@ spare-clock-trial:
 
 spare-clock-trial-unit:
 	$(MAKE) --no-print-directory spare-clock-trial TRIAL_GATE=u_sequencer.u_unit_gate.u_cell TRIAL_CLUSTER=47
-
-# METAL-ONLY CHANGE
-# Release 1.4's layout (the metal_eco variant) with its own sign-off folder,
-# checked with the spares of eco/used_spares.tsv as logic.
-METAL_ECO_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/cck_demod/metal_eco
-METAL_ECO_SIGNOFF ?= build/signoff/cck_demod_eco
-eco-checks:
-	$(MAKE) --no-print-directory -k check-floorplan-final check-scan check-clock check-xprop check-density fill-timing \
-		USED_SPARES=eco/used_spares.tsv CHECK_RESULTS=$(METAL_ECO_RESULTS) CHECK_SIGNOFF=$(METAL_ECO_SIGNOFF) \
-		XPROP_NETLIST=$(METAL_ECO_RESULTS)/6_final.v
