@@ -286,13 +286,29 @@ module template_builder (
     end
   end
 
+  // The eight terms are summed as a balanced tree of three adder levels:
+  // pairs, then quads, then the whole. Each level is one bit wider than its
+  // operands, so no sum wraps before the 12-bit total, which equals the
+  // running sum of the terms in any order. Written as a running sum, the
+  // logic was a chain of seven adders, and the path from chip_code through
+  // it to tree_re and tree_im was the block's worst setup path (release 2.0
+  // run record, Margin).
+  logic [9:0]  pair_re [4];
+  logic [9:0]  pair_im [4];
+  logic [10:0] quad_re [2];
+  logic [10:0] quad_im [2];
+
   always_comb begin
-    sum_re = 12'd0;
-    sum_im = 12'd0;
-    for (int l = 0; l < 8; l++) begin
-      sum_re = sum_re + 12'($signed(term_re[l]));
-      sum_im = sum_im + 12'($signed(term_im[l]));
+    for (int p = 0; p < 4; p++) begin
+      pair_re[p] = 10'($signed(term_re[2*p])) + 10'($signed(term_re[2*p+1]));
+      pair_im[p] = 10'($signed(term_im[2*p])) + 10'($signed(term_im[2*p+1]));
     end
+    for (int q = 0; q < 2; q++) begin
+      quad_re[q] = 11'($signed(pair_re[2*q])) + 11'($signed(pair_re[2*q+1]));
+      quad_im[q] = 11'($signed(pair_im[2*q])) + 11'($signed(pair_im[2*q+1]));
+    end
+    sum_re = 12'($signed(quad_re[0])) + 12'($signed(quad_re[1]));
+    sum_im = 12'($signed(quad_im[0])) + 12'($signed(quad_im[1]));
   end
 
   always_ff @(posedge build_clk) begin

@@ -89,3 +89,11 @@ spare-clock-trial:
 
 spare-clock-trial-unit:
 	$(MAKE) --no-print-directory spare-clock-trial TRIAL_GATE=u_sequencer.u_unit_gate.u_cell TRIAL_CLUSTER=47
+
+# Release 2.0's template builder proved equal to release 1.4's (its running
+# sum of the terms became a balanced adder tree). BUILDER_PLANT applies a
+# patch to a copy first, to see the proof fail.
+BUILDER_PLANT ?=
+.PHONY: check-builder-equiv
+check-builder-equiv:
+	BUILDER_PLANT=$(BUILDER_PLANT) scripts/check_builder_equiv.sh
