@@ -14,6 +14,7 @@ SIGNOFF = signoff run signoff/cck_demod.toml
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/eco.mk
+include scripts/flag.mk
 
 .PHONY: synth floorplan place cts route gds eco fill check-floorplan check-floorplan-final ci ci-function ci-layout
 
@@ -77,6 +78,7 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory check-flag-cycles check-builder-equiv
 
 ci-layout: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early

@@ -354,6 +354,111 @@ domain (asynchronous assert, synchronous release). In test mode the raw port
 drives the reset. The minimum lengths and the behaviour of each port during a
 reset are in the interface description.
 
+Status error flag
+-----------------
+
+STATUS bit 4, ERROR, tells firmware whether an error has ended a packet since
+the last packet that ended normally (Interface description, Registers). It is
+one register of the sequencer, ``error_flag``, on the sequencer's unit clock,
+which the run-enable copy ``run[3]`` gates. The flag therefore changes only
+at enabled clk_core edges and holds with run enable low, as the packet state
+does.
+
+==============  ====  =================================  ==========================================
+Register        Bits  Reset                              Meaning
+==============  ====  =================================  ==========================================
+``error_flag``  1     0, by ``core_rst_n`` through the   an error event has acted since the last
+                      core reset synchroniser            normal end
+==============  ====  =================================  ==========================================
+
+``presetn`` does not reach the flag, so a reset of the APB side alone leaves
+it as it was.
+
+Events
+~~~~~~
+
+The flag follows the events of the packet states (sections Packet states and
+Abort) as the sequencer sees them at an enabled edge:
+
+==================================  ======================================================
+Event                               Sequencer signals at the edge
+==================================  ======================================================
+tap in BUILD, READY or RUN          ``tap_available`` in BUILD, READY or RUN
+``chip_first`` outside READY        ``chip_start`` in any state but READY
+``chip_first`` with ``chip_last``   ``chip_start`` and ``chip_end``
+``chip_last`` off an eighth chip    ``chip_end`` without ``symbol_end``, in RUN
+abort                               ``abort_pending``
+normal end                          the 75th enabled edge in FLUSH
+==================================  ======================================================
+
+The first four are the error events. They are exactly the events that
+``error_count`` (ERRORS) counts, and each ends the packet. The normal end is
+the edge at which the packet's last decision leaves, ``emit`` in search
+cycle 75 of FLUSH. Counted from the capture of the packet's last chip, it is
+enabled edge 76 (Pipeline), and ``dec_valid`` rises at the same edge.
+
+Cycle rules
+~~~~~~~~~~~
+
+At every clk_core edge the flag takes the value of the first row that
+applies:
+
+=======================================  =============================
+Condition at the edge                    ``error_flag`` after the edge
+=======================================  =============================
+core reset asserted                      0
+``run[3]`` low, the edge is not enabled  unchanged
+an abort pending                         unchanged
+an error event                           1
+the normal end                           0
+none of these                            unchanged
+=======================================  =============================
+
+The core reset clears the flag asynchronously when ``core_rst_n`` falls and
+releases it at the second clk_core edge after ``core_rst_n`` rises. The order
+of the rows has these consequences:
+
+- An abort wins over an error at the same edge, as it does for ERRORS. A tap
+  that the sequencer sees at the edge that takes an abort is emptied with the
+  tap buffer, is not counted and leaves the flag unchanged. A tap accepted at
+  the port at that edge is dropped by the same flush and never reaches the
+  sequencer.
+- An error wins over the normal end, because ``emit`` requires that no packet
+  ends. An error event in the flush's last cycle sets the flag and the last
+  decision does not leave. An abort in that cycle leaves the flag as it was.
+- An error with the flag set, and a normal end with the flag clear, leave it
+  as it was.
+
+At the ports, an error chip captured at edge n acts at edge n+1, which is
+always enabled because the front end sends chips only with run enable high.
+A tap transferred in BUILD, READY or RUN acts at the first enabled edge after
+its transfer, so with run enable low it waits in the tap buffer and the flag
+sets when run enable rises. A normal end that falls on a low of run enable
+waits for the next enabled edge in the same way.
+
+STATUS word and read path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS is ``{27'd0, error_flag, run[3], state_code}``.
+
+=====  ============  ======================================
+Bits   Field         Source
+=====  ============  ======================================
+2:0    state         ``state_code``, the packet state
+3      run enable    ``run[3]``, the sequencer's copy
+4      ERROR         ``error_flag``
+31:5   0
+=====  ============  ======================================
+
+A STATUS read crosses to clk_core through the read handshake, whose clk_core
+side is free-running, so it completes with run enable low. At the clk_core
+edge where the request is answered, the register mux selects ``status``
+(register select 2) and ``response_data`` takes the word as it was before
+that edge. The pclk side returns it when the acknowledge arrives. A read
+therefore returns the flag of one clk_core cycle between its request and its
+answer, and a read that meets a change returns the old or the new value
+(Interface description, Where requests meet).
+
 Floorplan
 ---------
 
@@ -552,12 +657,38 @@ later passes use 1 um strips.
 Layer       First pass (size, gap)                  Later passes, at 0.42 um
 ==========  ======================================  ===============================
 Metal1      5.0 x 2.5 um, 5.0 um across             2.5 x 2.5 um
-Metal2      5.0 x 5.0 um, 0.8 um                    1 x 5, 1 x 2, 2 x 1, 1 x 1 um
-Metal3      5.0 x 5.0 um, 1.2 um                    5 x 1, 2 x 1, 1 x 2, 1 x 1 um
-Metal4      5.0 x 5.0 um, 3.0 um                    1 x 5 um
-Metal5      5.0 x 5.0 um, 2.8 um                    5 x 1, 1 x 1 um
+Metal2      5.0 x 5.0 um, 0.45 um                   1 x 5, 1 x 2, 2 x 1, 1 x 1 um
+Metal3      5.0 x 5.0 um, 0.6 um                    5 x 1, 2 x 1, 1 x 2, 1 x 1 um
+Metal4      5.0 x 5.0 um, 1.6 um                    1 x 5 um
+Metal5      5.0 x 5.0 um, 2.0 um                    5 x 1, 1 x 1 um
 TopMetal1   10 x 10 um, 6.0 um                      5 x 5 um at 3.0 um
 ==========  ======================================  ===============================
+
+Fill couples to the wires next to it. Extracted as grounded metal, which
+bounds floating fill from above, fill at the minimum spacing took 0.21 ns
+of setup from release 1.4's worst path, whose wires ran 0.42 um from fill on
+Metal2 and Metal3. So the spacing follows the slack. ``flow/fill.tcl`` times
+the ECO round's database with sign-off's cell views and extraction in the
+functional mode, and every clock net and every net with less than 0.8 ns of
+setup slack at the slow corner keeps the fill further away on its own layer:
+
+==========  ==========================================
+Layer       Fill spacing to such a net's wires
+==========  ==========================================
+Metal1      1.0 um
+Metal2      0.6 um (the densest layer)
+Metal3      1.0 um
+Metal4      1.5 um
+Metal5      1.5 um
+TopMetal1   3.0 um (the rule)
+==========  ==========================================
+
+Fill on the layers directly above and below the wires of such a signal net
+also stays 0.5 um clear of their footprint; clock nets keep only the wider
+spacing on their own layer. The first passes are denser than in release 1.3
+(Metal2 0.45 um gaps, Metal3 0.6, Metal4 1.6 and Metal5 2.0, against 0.8,
+1.2, 3.0 and 2.8), which makes up the coverage that the wider spacing takes,
+so that every window and the global figures still meet the rules.
 
 The fill script checks every rectangle it writes against the width, space
 and keep-out rules and fails on any miss. ``make check-density`` measures
@@ -635,10 +766,11 @@ and sees every edge at which an error or a normal end can happen:
 
 ``emit`` requires ``!packet_end`` and every error is a packet end, so the set
 and the clear never meet. STATUS becomes ``{27'd0, error_flag, run[3],
-state_code}``, and the register read mux passes bit 4 on. The change is the
-patch ``eco/status_flag_rtl.patch``, which ``make eco-sources`` applies to a
-copy of the RTL in ``build/eco``. The released RTL stays release 1.3's.
-The decision model has no registers and is unchanged.
+state_code}``, and the register read mux passes bit 4 on. The change was the
+patch ``eco/status_flag_rtl.patch`` on release 1.3's RTL. Release 2.0
+carries the flag in ``rtl/``, and the section Status error flag gives it as
+RTL with its cycle rules. The decision model has no registers and is
+unchanged.
 
 Synthesis of the patched RTL (``make metal-eco-synth``) changes two
 registers' next-state cones: the new ``u_sequencer.error_flag`` and

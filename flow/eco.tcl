@@ -129,12 +129,18 @@ utl::report "clock repeaters added: $repeaters, drivers sized up: $upsized"
 detailed_placement
 
 # SRAM OUTPUTS, SETUP AND HOLD
-# Hold is repaired to 0.1 ns: run 012's sign-off missed hold by up to 0.04 ns
-# on paths that this session read at 0.05, through clock stages that the
-# balance above added without extracted wires.
+# Hold is repaired to 0.18 ns: run 012's sign-off missed hold by up to
+# 0.04 ns on paths that this session read at 0.05, through clock stages that
+# the balance above added without extracted wires, and release 2.0 holds
+# 0.10 ns at the fast corner with the block's fill extracted as grounded
+# metal. A repair to 0.15 ns left +0.117 ns without the fill and +0.101 ns
+# with it (run 022a).
 # repair_design buffers the SRAM outputs whose extracted load is over the
-# macro's 64 fF, with a margin for the maximum RC corner; setup is repaired with
-# the same margin. Nets without wires are estimated.
+# macro's 64 fF, with a margin for the maximum RC corner. Setup is repaired to
+# 0.40 ns on sign-off's extraction, which does not see the fill: grounded, the
+# fill took up to 0.29 ns from paths at 0.4 to 0.6 ns in release 1.4 (run
+# 021), and release 2.0 holds 0.15 ns with it. Nets without wires are
+# estimated.
 repair_design -cap_margin 20 -slew_margin 10
 
 # The SRAM outputs are judged against their 64 fF at the maximum RC, which
@@ -170,8 +176,8 @@ foreach cell [get_cells -filter "ref_name == $::floorplan(sram_master)"] {
 }
 utl::report "SRAM outputs buffered at the pin: $pin_buffers"
 detailed_placement
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.4 -repair_tns 100
+repair_timing -hold -hold_margin 0.18
 detailed_placement
 column_split "after the ECO" {SIGNAL}
 detailed_placement

@@ -7,14 +7,38 @@ foreach name {FILL_SOURCE RESULTS_DIR PYTHON_EXE FLOORPLAN_GEOMETRY} {
 set source $::env(FILL_SOURCE)
 set results $::env(RESULTS_DIR)
 set here [file dirname [file normalize [info script]]]
-foreach path [list $source/6_final.odb $source/6_final.gds $source/6_final.sdc $::env(FLOORPLAN_GEOMETRY)] {
+foreach path [list $source/6_final.odb $source/6_final.gds $source/6_final.sdc $source/6_final.spef $::env(FLOORPLAN_GEOMETRY)] {
   if {![file isfile $path]} {
     utl::error FLW 961 "fill: $path is missing"
   }
 }
 
+# TIMING
+# Sign-off's cell views and extraction of the ECO round, in the functional
+# mode, give each net's setup slack for the fill's spacing.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 read_db $source/6_final.odb
 set block [ord::get_db_block]
+source $::env(CCK_FLOW_DIR)/signoff_timing.tcl
+read_signoff_spef $source/6_final.spef
+set ::clock_tree_built 1
+set ::MODE func
+read_sdc $::env(CCK_SDC_FILE)
+report_worst_slack -max -digits 3
+source $here/fill_slack.tcl
+set slacks $results/6_1_fill_net_slacks.txt
+utl::report "fill: net slacks [fill_net_slacks $slacks]"
+set net_keepouts $results/6_1_fill_net_keepouts.txt
+set options [expr {[info exists ::env(FILL_NETS_OPTIONS)] ? $::env(FILL_NETS_OPTIONS) : ""}]
+if {[catch {exec [info nameofexecutable] -python -exit [file dirname $here]/scripts/fill_nets.py {*}$options \
+    $source/6_final.odb $slacks $net_keepouts >@ stdout 2>@ stderr} message]} {
+  utl::error FLW 971 "fill: scripts/fill_nets.py failed: $message"
+}
 set tech [ord::get_db_tech]
 if {[$block getDbUnitsPerMicron] != 1000} {
   utl::error FLW 962 "fill: [$block getDbUnitsPerMicron] dbu per um, fill.py writes 1000"
@@ -69,6 +93,9 @@ foreach cutout $cutouts {
   lassign $cutout pin layer x0 y0 x1 y1
   puts $stream "pin $pin $layer $x0 $y0 $x1 $y1"
 }
+set handle [open $net_keepouts]
+puts -nonewline $stream [read $handle]
+close $handle
 close $stream
 utl::report "fill: keep-outs of $cells logic cells and [llength $cutouts] pin cut-outs in $keepouts"
 

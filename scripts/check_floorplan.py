@@ -83,11 +83,30 @@ foreach net [$block getNets] {
     foreach shape [$swire getWires] { puts "wire [$net getName] [box $shape]" }
   }
 }
-# Signal wires are read from a DEF of the database: this OpenROAD returns a
-# wire's bounding box as std::optional<Rect>, which the Tcl binding cannot use.
+# Signal wires: every segment and via as odb draws it, so a segment has its
+# width and its end extensions. The path iterator skips RECT patches, so a DEF
+# of the database is written for those and to count what the paths gave.
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set step [odb::dbWirePathShape]
 set routed 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} { incr routed }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set kind "via [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]"
+      } else {
+        set kind "segment [[$shape getTechLayer] getName]"
+      }
+      puts "shape [$net getName] $kind [box [$shape getBox]]"
+    }
+  }
 }
 puts "routed $routed"
 if {$routed} {
@@ -167,17 +186,17 @@ class Report:
         print(f"NOTE  {name}: {detail}")
 
 
-def def_wires(path):
-    """One record a routed segment, via or patch of each signal net in a DEF's
-    NETS section: net name and the shape's box in microns (segments by their
-    centre lines). Any statement that is not understood stops the check."""
+def def_routes(path):
+    """The RECT patches of each signal net in a DEF's NETS section, as records
+    of net name and box in microns, and the count of segments and vias of each
+    net. Any statement that is not understood stops the check."""
     text = path.read_text()
     unit = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.M | re.S)
     if not unit or not section:
         sys.exit(f"check_floorplan.py: no units or NETS section in {path}")
     scale = float(unit.group(1))
-    records, nets = [], 0
+    patches, counts, nets = [], {}, 0
     for statement in section.group(2).split(";"):
         words = statement.split()
         if not words:
@@ -211,27 +230,29 @@ def def_wires(path):
                 x = last[0] if values[0] == "*" else float(values[0])
                 y = last[1] if values[1] == "*" else float(values[1])
                 if last is not None:
-                    records.append([name, min(x, last[0]) / scale, min(y, last[1]) / scale,
-                                    max(x, last[0]) / scale, max(y, last[1]) / scale])
-                else:
-                    records.append([name, x / scale, y / scale, x / scale, y / scale])
+                    counts[name] = counts.get(name, 0) + 1
                 last = (x, y)
                 i = close + 1
             elif word == "RECT":
                 values = [float(v) for v in words[i + 2:i + 6]]
                 if words[i + 1] != "(" or words[i + 6] != ")" or last is None:
                     sys.exit(f"check_floorplan.py: unparsed RECT in {path}, net {name}")
-                records.append([name, (last[0] + values[0]) / scale, (last[1] + values[1]) / scale,
+                patches.append([name, (last[0] + values[0]) / scale, (last[1] + values[1]) / scale,
                                 (last[0] + values[2]) / scale, (last[1] + values[3]) / scale])
                 i += 7
-            elif word in ("TAPER", "VIRTUAL", "MASK") or re.match(r"^[A-Za-z_]\w*$", word) or word.isdigit():
-                # a via name, a width, a taper or a mask at the last point
-                i += 2 if word in ("TAPERRULE", "STYLE", "MASK") else 1
+            elif word == "TAPER":
+                i += 1
+            elif word in ("TAPERRULE", "STYLE", "MASK", "VIRTUAL"):
+                # nothing here writes them, and their shapes would need reading of their own
+                sys.exit(f"check_floorplan.py: {word} in {path}, net {name}, is not read")
+            elif re.match(r"^[A-Za-z_]\w*$", word) and last is not None:
+                counts[name] = counts.get(name, 0) + 1
+                i += 1
             else:
                 sys.exit(f"check_floorplan.py: unparsed word {word!r} in {path}, net {name}")
     if nets != int(section.group(1)):
         sys.exit(f"check_floorplan.py: {nets} nets read of {section.group(1)} in {path}")
-    return records
+    return patches, counts
 
 
 def dump(odb, legal=False):
@@ -248,11 +269,21 @@ def dump(odb, legal=False):
         records = {}
         for line in result.stdout.splitlines():
             word, _, rest = line.partition(" ")
-            if word in ("die", "core", "layers", "row", "inst", "master", "pin", "obstruction", "wire", "scan",
+            if word in ("die", "core", "layers", "row", "inst", "master", "pin", "obstruction", "wire", "shape", "scan",
                         "port_net", "clock_step", "legal", "grid", "routed", "spare", "spare_pin", "spare_net"):
                 records.setdefault(word, []).append(rest.replace("\\", "").split())
         if int(records["routed"][0][0]):
-            records.setdefault("wire", []).extend(def_wires(Path(scratch) / "routed.def"))
+            patches, counts = def_routes(Path(scratch) / "routed.def")
+            shapes = {}
+            for r in records.get("shape", []):
+                shapes[r[0]] = shapes.get(r[0], 0) + 1
+            if shapes != counts:
+                differ = sorted(n for n in set(shapes) | set(counts) if shapes.get(n) != counts.get(n))
+                sys.exit(f"check_floorplan.py: odb's wire paths and the DEF of {odb} differ in the segments and "
+                         f"vias of {len(differ)} nets, first {differ[0]}: {shapes.get(differ[0], 0)} against "
+                         f"{counts.get(differ[0], 0)}")
+            records.setdefault("wire", []).extend([r[0]] + r[3:7] for r in records.get("shape", []))
+            records["wire"].extend(patches)
     return records, result.stdout
 
 
@@ -364,10 +395,15 @@ def main():
     report.item("notch/pins", not inside, f"{len(inside)} in the notch {inside[:3]}")
     inside = [r for r in records.get("row", []) if overlaps([float(v) for v in r], notch)]
     report.item("notch/rows", not inside, f"{len(inside)} in the notch")
-    inside = sorted({r[0] for r in records.get("wire", []) if overlaps([float(v) for v in r[1:5]], notch)})
+    wires = [(r[0], [float(v) for v in r[1:5]]) for r in records.get("wire", [])]
+    inside = sorted({name for name, box in wires if overlaps(box, notch)})
     report.item("notch/wires", not inside, f"{len(inside)} nets in the notch {inside[:3]}, "
-                f"{len(records.get('wire', []))} wire shapes read, of the supply nets and of "
+                f"{len(wires)} wire shapes read at full width, of the supply nets and of "
                 f"{records['routed'][0][0]} routed signal nets")
+    # Wires to the pins cross the margin, so the die's edge is the bound here.
+    outside = sorted({name for name, box in wires
+                      if box[0] < min(xs) or box[1] < min(ys) or box[2] > max(xs) or box[3] > max(ys)})
+    report.item("outline/wires", not outside, f"{len(outside)} nets beyond the die's edge {outside[:3]}")
     covered = {r[0] for r in records.get("obstruction", [])
                if [float(v) for v in r[1:5]][:2] <= list(notch[:2]) and [float(v) for v in r[3:5]] >= list(notch[2:])}
     wanted = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}

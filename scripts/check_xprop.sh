@@ -28,14 +28,23 @@ if [[ -n "$used_spares" ]]; then
   [[ -f tests/scan/used_spares.py ]] || fail "tests/scan/used_spares.py is missing"
 fi
 
+# XPROP_RTL reads the RTL from another folder in place of rtl/, for a bad
+# input. XPROP_WORK takes the runs elsewhere.
+rtl=${XPROP_RTL:-rtl}
+rtl=${rtl%/}
 if [[ -n "$netlist" ]]; then
   [[ -f "$netlist" ]] || fail "netlist $netlist is missing"
   label=$(basename "$netlist")
   label=${label%.*}
-else
+elif [[ "$rtl" == rtl ]]; then
   label=rtl
+else
+  [[ -d "$rtl" ]] || fail "RTL folder $rtl is missing"
+  label=$(basename "$rtl")
+  [[ "$label" == rtl ]] && label=$(basename "$(dirname "$rtl")")
+  label=rtl_$label
 fi
-work=build/checks/xprop/$label
+work=${XPROP_WORK:-build/checks/xprop}/$label
 mkdir -p "$work"
 
 # SOURCES
@@ -49,8 +58,14 @@ if [[ -n "$netlist" ]]; then
   design_files=("$netlist")
   cell_model=$work/sg13g2_stdcell_qdelay.v
 else
-  mapfile -t design_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-  [[ ${#design_files[@]} -gt 0 ]] || fail "design.json lists no RTL files"
+  mapfile -t listed < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+  [[ ${#listed[@]} -gt 0 ]] || fail "design.json lists no RTL files"
+  design_files=()
+  for file in "${listed[@]}"; do
+    [[ "$file" == rtl/* ]] || fail "design.json lists $file outside rtl/"
+    design_files+=("$rtl/${file#rtl/}")
+    [[ -f "${design_files[-1]}" ]] || fail "${design_files[-1]} is missing"
+  done
   cell_model=$cells/sg13g2_stdcell.v
 fi
 
@@ -111,21 +126,23 @@ fi
 
 # SIMULATE
 status=0
-timeout 1200 vvp -n "$work/xprop.vvp" ${used_spares:++watch_status} > "$work/sim.log" 2>&1 || status=$?
-grep -E '^(XPROP|resets|sampled|apb read|spares|used|status)' "$work/sim.log" | head -40 || true
+timeout 1200 vvp -n "$work/xprop.vvp" > "$work/sim.log" 2>&1 || status=$?
+grep -E '^(XPROP|resets|sampled|apb read|spares|used|status|error)' "$work/sim.log" | head -40 || true
 [[ $status -eq 0 ]] || fail "vvp ended with status $status on $label (log: $work/sim.log)"
-grep -q '^XPROP FAIL' "$work/sim.log" && fail "unknown control output${used_spares:+, STATUS read or listed flop} or spare flop not at 0 on $label (log: $work/sim.log)"
+if grep -q '^XPROP FAIL' "$work/sim.log"; then
+  fail "$(grep -c '^XPROP FAIL' "$work/sim.log") failure lines on $label, first: $(grep -m1 '^XPROP FAIL' "$work/sim.log" | cut -d' ' -f3-) (log: $work/sim.log)"
+fi
 grep -q '^XPROP PASS$' "$work/sim.log" || fail "no verdict line in $work/sim.log"
 grep -q "^spares: ${#spares[@]} spare flops watched$" "$work/sim.log" \
   || fail "the spare monitor did not report ${#spares[@]} flops (log: $work/sim.log)"
 for name in "${used[@]}"; do
   grep -q "^used: $name watched as a register" "$work/sim.log" || fail "the monitor did not report $name (log: $work/sim.log)"
 done
-status_reads=""
-if [[ -n "$used_spares" ]]; then
-  status_reads=$(sed -n 's/^status: \([0-9]*\) STATUS reads watched$/\1/p' "$work/sim.log")
-  [[ "${status_reads:-0}" -gt 0 ]] || fail "no STATUS read was watched (log: $work/sim.log)"
-fi
-echo "check_xprop: PASS on $label$([[ ${#spares[@]} -gt 0 ]] && echo ", ${#spares[@]} spare flops at 0")$(
+status_reads=$(sed -n 's/^status: \([0-9]*\) STATUS reads watched$/\1/p' "$work/sim.log")
+[[ "${status_reads:-0}" -gt 0 ]] || fail "no STATUS read was watched (log: $work/sim.log)"
+flagged=$(sed -n 's/^error: STATUS \([0-9a-fA-F]\{8\}\) after a tap in BUILD$/\1/p' "$work/sim.log")
+[[ -n "$flagged" && $(( 16#$flagged & 16#10 )) -ne 0 ]] || fail "no STATUS read with ERROR set after the error (log: $work/sim.log)"
+echo "check_xprop: PASS on $label$([[ -z "$netlist" ]] && echo " from $rtl/")$(
+  [[ ${#spares[@]} -gt 0 ]] && echo ", ${#spares[@]} spare flops at 0")$(
   [[ ${#used[@]} -gt 0 ]] && echo ", listed ${used[*]} 0 after reset and never unknown")$(
-  [[ -n "$status_reads" ]] && echo ", STATUS known in $status_reads reads")"
+  echo ", STATUS known in $status_reads reads, $flagged after a tap in BUILD")"

@@ -70,16 +70,21 @@ fill-trial:
 
 # The fill's effect on timing: the final database extracted with its fill as
 # grounded metal, against the same extraction without it, in both modes at
-# both corners. It fails on a negative slack with fill.
+# both corners. It fails when the worst setup slack with fill is under
+# FILL_SETUP_MIN or the worst hold slack under FILL_HOLD_MIN (ns), release
+# 2.0's targets.
+FILL_SETUP_MIN ?= 0.15
+FILL_HOLD_MIN ?= 0.10
 fill-timing:
-	$(PYTHON) scripts/fill_timing.py --threads $(CHECK_THREADS) --odb $(CHECK_RESULTS)/6_final.odb
+	$(PYTHON) scripts/fill_timing.py --threads $(CHECK_THREADS) --odb $(CHECK_RESULTS)/6_final.odb \
+		--setup-min $(FILL_SETUP_MIN) --hold-min $(FILL_HOLD_MIN)
 
 # The metal-only change that hangs a spare flop on a clock branch, tried in
 # memory on the final database.
 SPARE_TRIAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 # TRIAL_GATE keeps the branches below one clock gate and TRIAL_CLUSTER names
-# the cluster hung; spare-clock-trial-unit is release 1.4's flag on the
-# sequencer's unit gate.
+# the cluster hung, or "nearest" for the cluster closest to a branch with
+# room; spare-clock-trial-unit tries a branch below the sequencer's unit gate.
 TRIAL_GATE ?=
 TRIAL_CLUSTER ?=
 spare-clock-trial:
@@ -88,7 +93,7 @@ spare-clock-trial:
 		openroad -exit -no_init -no_splash -threads 1 scripts/spare_clock_trial.tcl
 
 spare-clock-trial-unit:
-	$(MAKE) --no-print-directory spare-clock-trial TRIAL_GATE=u_sequencer.u_unit_gate.u_cell TRIAL_CLUSTER=47
+	$(MAKE) --no-print-directory spare-clock-trial TRIAL_GATE=u_sequencer.u_unit_gate.u_cell TRIAL_CLUSTER=nearest
 
 # Release 2.0's template builder proved equal to release 1.4's (its running
 # sum of the terms became a balanced adder tree). BUILDER_PLANT applies a

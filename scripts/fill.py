@@ -71,6 +71,9 @@ LAYERS = {
 # wires at the minimum spacing, with strips along the routing direction
 # (Metal2 and Metal4 upright, Metal3 and Metal5 across). Metal1 fill sits
 # between the rails of filler-cell runs, which leave 2.5 um of height.
+# The first passes on Metal2 to Metal5 are denser than coverage alone needs,
+# to make up what the wider spacing around clock nets and nets with little
+# slack (scripts/fill_nets.py) leaves empty.
 # width, height, gap across, gap up, margin to later passes (um)
 PATTERNS = {
     "Metal1": [
@@ -78,25 +81,25 @@ PATTERNS = {
         (2.5, 2.5, 5.0, 0.42, 5.0),
     ],
     "Metal2": [
-        (5.0, 5.0, 0.8, 0.8, 0.8),
+        (5.0, 5.0, 0.45, 0.45, 0.45),
         (1.0, 5.0, 0.42, 0.42, 0.42),
         (1.0, 2.0, 0.42, 0.42, 0.42),
         (2.0, 1.0, 0.42, 0.42, 0.42),
         (1.0, 1.0, 0.42, 0.42, 0.42),
     ],
     "Metal3": [
-        (5.0, 5.0, 1.2, 1.2, 1.2),
+        (5.0, 5.0, 0.6, 0.6, 0.6),
         (5.0, 1.0, 0.42, 0.42, 0.42),
         (2.0, 1.0, 0.42, 0.42, 0.42),
         (1.0, 2.0, 0.42, 0.42, 0.42),
         (1.0, 1.0, 0.42, 0.42, 0.42),
     ],
     "Metal4": [
-        (5.0, 5.0, 3.0, 3.0, 3.0),
+        (5.0, 5.0, 1.6, 1.6, 1.6),
         (1.0, 5.0, 0.42, 0.42, 0.42),
     ],
     "Metal5": [
-        (5.0, 5.0, 2.8, 2.8, 2.8),
+        (5.0, 5.0, 2.0, 2.0, 2.0),
         (5.0, 1.0, 0.42, 0.42, 0.42),
         (1.0, 1.0, 0.42, 0.42, 0.42),
     ],
@@ -140,8 +143,10 @@ def box(fields, path, line_number):
 def read_keepouts(path):
     if not path.is_file():
         raise Fail(f"keep-out file {path} is missing or not a file")
-    keepouts = dict(die=None, notch=None, srams=[], cells=db.Region(), pins={name: db.Region() for name in LAYERS})
+    keepouts = dict(die=None, notch=None, srams=[], cells=db.Region(), pins={name: db.Region() for name in LAYERS},
+                    nets={name: db.Region() for name in LAYERS})
     counts = dict(sram=0, cell=0, pin=0)
+    keeps = 0
     for line_number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
@@ -171,6 +176,13 @@ def read_keepouts(path):
             if values[1] not in LAYERS:
                 raise Fail(f"{path}:{line_number}: unknown layer {values[1]} for pin {values[0]}")
             keepouts["pins"][values[1]].insert(box(values[2:], path, line_number))
+        elif kind == "keep":
+            if len(values) != 5:
+                raise Fail(f"{path}:{line_number}: keep needs layer, x0 y0 x1 y1")
+            if values[0] not in LAYERS:
+                raise Fail(f"{path}:{line_number}: unknown layer {values[0]} for a keep-out")
+            keepouts["nets"][values[0]].insert(box(values[1:], path, line_number))
+            keeps += 1
         else:
             raise Fail(f"{path}:{line_number}: unknown record '{kind}'")
         if kind in counts:
@@ -185,7 +197,10 @@ def read_keepouts(path):
         if count == 0:
             raise Fail(f"{path}: no {kind} record")
     keepouts["cells"].merge()
+    for region in keepouts["nets"].values():
+        region.merge()
     keepouts["counts"] = counts
+    keepouts["keeps"] = keeps
     return keepouts
 
 
@@ -454,7 +469,8 @@ def main():
         layout, top, outline, srams = read_layout(Path(args.gds), keepouts)
         counts = keepouts["counts"]
         print(f"fill: {args.gds}, top cell {top.name}, {outline.area() * DBU * DBU:,.0f} um2 inside the L")
-        print(f"fill: {counts['sram']} SRAMs, {counts['cell']} logic cells, {counts['pin']} pin cut-outs")
+        print(f"fill: {counts['sram']} SRAMs, {counts['cell']} logic cells, {counts['pin']} pin cut-outs, "
+              f"{keepouts['keeps']} net keep-outs")
         planted = read_planted(Path(args.plant)) if args.plant else {}
         trans = shapes(layout, top, *TRANS).merged()
         if not trans.is_empty():
@@ -481,6 +497,11 @@ def main():
             ]
             if name == "Metal1":
                 keepout_areas.append(("in a logic cell", keepouts["cells"]))
+            # The placement below grows the free area by half the fill spacing, which
+            # would close a keep-out narrower than the spacing, so each is grown as much.
+            if not keepouts["nets"][name].is_empty():
+                near = keepouts["nets"][name].sized(dbu(rule(setting["space"]) / 2))
+                keepout_areas.append(("near a clock net or a net with little slack", near))
             region = inner.dup()
             for _, area in keepout_areas:
                 region -= area

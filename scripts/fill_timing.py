@@ -54,6 +54,8 @@ def main():
     parser = argparse.ArgumentParser(description="Worst slacks with the block's fill extracted as grounded metal.")
     parser.add_argument("--odb", default=str(FINAL))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--setup-min", type=float, default=0.0, help="least setup slack with fill (ns)")
+    parser.add_argument("--hold-min", type=float, default=0.0, help="least hold slack with fill (ns)")
     args = parser.parse_args()
     odb = Path(args.odb)
     if not odb.is_file():
@@ -65,7 +67,7 @@ def main():
             fail(f"{spef} was not written")
 
     rows = []
-    worst = None
+    worst = {"setup": None, "hold": None}
     for mode in MODES:
         results = {}
         for name in ("nofill", "fill"):
@@ -78,14 +80,16 @@ def main():
                 before = results["nofill"][(corner, kind)]
                 after = results["fill"][(corner, kind)]
                 rows.append((mode, corner, kind, before, after, after - before))
-                worst = after if worst is None else min(worst, after)
+                worst[kind] = after if worst[kind] is None else min(worst[kind], after)
 
     print(f"{'mode':6} {'corner':6} {'check':6} {'no fill':>9} {'fill':>9} {'change':>8}")
     for mode, corner, kind, before, after, change in rows:
         print(f"{mode:6} {corner:6} {kind:6} {before:9.3f} {after:9.3f} {change:+8.3f}")
-    if worst < 0:
-        fail(f"a worst slack with grounded fill is negative ({worst:.3f} ns)")
-    print(f"fill_timing: PASS, worst slack with grounded fill {worst:.3f} ns")
+    for kind, least in (("setup", args.setup_min), ("hold", args.hold_min)):
+        if worst[kind] < least:
+            fail(f"worst {kind} slack with grounded fill {worst[kind]:.3f} ns is under {least:.3f} ns")
+    print(f"fill_timing: PASS, worst slack with grounded fill {worst['setup']:.3f} ns setup "
+          f"(at least {args.setup_min:.3f}), {worst['hold']:.3f} ns hold (at least {args.hold_min:.3f})")
 
 
 if __name__ == "__main__":

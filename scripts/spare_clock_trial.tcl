@@ -78,13 +78,36 @@ foreach net $trial_nets {
     }
     foreach sink [[$out getNet] getITerms] {
       if {![$sink isOutputSignal] && [[[$sink getInst] getMaster] isSequential]} {
-        dict set branches [$net getName] [list $net $loads [centre $inst] $inst]
+        set name [$net getName]
+        set leaves [expr {[dict exists $branches $name] ? [lindex [dict get $branches $name] 2] : {}}]
+        lappend leaves [list [centre $inst] $inst]
+        dict set branches $name [list $net $loads $leaves]
         break
       }
     }
   }
 }
-if {[dict size $branches] == 0} {
+# Below one gate every branch net may be full. A leaf net with room then takes
+# the spare buffer, one stage below the registers that it clocks.
+set leaf_nets {}
+if {[info exists gate]} {
+  foreach net $trial_nets {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$driver ne "" && $registers > 0 && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      dict set leaf_nets [$net getName] [list $net $loads [list [list [centre $driver] $driver]]]
+    }
+  }
+}
+if {[dict size $branches] == 0 && [dict size $leaf_nets] == 0} {
   fail "no branch net above a leaf buffer found"
 }
 set open 0
@@ -94,6 +117,15 @@ dict for {name entry} $branches {
   }
 }
 puts "spare_clock_trial: [dict size $branches] branch nets above leaf buffers, $open with fewer than $limit loads"
+if {[dict size $leaf_nets]} {
+  set open_leaves 0
+  dict for {name entry} $leaf_nets {
+    if {[lindex $entry 1] < $limit} {
+      incr open_leaves
+    }
+  }
+  puts "spare_clock_trial: [dict size $leaf_nets] leaf nets below the gate, $open_leaves with fewer than $limit loads"
+}
 
 # NEAREST BRANCH OF EACH CLUSTER
 set worst 0.0
@@ -106,21 +138,33 @@ foreach inst [$block getInsts] {
   incr clusters
   set here [centre $inst]
   set best ""
-  dict for {name entry} $branches {
-    lassign $entry net loads at leaf
-    if {$loads >= $limit} {
-      continue
+  foreach candidates [list $branches $leaf_nets] {
+    dict for {name entry} $candidates {
+      lassign $entry net loads leaves
+      if {$loads >= $limit} {
+        continue
+      }
+      foreach item $leaves {
+        lassign $item at leaf
+        set far [distance $here $at]
+        if {$best eq "" || $far < [lindex $best 0]} {
+          set best [list $far $net $leaf]
+        }
+      }
     }
-    set far [distance $here $at]
-    if {$best eq "" || $far < [lindex $best 0]} {
-      set best [list $far $net $leaf]
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
     fail "no branch net with room for cluster $index"
   }
   set worst [expr {max($worst, [lindex $best 0])}]
-  if {$index eq $trial_cluster} {
+  if {$trial_cluster eq "nearest"} {
+    if {$chosen eq "" || [lindex $best 0] < [lindex $chosen 1]} {
+      set chosen [list $index {*}$best]
+    }
+  } elseif {$index eq $trial_cluster} {
     set chosen [list $index {*}$best]
   }
 }
@@ -148,7 +192,8 @@ set trial_net [odb::dbNet_create $block spare_${index}_clock]
 [$buffer findITerm X] connect $trial_net
 $clock_pin disconnect
 $clock_pin connect $trial_net
-puts [format "spare_clock_trial: spare_%s_buf on %s (%d loads now), %.1f um from leaf %s" $index [$branch getName] \
+set kind [expr {[dict exists $leaf_nets [$branch getName]] ? "leaf net" : "branch net"}]
+puts [format "spare_clock_trial: spare_%s_buf on %s %s (%d loads now), %.1f um from leaf %s" $index $kind [$branch getName] \
   [expr {[llength [$branch getITerms]] - 1}] $far [$leaf getName]]
 
 set ::clock_tree_built 1

@@ -8,6 +8,8 @@ module xprop_tb;
   localparam int TAP_LEAD = 1200;        // enabled cycles from the last tap to chip_first
   localparam int CHIP_GAP = 13;
   localparam int DECISION_WAIT = 400;
+  localparam int BUILD_LEAD = 50;        // cycles from the eighth tap to the tap that ends the build
+  localparam int FLAG_WAIT = 20;         // cycles from that tap to the STATUS read
 
   // DUT PORTS
   logic clk_core = 1'b0;
@@ -128,13 +130,13 @@ module xprop_tb;
   endfunction
 
   // STATUS WATCH
-  // With +watch_status every STATUS read must return known bits, and STATUS
-  // is read once more after the packet.
+  // Every STATUS read must return known bits, with ERROR (bit 4) at
+  // status_flag, the value that the last event gave it.
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
-  bit watch_status = 1'b0;
+  localparam logic [11:0] ERRORS_ADDRESS = 12'h014;
+  bit status_flag = 1'b0;
   int status_reads = 0;
-
-  initial watch_status = $test$plusargs("watch_status");
+  logic [31:0] read_data;
 
   // APB READ
   task automatic apb_read(input logic [11:0] address);
@@ -151,9 +153,15 @@ module xprop_tb;
       waits++;
     end
     $display("apb read %03h: rdata %08h slverr %b after %0d pclk cycles", address, apb_rdata, apb_slverr, waits);
-    if (watch_status && address == STATUS_ADDRESS && apb_ready === 1'b1) begin
+    read_data = apb_rdata;
+    if (address == STATUS_ADDRESS && apb_ready === 1'b1) begin
       status_reads++;
-      if ($isunknown(apb_rdata)) report_unknown("STATUS", $sformatf("%b", apb_rdata));
+      if ($isunknown(apb_rdata)) begin
+        report_unknown("STATUS", $sformatf("%b", apb_rdata));
+      end else if (apb_rdata[4] !== status_flag) begin
+        $display("XPROP FAIL STATUS %08h has ERROR (bit 4) at %b, expected %b", apb_rdata, apb_rdata[4], status_flag);
+        unknowns++;
+      end
     end
     if (apb_ready !== 1'b1) begin
       $display("XPROP FAIL apb read of %03h never ended", address);
@@ -167,6 +175,23 @@ module xprop_tb;
   // CORE CYCLES
   task automatic core_cycles(input int count);
     repeat (count) @(negedge clk_core);
+  endtask
+
+  // TAPS
+  task automatic send_taps(input int count);
+    int waited;
+    for (int tap = 0; tap < count; tap++) begin
+      tap_valid = 1'b1;
+      tap_i = 8'(random32());
+      tap_q = 8'(random32());
+      waited = 0;
+      while (tap_ready !== 1'b1 && waited < 100) begin
+        core_cycles(1);
+        waited++;
+      end
+      core_cycles(1);
+      tap_valid = 1'b0;
+    end
   endtask
 
   // STIMULUS
@@ -202,18 +227,7 @@ module xprop_tb;
       $display("XPROP FAIL tap_ready still low %0d cycles after the resets", waited);
       unknowns++;
     end
-    for (int tap = 0; tap < 8; tap++) begin
-      tap_valid = 1'b1;
-      tap_i = 8'(random32());
-      tap_q = 8'(random32());
-      waited = 0;
-      while (tap_ready !== 1'b1 && waited < 100) begin
-        core_cycles(1);
-        waited++;
-      end
-      core_cycles(1);
-      tap_valid = 1'b0;
-    end
+    send_taps(8);
 
     // build, with run enable held low for a while and a read meanwhile
     core_cycles(200);
@@ -243,10 +257,23 @@ module xprop_tb;
     end
     core_cycles(40);
     apb_read(12'h010);
-    if (watch_status) begin
-      apb_read(STATUS_ADDRESS);
-      $display("status: %0d STATUS reads watched", status_reads);
-    end
+    apb_read(STATUS_ADDRESS);
+
+    // error: a tap in BUILD ends the next packet and sets ERROR
+    // The read ends on a pclk edge, and a tap set up there would be dropped
+    // if a clk_core falling edge came first.
+    core_cycles(1);
+    send_taps(8);
+    core_cycles(BUILD_LEAD);
+    send_taps(1);
+    status_flag = 1'b1;
+    core_cycles(FLAG_WAIT);
+    apb_read(STATUS_ADDRESS);
+    $display("error: STATUS %08h after a tap in BUILD", read_data);
+    apb_read(ERRORS_ADDRESS);
+    $display("error: ERRORS %08h", read_data);
+    if ($isunknown(read_data)) report_unknown("ERRORS", $sformatf("%b", read_data));
+    $display("status: %0d STATUS reads watched", status_reads);
 
     // verdict
     $display("sampled %0d clk_core and %0d pclk cycles after reset, %0d decisions, last dec_data %b",
