@@ -94,6 +94,6 @@ signoff: fill
 	status=0; \
 	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
 	$(MAKE) --no-print-directory -k check-clock check-xprop check-power clock-power check-scan check-floorplan-final check-density \
-		fill-timing spare-clock-trial spare-clock-trial-unit \
+		fill-timing spare-clock-trial spare-clock-trial-unit check-flag-cycles check-builder-equiv \
 		XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	exit $$status

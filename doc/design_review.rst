@@ -185,3 +185,68 @@ H9    The plan counted 8 new nets where there are 9.              low       Reco
 H10   The plan said all eight chains hold 406.                    low       Chains 0 to 4 hold 406 and 5 to 7 hold 405,                  check-scan
                                                                             3,245 in all.
 ====  ==========================================================  ========  ===========================================================  ==========================
+
+Release 2.0 plan review
+-----------------------
+
+The plan for release 2.0 (release 1.4's flag folded into the RTL, the block
+rebuilt on its floorplan with a fresh set of spares, and setup and hold
+margin that holds with the block's fill extracted as grounded metal) was
+reviewed by reading against the requirements, the released block's
+documents, the run records of releases 1.2 to 1.4, both sign-off
+configurations, the patches and the flow's SDC, fill and spare scripts (T1
+to T5). The changed plan, as it stood after the first layout of release
+2.0, was reviewed once more the same way (V1 to V9). The last column names
+the run or check that covers each finding (run 022).
+
+====  ==========================================================  ========  ===========================================================  ==========================
+#     Failing case                                                Severity  Fix                                                          Covered by
+====  ==========================================================  ========  ===========================================================  ==========================
+T1    A flag that sets one enabled edge late returns a legal      high      The cycle rules are an own RTL harness bound to              ``make
+      value in every STATUS read, since a read crosses to pclk              ``u_sequencer``, reaching the tap-and-abort cycle, with a    check-flag-cycles``,
+      and may return the old or the new bit, and sign-off's                 sign-off fault that sets the flag one edge late;             sign-off ``faults``
+      bench may not reach inside the design.                                equivalence carries the result to the netlist.               (``status_flag_late``)
+T2    Run 020's worst path launches at 2.875 ns and captures at   high      The cause is named as the derate; the path is reported with  ``runs/022-paths.rst``,
+      2.606 ns: 2.74 ns of insertion derated late and early,                the clock expanded and the reconvergence credit shown, and   run record 022, Margin
+      not skew, so rebalancing the tree finds nothing.                      the margin comes from the builder's data path and the fill.
+T3    The fill is made from the routed GDS, so a trial fill at    high      Placement and tree figures only rank ideas; each attempt is  run record 022, Margin
+      placement or after the tree has nothing to couple to.                 accepted on its routed, ECO'd and filled database with       (``make fill-timing``
+                                                                            ``make fill-timing``.                                        on each)
+T4    An RTL change for margin in the builder passes sign-off's   medium    A second configuration compares release 2.0's final layout   ``make
+      equivalence, which compares the layout only with the new              with release 1.4's synthesised netlist, and fails on a       release-1.4-equiv``,
+      RTL.                                                                  planted one-bit change.                                      ``release-1.4-equiv-
+                                                                                                                                         planted``,
+                                                                                                                                         ``check-builder-equiv``
+T5    The lock held release 1.3's testbench, so the first         medium    The lock holds the released testbench with the flag's        sign-off ``lock`` at
+      commit that folds the testbench patch would fail its                  patch; the first commit (d107fc8) folds both patches.        d107fc8, CI
+      lock check.
+V1    The ``status_flag_late`` fault runs ``make                  high      The Makefile includes ``scripts/flag.mk``.                   sign-off ``faults``, 3 of
+      check-flag-cycles``, which only ``scripts/flag.mk``                                                                                3
+      defines, and nothing includes it.
+V2    The comparison with release 1.4 cannot prove the changed    high      The builder is proved equal to release 1.4's in the RTL      ``make
+      sums: they rest on random runs in sign-off's RTL check,               by an own check, and sign-off's RTL check of release 2.0     check-builder-equiv``,
+      and a configuration run with ``--only`` is never a                    now proves the sums (2 points on random runs, none of        sign-off ``rtl``,
+      release.                                                              them in the builder). The undecided comparison stands in     ``signoff/pending``
+                                                                            ``signoff/pending`` as a ``tool:`` row.
+V3    The fill's net keep-outs were grown by a further 0.21 um,   medium    ``scripts/fill_nets.py`` writes each keep-out smaller by     ``make check-density``
+      so the real spacing exceeded the specification's by that,             half the fill spacing, so that the spacing is the            on run 022
+      and Metal2 and Metal3 stood close to their 35% global                 specification's, and the first passes are denser.
+      minimum.
+V4    The ECO's 0.40 ns setup margin rests on fill costs that     medium    The run record lists the worst paths with and without the    ``runs/022-paths.rst``;
+      no record gives, and the new bars of ``make fill-timing``             fill before and after, and the check fails on release        ``make fill-timing`` on
+      were not seen failing.                                                1.4's database (+0.011 ns against +0.15).                    release 1.4
+V5    The timed power run judges only the idle share, while a     medium    The timed run prints the busy power with delays beside the   ``make timed-power``
+      timed busy window read 27% more standard-cell power in                zero-delay figures.
+      run 019.
+V6    The flag's ten mutants and the clear fault were dropped     medium    The clear fault is back in the configuration; the mutant     sign-off ``faults``;
+      without a note.                                                       script's retirement and its reason are in the verification   verification plan
+                                                                            plan.
+V7    The new own checks are not run by ``make signoff`` and      medium    ``make signoff`` runs ``check-flag-cycles`` and              clean-clone ``make
+      some have no bad input.                                               ``check-builder-equiv``; the X check raises an error; the    signoff``
+                                                                            bad inputs are in ``tests/cases``.
+V8    The clock figures are judged without the fill, which adds   low       The clock power is measured again on the grounded-fill       run record 022, Power
+      9% to the clock nets' wire capacitance when grounded.                 extraction as a bound.
+V9    The spare clock trial picks the easiest cluster and takes   low       The trial keeps the nearest leaf buffer of each branch and,  ``make spare-clock-
+      the last leaf buffer met, not the nearest.                            below a gate whose branches are full, a leaf net. It         trial-unit``
+                                                                            reports the flop's arrival against its leaf's registers.
+====  ==========================================================  ========  ===========================================================  ==========================

@@ -179,6 +179,18 @@ detailed_placement
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
 repair_timing -hold -hold_margin 0.18
 detailed_placement
+
+# SPARE REACH
+# The lattice covers the registers where global placement left them, and the
+# check measures them on the final layout: run 022b had five registers up to
+# 107.6 um from a spare kind, against 100 um. A register over 97.5 um from a
+# kind now gets a cluster of its own (flow/spares.tcl).
+source $::env(CCK_FLOW_DIR)/spares.tcl
+if {[spare_mend 97.5] > 0} {
+  detailed_placement
+}
+spare_fix
+spare_report
 column_split "after the ECO" {SIGNAL}
 detailed_placement
 column_report "after the ECO"

@@ -282,3 +282,68 @@ proc spare_fix {} {
   }
   utl::report "spares: $count cells held in place"
 }
+
+# Registers move after global placement, through legalization, the tree and
+# repair. Once they stand where they will stay, a register farther than reach
+# um from a spare of some kind gets a cluster of its own at its place, as
+# spare_centres does for the lattice's gaps. The new cells are placed but not
+# legal; the caller legalizes them and calls spare_fix.
+proc spare_mend {reach} {
+  set ::spare_sram_bands [spare_sram_bands]
+  set places {}
+  set last -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^$::spare_prefix\(\\d+)_(\[a-z0-9_]+)$" [$inst getName]  -> index kind]} {
+      continue
+    }
+    set last [expr {max($last, [scan $index %d])}]
+    regsub {_[ab]$} $kind {} kind
+    if {[string match tie_* $kind]} {
+      set kind tie
+    }
+    set box [$inst getBBox]
+    dict lappend places $kind [list [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  if {$last < 0} {
+    utl::error FLW 961 "spares: no spare cluster to mend"
+  }
+  set added 0
+  foreach point [spare_registers] {
+    set far 0.0
+    dict for {kind list} $places {
+      set near ""
+      foreach place $list {
+        set distance [spare_distance $point $place]
+        if {$near eq "" || $distance < $near} {
+          set near $distance
+        }
+      }
+      set far [expr {max($far, $near)}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    incr last
+    set centre [spare_legal {*}$point]
+    spare_cluster $last $centre
+    foreach kind [dict keys $places] {
+      dict lappend places $kind $centre
+    }
+    utl::report [format "spares: cluster %02d at %.1f %.1f for a register %.1f um from a spare" $last {*}$centre $far]
+    incr added
+  }
+  global_connect
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^$::spare_prefix\\d+_" [$inst getName]] && ![regexp {_\d+_flop$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match "$::spare_prefix*" [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  utl::report "spares: $added clusters added for registers beyond $reach um"
+  return $added
+}

@@ -68,3 +68,8 @@ foreach corner {slow fast} {
   puts [format "worst slack max %.3f" [worst_slack -max -corner $corner]]
   puts [format "worst slack min %.3f" [worst_slack -min -corner $corner]]
 }
+foreach corner {slow fast} {
+  puts "fill_timing: paths $corner"
+  report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+  report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+}
