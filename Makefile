@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/eco.mk
 include scripts/flag.mk
+include scripts/power.mk
 
 .PHONY: synth floorplan place cts route gds eco fill check-floorplan check-floorplan-final ci ci-function ci-layout
 
@@ -94,6 +95,6 @@ signoff: fill
 	status=0; \
 	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
 	$(MAKE) --no-print-directory -k check-clock check-xprop check-power clock-power check-scan check-floorplan-final check-density \
-		fill-timing spare-clock-trial spare-clock-trial-unit check-flag-cycles check-builder-equiv \
+		fill-timing spare-clock-trial spare-clock-trial-unit check-flag-cycles check-builder-equiv timed-power \
 		XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	exit $$status

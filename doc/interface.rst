@@ -505,26 +505,27 @@ Activ layer, so the database cannot hold Activ fill, and filler cells take
 the free room in the rows. The chip makes the global figure up outside the
 block.
 
-The filled block, from ``make check-density`` on the final GDS of run 020,
-with the same block before fill (the ECO round's GDS) for comparison:
+The filled block, from ``make check-density`` on the final GDS of run 022c
+(release 2.0), with the same block before fill (the ECO round's GDS, from the
+fill step's own report) for comparison:
 
 =========  ================  ================  ==================  ==================  ==============
 Layer      Global, before    Global, filled    Lowest window,      Lowest window,      Highest window,
                                                before              filled              filled
 =========  ================  ================  ==================  ==================  ==============
-Activ      31.46%            31.46%, accepted  30.80% (25, 25)     30.80% (25, 25)     33.61%
-GatPoly    18.10%            18.10%            17.65%              17.65%              18.66%
-Metal1     26.63%, below     37.85%            25.87% (804, 0)     37.28% (804, 0)     40.18%
-Metal2     13.19%, below     35.55%            10.18%, below       28.71% (775, 175)   40.31%
-Metal3     18.11%, below     36.29%            13.77%, below       31.72% (700, 200)   38.13%
-Metal4     10.01%, below     35.93%            3.90%, below        33.47% (804, 270)   40.61%
-Metal5     5.79%, below      36.12%            1.49%, below        29.18% (0, 75)      39.38%
-TopMetal1  5.64%, below      32.44%            no window rule      no window rule      no window rule
+Activ      31.68%            31.68%, accepted  30.93% (25, 25)     30.93% (25, 25)     33.98%
+GatPoly    18.09%            18.09%            17.65%              17.65%              18.64%
+Metal1     27.03%, below     37.63%            not measured        36.84% (804, 0)     39.96%
+Metal2     13.11%, below     36.20%            not measured        28.31% (775, 175)   40.64%
+Metal3     18.31%, below     36.48%            not measured        30.11% (725, 200)   38.32%
+Metal4     10.34%, below     40.74%            not measured        36.23% (675, 175)   43.95%
+Metal5     5.82%, below      41.32%            not measured        31.22% (0, 75)      45.79%
+TopMetal1  5.64%, below      31.80%            no window rule      no window rule      no window rule
 =========  ================  ================  ==================  ==================  ==============
 
 Every window of every layer lies between 25% and 75%, every global figure is
-below its maximum, and every global minimum but Activ's is met. Before fill,
-all 408 windows were below 25% on Metal2 and Metal5, 377 on Metal3 and 405
+below its maximum, and every global minimum but Activ's is met. Before fill
+in run 020, all 408 windows were below 25% on Metal2 and Metal5, 377 on Metal3 and 405
 on Metal4, and the check failed, as it must. A synthetic layout with Metal1
 at 80% of the L (``tests/cases/density_over_maximum.py``) fails on M1.k and
 on MFil.k in all 408 windows.
@@ -569,37 +570,34 @@ the block's registers, and a clock tree path is the timing models' minimum to
 maximum. The SRAM lead is over the ``clk_core`` register mean. Port slack is
 setup / hold in ns in mode func, against the budget named, and shift hold is
 with 0.2 ns of skew between the clock pins. Power is at the typical corner.
-The table gives release 1.3's figures (run 020). Release 1.4 (run 021) moves
-each port slack by at most 5 ps and each arrival and SRAM lead by at most
-2 ps; its cell power is 18.41 mW busy and 1.88 mW idle (10.21%), its SRAM
-power 8.26 of 24.93 mW, and its lowest metal window 28.69% (Metal2).
+The table gives release 2.0's figures (run 022c).
 
 ============================  ====================================================  ======================
 Figure                        Value                                                 Run
 ============================  ====================================================  ======================
-``clk_core`` mean arrival     2.82, 1.73, 1.13 ns                                   020, ``check-clock``
-``clk_core`` spread           0.42, 0.25, 0.16 ns                                   020, ``check-clock``
-``clk_core`` clock tree path  2.73, 1.73, 1.15 ns                                   020, timing models
-``pclk`` mean arrival         2.80, 1.75, 1.19 ns                                   020, ``check-clock``
-``pclk`` clock tree path      2.70, 1.70, 1.14 ns                                   020, timing models
-SRAM clock lead               0.689 to 0.793, 0.415 to 0.476, 0.264 to 0.304 ns     020, ``check-clock``
+``clk_core`` mean arrival     2.84, 1.74, 1.13 ns                                   022c, ``check-clock``
+``clk_core`` spread           0.51, 0.31, 0.19 ns                                   022c, ``check-clock``
+``clk_core`` clock tree path  2.80, 1.77, 1.18 ns                                   022c, timing models
+``pclk`` mean arrival         2.76, 1.73, 1.17 ns                                   022c, ``check-clock``
+``pclk`` clock tree path      2.63, 1.66, 1.14 ns                                   022c, timing models
+SRAM clock lead               0.722 to 0.805, 0.443 to 0.494, 0.289 to 0.326 ns     022c, ``check-clock``
 Reset release latencies       ``tap_ready`` at clk_core edge 17 at start-up,        bench
                               first APB transfer at pclk edge 4 (Resets)
-Chip inputs, 2.8 ns           +1.998 / +0.554, +2.838 / +0.268, +3.313 / +0.101     020, ``port_slack.py``
-Tap inputs, 3.1 ns            +0.845 / +0.618, +2.007 / +0.323, +2.667 / +0.144     020, ``port_slack.py``
-``tap_ready``, 3.1 ns         +2.364 / +1.055, +2.872 / +0.620, +3.144 / +0.409     020, ``port_slack.py``
-``run_en``, 3.5 ns            +1.747 / +0.630, +2.408 / +0.306, +2.779 / +0.125     020, ``port_slack.py``
-Decisions, 2.8 ns             +2.914 / +0.630, +3.332 / +0.367, +3.563 / +0.234     020, ``port_slack.py``
-APB inputs, 12.5 ns           +7.468 / +0.385, +9.364 / +0.212, +10.420 / +0.105    020, ``port_slack.py``
-APB outputs, 12.5 ns          +11.081 / +0.599, +11.569 / +0.342, +11.848 / +0.203  020, ``port_slack.py``
-Reset ports, one period       +6.495, +6.697, +6.806 (setup only)                   020, ``port_slack.py``
-Shift hold, pclk to clk_core  +0.570, +0.289, +0.135 ns                             020, ``port_slack.py``
-Shift hold, clk_core to pclk  +0.659, +0.303, +0.095 ns                             020, ``port_slack.py``
-Static IR drop                0.124% (1.5 mV)                                       020, sign-off
-Cell power, busy and idle     18.39 and 1.88 mW, idle 10.22% of busy                020, ``check-power``
-SRAM power                    8.26 of 24.92 mW (33%)                                020, sign-off
-Largest pin partial metal     241.04 um2 on one pin's net                           020, ``make views``
-Metal window coverage         28.71% (Metal2) to 40.61% (Metal4), 408 windows       020, ``check-density``
+Chip inputs, 2.8 ns           +1.675 / +0.633, +2.623 / +0.324, +3.168 / +0.143     022c, ``port_slack.py``
+Tap inputs, 3.1 ns            +0.675 / +0.624, +1.868 / +0.327, +2.559 / +0.146     022c, ``port_slack.py``
+``tap_ready``, 3.1 ns         +1.983 / +1.335, +2.656 / +0.770, +3.023 / +0.495     022c, ``port_slack.py``
+``run_en``, 3.5 ns            +0.635 / +1.671, +1.743 / +0.919, +2.362 / +0.516     022c, ``port_slack.py``
+Decisions, 2.8 ns             +2.437 / +0.680, +3.052 / +0.398, +3.386 / +0.255     022c, ``port_slack.py``
+APB inputs, 12.5 ns           +6.266 / +0.628, +8.642 / +0.342, +9.954 / +0.186     022c, ``port_slack.py``
+APB outputs, 12.5 ns          +11.070 / +0.586, +11.563 / +0.333, +11.848 / +0.196  022c, ``port_slack.py``
+Reset ports, one period       +6.244, +6.560, +6.733 (setup only)                   022c, ``port_slack.py``
+Shift hold, pclk to clk_core  +0.667, +0.346, +0.195 ns                             022c, ``port_slack.py``
+Shift hold, clk_core to pclk  +0.862, +0.444, +0.205 ns                             022c, ``port_slack.py``
+Static IR drop                0.102% (1.2 mV)                                       022c, sign-off
+Cell power, busy and idle     18.75 and 1.92 mW, idle 10.22% of busy                022c, ``check-power``
+SRAM power                    8.26 of 25.24 mW (33%)                                022c, sign-off
+Largest pin partial metal     260.21 um2 on one pin's net                           022c, ``make views``
+Metal window coverage         28.31% (Metal2) to 45.79% (Metal5), 408 windows       022c, ``check-density``
 ============================  ====================================================  ======================
 
 The shift hold rows include the 0.2 ns of inter-clock hold uncertainty. The
@@ -657,7 +655,7 @@ block's shapes. Each of these layers is obstructed over the whole L, less:
 
 TopMetal2 carries no obstruction. The rectangles are the L less these
 openings, decomposed along x or along y, whichever gives fewer. The figures
-below are of run 020's LEF.
+below are of run 022c's LEF, whose obstructions are release 1.3's.
 
 =========  ==============================  ==========  =============================
 Layer      Obstructed                      Rectangles  Left open
@@ -711,10 +709,13 @@ same values, and the two timing models differ only in their cells' corner.
 
 OpenRCX extracts the nets' wires only, so neither the SPEF files nor the
 timing models include the coupling to the block's fill. Extracted as
-grounded metal, which bounds it from above, the fill took 0.206 ns from the
-worst setup path at the slow corner (+0.217 to +0.011 ns) and 0.007 ns from
-the worst hold path at the fast corner (run 020, ``make fill-timing``). The
-timing models' arcs were not measured with the fill.
+grounded metal, which bounds it from above, the fill takes 0.047 ns from the
+worst setup path at the slow corner (+0.413 to +0.366 ns) and adds 0.016 ns
+to the worst hold path at the fast corner (+0.144 to +0.160 ns; run 022c,
+``make fill-timing``); in release 1.4 it took 0.206 ns of setup. Clock nets
+and nets with under 0.8 ns of setup slack keep the fill further away
+(specification, Fill). The timing models' arcs were not measured with the
+fill.
 
 Netlist and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~

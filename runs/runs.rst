@@ -84,6 +84,19 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 and of fd9d909
                 (all passed)
 
+022a  75efad6   GDS after ECO and   +0.2935    0          +0.1168   0         -    500,167      ``022-release-2.0.rst``
+      less its  fill, sign-off                                                     with         (rejected: 107 pins moved)
+      pin       without DRC, LVS                                                   spares
+      table
+022b  75efad6   GDS after ECO and   +0.4205    0          +0.1466   0         0    497,478      ``022-release-2.0.rst``
+                fill, whole run                                                    + 13,242     (five registers over 100 um
+                (full DRC deck)                                                    spares       from a spare)
+022c  5fc24e9   GDS after ECO and   +0.4125    0          +0.1433   0         0    497,478      ``022-release-2.0.rst``,
+                fill, whole run                                                    + 14,695     ``022-paths.rst``
+                (full DRC deck),                                                   spares
+                release run,
+                clean-clone make
+                signoff
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
 Runs 005 and 006 judged global routing with a probe of five overflow rounds

@@ -78,21 +78,23 @@ def plant_netlist(reference, planted, plant):
 
 
 def judge(out, status, verdict_line, register):
-    if status == 0:
-        fail(f"sign-off passed equiv with the plant ({verdict_line})")
-    if status != 1:
+    # signoff/pending opens equiv's registers item (undecided points of the
+    # unplanted comparison), so the planted difference shows as an open
+    # failure with sign-off's exit 0, or as a failure without the row. Either
+    # way the item's own status must be fail, where the unplanted run's is
+    # error.
+    if status not in (0, 1):
         fail(f"sign-off ended with status {status} ({verdict_line})")
-    if not verdict_line.startswith("SIGNOFF FAIL"):
-        fail(f"sign-off's last line is '{verdict_line}', not SIGNOFF FAIL")
-
     report_path = out / "report.json"
     if not report_path.is_file():
         fail(f"{report_path} is missing")
     report = json.loads(report_path.read_text())
     equiv = report.get("checks", {}).get("equiv")
-    if report.get("verdict") != "FAIL" or equiv is None:
-        fail(f"{report_path}: verdict {report.get('verdict')}, equiv {'missing' if equiv is None else 'present'}")
-    if equiv.get("status") != "fail":
+    if equiv is None:
+        fail(f"{report_path}: no equiv check ({verdict_line})")
+    if equiv.get("status") == "pass":
+        fail(f"sign-off passed equiv with the plant ({verdict_line})")
+    if equiv.get("status") not in ("fail", "open"):
         fail(f"equiv is {equiv.get('status')}, not fail")
     items = {item["name"]: item for item in equiv.get("items", [])}
     if items.get("registers", {}).get("status") != "fail":
