@@ -577,13 +577,15 @@ the 100 um rule covers the cluster's size and the legalization, and the
 floorplan check measures the distance of every register to each kind on the
 final database.
 
-Registers still move after global placement, through legalization, the tree
-and repair. In release 2.0's first layout five registers ended 100.4 to
-107.6 um from a spare kind. So the ECO round, once its repairs are placed,
+Registers and the clusters' cells still move after global placement, when
+detailed placement legalizes them. In release 2.0's second layout five
+registers stood 100.4 to 107.6 um from a spare kind from detailed placement
+on. So the ECO round, once its repairs are placed,
 gives every register that lies over 97.5 um from a spare of some kind a
 cluster of its own at its place (``spare_mend`` in ``flow/spares.tcl``), and
 legalizes the new cells before it routes. Clusters added so are numbered on
-from the lattice's, and each holds the full mix.
+from the lattice's, and each holds the full mix. The floorplan check judges
+the distance rule on the routed database and only notes it before routing.
 
 Every input is tied low by a tie cell of the cluster: one tie cell for the
 flop's five inputs, one for the inverters, NAND2, NOR2 and buffer (7 loads)

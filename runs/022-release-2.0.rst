@@ -134,7 +134,9 @@ Spare cells
 registers (82, 85, 83 and 86 clusters) and kept the first, as in release 1.3.
 In run 022b ``make check-floorplan-final`` then found five registers 100.4
 to 107.6 um from a spare kind (worst ``xor2`` 107.6 um), against the 100 um
-rule: the registers had moved since global placement. The ECO round of run
+rule. The distances were the same on the placed database: detailed
+placement had moved the registers and the clusters' cells since global
+placement, more than the 12 um between the lattice's 88 um and the rule. The ECO round of run
 022c adds a cluster at every register over 97.5 um from a kind, after its
 repairs and before it routes (specification, Spare cells). A reach of 97 um
 would have added 12 clusters and 3.05% of the standard-cell area, over the
@@ -390,7 +392,9 @@ What failed or went unchecked
 - Run 022a was rejected: release 1.1's pin ordering by cell positions moved
   107 of 148 pins with the new netlist. Pins are placed from a table since.
 - Run 022b left five registers over 100 um from a spare kind (worst 107.6
-  um). The ECO round mends the reach since.
+  um). The ECO round mends the reach since, and the floorplan check notes the
+  rule before routing and judges it on the routed database; CI's floorplan
+  check of the placed database failed on it at 0fa4774 before that change.
 - The register clock spread is 0.513 ns at the slow corner against the
   specification's 0.5 ns (above); no attempt to close it was made.
 - The comparison with release 1.4's netlist ends in error on 9 undecided

@@ -503,7 +503,7 @@ def main():
                         f"lengths {lengths}, {sum(lengths)} of {len(flops)} flops; {'; '.join(problems[:4])}")
 
     # SPARE CELLS
-    check_spares(report, records, chains, listed)
+    check_spares(report, records, chains, listed, routed=int(records["routed"][0][0]) > 0)
 
     # FLOW
     if args.logs:
@@ -542,7 +542,7 @@ def centre(record):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def check_spares(report, records, chains, listed):
+def check_spares(report, records, chains, listed, routed):
     insts = records.get("inst", [])
     kinds = {r[0]: (r[1], r[2]) for r in records.get("master", [])}
     spares = {r[0]: r for r in insts if r[0].startswith("spare_")}
@@ -600,10 +600,18 @@ def check_spares(report, records, chains, listed):
 
     # The rule is the lattice's, so the listed cells still count where they
     # stand. What the next change will find is noted from the free cells.
+    # Registers still move after placement, and the ECO round adds a cluster
+    # at each one that ends too far (flow/spares.tcl, spare_mend), so the
+    # rule is judged on the routed database and only noted before.
     detail, beyond = reach(free=False)
-    report.item("spares/distance", bool(registers) and not beyond,
-                f"worst per kind over {len(registers)} registers"
-                + (" (the clusters as placed, listed cells included)" if listed else "") + f": {detail}")
+    text = (f"worst per kind over {len(registers)} registers"
+            + (" (the clusters as placed, listed cells included)" if listed else "") + f": {detail}")
+    if routed:
+        report.item("spares/distance", bool(registers) and not beyond, text)
+    elif not registers:
+        report.item("spares/distance", False, text)
+    else:
+        report.note("spares/distance", f"before routing, judged on the final database: {text}")
     if listed:
         report.note("spares/distance_free", f"without the listed cells, worst per kind {reach(free=True)[0]}")
 

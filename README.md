@@ -24,12 +24,15 @@ floorplan with a fresh set of spare cells, and setup and hold margin that
 holds with the block's own fill (run 022, `runs/022-release-2.0.rst`). Its
 flow and sign-off inputs are those of commit 5fc24e9. The whole `signoff run
 signoff/cck_demod.toml --record` with the kit's extra DRC rules gave SIGNOFF
-PASS (run 022c, 31 groups passed, recorded), and `signoff run --release` gave SIGNOFF PASS (run 022c, 32 passed, the record compared).
-A clean clone of 5fc24e9 ran `make signoff` on 8 threads: it rebuilt run
+PASS (run 022c, 31 groups passed, recorded), and `signoff run --release`
+gave SIGNOFF PASS (run 022c, 32 passed, the record compared). One target is
+missed: the register clock spread is 0.513 ns at the slow corner against
+0.5 ns (see the weaknesses). A clean clone of 5fc24e9 ran `make signoff` on 8 threads: it rebuilt run
 022c's final database byte for byte, and its whole sign-off run gave SIGNOFF
 PASS (31 passed, the record compared with run 022b's figures); its own
-checks had not ended when this was written (`runs/022-clean-clone.txt`). `signoff/pending` holds one `tool:` row, for the comparison with
-release 1.4's netlist (below).
+checks had not ended when this was written (`runs/022-clean-clone.txt`).
+`signoff/pending` holds one `tool:` row, for the comparison with release
+1.4's netlist (below).
 
 What changed from release 1.4:
 
@@ -45,7 +48,7 @@ What changed from release 1.4:
   positions moved 107 pins with the new netlist (run 022a).
 - The ECO round repairs setup to 0.40 ns and hold to 0.18 ns on sign-off's
   extraction, and adds a spare cluster at every register that ended over
-  97 um from a spare kind.
+  97.5 um from a spare kind.
 - The fill keeps wider spacing from clock nets and from nets with under
   0.8 ns of setup slack, layer by layer, with denser first passes. Extracted
   as grounded metal it now takes 0.047 ns of setup, against 0.206 ns in
@@ -54,8 +57,9 @@ What changed from release 1.4:
   check-flag-cycles`, with a sign-off fault that sets the flag one edge late),
   the builder's proof, the X check raising an error, the floorplan check
   reading wires at full width, the spare clock trial below the sequencer's
-  unit gate, and the comparison with release 1.4's netlist
-  (`signoff/cck_demod_release_1.4.toml`).
+  unit gate, the comparison with release 1.4's netlist
+  (`signoff/cck_demod_release_1.4.toml`), and the workload's power with
+  delays from a closed-loop timed gate-level run (`make timed-power`).
 
 The outline, the SRAM column, the channels, the grid, the pin places and the
 LEF's pin shapes equal release 1.1's (the views check compares the pins),
