@@ -136,10 +136,11 @@ Weaknesses that remain:
   density rules stay off for the block, and `make check-density` measures
   the L instead;
 - surviving mutant draw 95 (`sample_search` is never reset), which no port
-  can show (`doc/verification.rst`);
+  can show (verification plan, Surviving mutants);
 - `chip_window` ignoring run enable passes every bench run, and so does a
   run-enable copy one cycle late for `metric_unit` and `best_select`; both
-  are argued equivalent at the ports in `doc/verification.rst`, not proved;
+  are argued equivalent at the ports in the verification plan (Run enable
+  faults), not proved;
 - the flow's repair and ECO sessions time six arcs (a21o B1, mux2 S, mux4 S0
   and S1) with the kit's tables, not the platform revision's that sign-off
   reads (STA-1111);
