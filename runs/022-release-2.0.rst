@@ -354,6 +354,20 @@ LVS                        488 s                   526 s
 ``signoff/pending`` holds one ``tool:`` row, for the second configuration
 (below), which the release run of ``signoff/cck_demod.toml`` does not read.
 
+Clean clone
+-----------
+
+A clean clone of 5fc24e9, the commit of release 2.0's flow and sign-off
+inputs, ran ``make signoff`` on 8 threads from an empty build folder in
+132 min 50 s, beside run 022c's sign-off runs (``runs/022-clean-clone.txt``).
+It rebuilt run 022c's final database byte for byte (its GDS differs in its
+MD5 only), its whole sign-off run gave SIGNOFF PASS (31 passed, the record
+compared with run 022b's figures, which were committed at 5fc24e9), and
+every own check in it passed with run 022c's figures. Its lock check had
+nothing to judge, since no lock lies beside the clone. ``make timed-power``
+joined ``make signoff`` after 5fc24e9, so the clone did not run it; it ran
+on run 022c's database, which is the same.
+
 Comparison with release 1.4
 ---------------------------
 
@@ -398,8 +412,7 @@ What failed or went unchecked
 - The register clock spread is 0.513 ns at the slow corner against the
   specification's 0.5 ns (above); no attempt to close it was made.
 - The comparison with release 1.4's netlist ends in error on 9 undecided
-  points (``signoff/pending``), and it was run on run 022b's layout, whose
-  logic equals run 022c's but for the 9 added spare clusters.
+  points (``signoff/pending``), on run 022b's layout and on run 022c's.
 - The fill's figures are a bound from grounded fill; floating fill was not
   extracted.
 - The timed power run keeps only typical IOPATH delays with each load pin's

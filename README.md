@@ -29,8 +29,10 @@ gave SIGNOFF PASS (run 022c, 32 passed, the record compared). One target is
 missed: the register clock spread is 0.513 ns at the slow corner against
 0.5 ns (see the weaknesses). A clean clone of 5fc24e9 ran `make signoff` on 8 threads: it rebuilt run
 022c's final database byte for byte, and its whole sign-off run gave SIGNOFF
-PASS (31 passed, the record compared with run 022b's figures); its own
-checks had not ended when this was written (`runs/022-clean-clone.txt`).
+PASS (31 passed, the record compared with run 022b's figures), and every own
+check in its `make signoff` passed; it took 133 minutes
+(`runs/022-clean-clone.txt`). The closed-loop timed power run joined `make
+signoff` after 5fc24e9 and ran on run 022c's identical database.
 `signoff/pending` holds one `tool:` row, for the comparison with release
 1.4's netlist (below).
 
@@ -92,7 +94,7 @@ and the LEF's obstructions are as in release 1.3. Figures are run 022's
 | Routing | no violation | 0 router violations, 0 antenna violations, DRC with the extra rules (1,802 s) and LVS (526 s) pass, fill included | 022c |
 | Static IR drop | 3% per rail | 0.102% (sign-off), fed at the chip straps' crossings | 022c |
 | Scan | eight chains within one flop | 8 chains, five of 406 and three of 405 (3,245 flops, the flag among them), shift simulation passes, spare flops on no chain | 022c |
-| Sign-off | SIGNOFF PASS | whole run with the full DRC deck (run 022c, 31 groups passed, recorded), release run (run 022c, 32 passed, the record compared), clean-clone `make signoff` of 5fc24e9 (the same database, SIGNOFF PASS; own checks not ended when written) | 022c |
+| Sign-off | SIGNOFF PASS | whole run with the full DRC deck (run 022c, 31 groups passed, recorded), release run (run 022c, 32 passed, the record compared), clean-clone `make signoff` of 5fc24e9 (the same database, SIGNOFF PASS, every own check passing) | 022c |
 
 `signoff/pending` holds one row, `cck_demod_release_1.4:equiv:registers`: the
 second configuration's equivalence against release 1.4's synthesised netlist
@@ -171,7 +173,7 @@ project's own scripts, none of which sign-off reads.
 | 1.2 | 67266e5 | whole run 019 (recorded, full DRC deck), release run 019, clean-clone `make signoff` of 67266e5 | clock tree sized to its loads, no dummy loads: clock power 9.54 to 4.74 mW busy, `power_mw` 29.29 to 24.95 mW, idle 10.24%; new layout, Liberty and LEF antenna figures; the LEF's pins equal release 1.1's |
 | 1.3 | fdaece0 | whole run 020 (recorded, full DRC deck), release run 020, clean-clone `make signoff` of fdaece0 | 82 spare clusters for a metal-only change; the block's own fill on Metal1 to TopMetal1, every density window inside the L between 25% and 75%; the LEF obstructs the L on Metal1 to TopMetal1 less an access cut-out at each signal pin; new layout, Liberty and LEF; the LEF's pins equal release 1.1's |
 | 1.4 | 19f1b5e | whole run 021 (recorded, full DRC deck), release run 021, clean-clone `make signoff` of 19f1b5e (sign-off of both releases passed; one own check failed, fixed in 2e82720), clean-clone `make signoff` of fd9d909 (everything passed) | STATUS bit 4, ERROR, as a metal-only change on release 1.3's base layers: Metal1, Via1, Metal2, Via2 and Metal3 changed, no cell added, removed, moved or resized; new GDS, Liberty, netlist and SPEF; the LEF equals release 1.3's |
-| 2.0 | 5fc24e9 | whole run 022c (recorded, full DRC deck), release run 022c, clean-clone `make signoff` of 5fc24e9 (SIGNOFF PASS on the same database) | a full mask set: the flag in the RTL, the builder's adder tree, a fresh set of 91 spare clusters, the fill spaced by slack; setup with the grounded fill +0.011 to +0.366 ns, hold +0.085 to +0.160 ns; new layout, GDS, Liberty, netlist, SPEF and LEF (pins equal release 1.1's) |
+| 2.0 | 5fc24e9 | whole run 022c (recorded, full DRC deck), release run 022c, clean-clone `make signoff` of 5fc24e9 (the same database, SIGNOFF PASS, every own check passing) | a full mask set: the flag in the RTL, the builder's adder tree, a fresh set of 91 spare clusters, the fill spaced by slack; setup with the grounded fill +0.011 to +0.366 ns, hold +0.085 to +0.160 ns; new layout, GDS, Liberty, netlist, SPEF and LEF (pins equal release 1.1's) |
 
 Release 2.0 is the `cck_demod` hard macro of run 022c: GDS with its fill,
 the LEF, Liberty at the slow, typical and fast corners (`views/`), gate
