@@ -79,7 +79,7 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff/ci-function
-	$(MAKE) --no-print-directory check-flag-cycles check-builder-equiv
+	$(MAKE) --no-print-directory check-flag-cycles check-builder-equiv check-reset-crossing check-reset-crossing-fault
 
 ci-layout: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
@@ -95,6 +95,6 @@ signoff: fill
 	status=0; \
 	$(SIGNOFF) -j $(FUNCTION_CORES) --out build/signoff/cck_demod || status=1; \
 	$(MAKE) --no-print-directory -k check-clock check-xprop check-power clock-power check-scan check-floorplan-final check-density \
-		fill-timing spare-clock-trial spare-clock-trial-unit check-flag-cycles check-builder-equiv timed-power \
+		fill-timing spare-clock-trial spare-clock-trial-unit check-flag-cycles check-builder-equiv check-reset-crossing timed-power \
 		XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	exit $$status

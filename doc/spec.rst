@@ -119,6 +119,12 @@ M3     u3 [63:52], u4 [51:40], u5 [39:28],          tail fetch
 Each 12-bit sample field is ``{re[5:0], im[5:0]}``. 198 of the 256 bits are
 used.
 
+The builder writes a codeword's four words at one edge, in a one-cycle pulse
+that it does not repeat. An APB template read meets it only in the run-on of
+a build after a chip error. With run enable high the write takes the SRAM
+cycle and the read issues one cycle later. With run enable low the held
+builder keeps its write pending, so the read goes first and completes.
+
 Search
 ------
 
@@ -288,8 +294,9 @@ RUN      framing chips into symbols and searching
 FLUSH    finishing the last search and its two decisions
 =======  =====================================================================
 
-A packet starts with its first tap transfer, which also samples the template
-shift for the whole packet. The eighth tap starts BUILD. READY follows when the
+A packet starts at the enabled edge at which the core takes its first tap from
+the buffer; that edge counts it and samples the template shift for the whole
+packet. The eighth tap starts BUILD. READY follows when the
 last template is written. ``chip_first`` in READY starts RUN at chip 0 of
 symbol 0 and loads survivor 0. Each eighth chip starts a search. ``chip_last``
 on an eighth chip starts FLUSH, which ends in IDLE after the last decision.
@@ -303,6 +310,14 @@ each one ends the packet at once with no further decision:
 - ``chip_last`` on a chip that is not the eighth of a symbol;
 - a tap transfer in BUILD, READY or RUN. That tap is tap 0 of a new packet,
   which is counted.
+
+Error conditions that meet at one edge count as one error. A tap that waits in
+the buffer at the edge of a chip error is kept: in IDLE it starts a packet at
+that edge, in TAPS at the next enabled edge.
+
+A build stops at every edge at which a tap enters the tap store, the edge that
+would start it included, because that tap shifts the store and reloads the
+shift. A chip error in BUILD leaves the build running on in IDLE to its end.
 
 A tap transfer in FLUSH waits in the tap buffer until IDLE. The last tap must
 come at least 1,200 enabled cycles before ``chip_first``; the build takes at
@@ -351,7 +366,10 @@ Resets
 
 ``core_rst_n`` and ``presetn`` each pass a two-stage synchroniser in their own
 domain (asynchronous assert, synchronous release). In test mode the raw port
-drives the reset. The minimum lengths and the behaviour of each port during a
+drives the reset. The pclk side sees the core's reset only through a two-stage
+pclk synchroniser of the core's reset level (``u_apb_regs.u_core_up_sync``),
+which only the APB reset clears, to 1. The core reset's assertion and release
+so reach every pclk register at the same pclk edge. The minimum lengths and the behaviour of each port during a
 reset are in the interface description.
 
 Status error flag

@@ -91,12 +91,16 @@ module apb_regs (
                       || apb_addr == 12'h014;
 
   // CORE RESET SEEN FROM PCLK
-  // The core reset clears this synchronizer at once and its release reaches
-  // pclk two edges later, so presetn alone never makes the core look down.
-  sync_2ff u_core_up_sync (
+  // The core's reset level crosses through this synchronizer, so its
+  // assertion and its release both reach the pclk side two edges later and
+  // every pclk register sees them at the same edge. Only presetn resets it,
+  // to 1, so presetn alone never makes the core look down.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_core_up_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (apb_rst_n),
+    .d     (rst_n),
     .q     (core_up)
   );
 

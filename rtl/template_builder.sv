@@ -201,7 +201,9 @@ module template_builder (
     endcase
   endfunction
 
-  // A flush, a new start or a tap of a new packet ends a build in flight
+  // A flush, a new start or a tap of a new packet ends a build in flight.
+  // A tap also wins over a start at the same edge, since it shifts the store
+  // and reloads the shift, so the build would mix two packets' taps.
   assign restart = flush || tap_load || build_start;
   assign busy    = issuing || tree_valid || round_valid || wr_en || build_done;
 
@@ -211,14 +213,12 @@ module template_builder (
       barker_phase <= 1'b0;
       codeword     <= 6'd0;
       sample       <= 4'd0;
-    end else if (flush) begin
+    end else if (flush || tap_load) begin
       issuing <= 1'b0;
     end else if (build_start) begin
       issuing      <= 1'b1;
       barker_phase <= 1'b1;
       sample       <= 4'd0;
-    end else if (tap_load) begin
-      issuing <= 1'b0;
     end else if (issuing) begin
       if (barker_phase && sample == 4'd6) begin
         barker_phase <= 1'b0;

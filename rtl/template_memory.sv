@@ -62,15 +62,18 @@ module template_memory (
   // APB READ HANDSHAKE
   // Free-running, because the request may drop while the memory clock is
   // stopped. A read is only requested in IDLE, so it can meet a write only
-  // from a build that an error left running. The read goes first there,
-  // because the held builder could otherwise keep it waiting.
+  // from a build that an error left running. With run high the builder's
+  // write is a one-cycle pulse, so it takes the SRAM cycle and the read
+  // issues one cycle later. With run low the builder is held and keeps its
+  // write pending until run returns, so the read goes first there and
+  // completes with run low.
   logic tpl_busy;
   logic tpl_issue;
   logic tpl_sample;
   logic tpl_capture;
   logic builder_write;
 
-  assign tpl_issue     = tpl_req && !tpl_busy && !rd_en && !fetch_en;
+  assign tpl_issue     = tpl_req && !tpl_busy && !rd_en && !fetch_en && !(wr_en && run);
   assign builder_write = wr_en && !tpl_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin

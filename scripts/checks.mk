@@ -102,3 +102,15 @@ BUILDER_PLANT ?=
 .PHONY: check-builder-equiv
 check-builder-equiv:
 	BUILDER_PLANT=$(BUILDER_PLANT) scripts/check_builder_equiv.sh
+
+# RESET CROSSINGS
+# In function mode no register of one clock may be cleared by the other
+# clock's reset or read a register that it clears, except as the first stage
+# of a synchroniser. The fault target plants the core-up synchroniser that the
+# core reset cleared and passes only when the check fails on it.
+.PHONY: check-reset-crossing check-reset-crossing-fault
+check-reset-crossing:
+	$(PYTHON) scripts/check_reset_crossing.py --rtl rtl --work build/reset_crossing/rtl
+
+check-reset-crossing-fault:
+	PYTHON=$(PYTHON) scripts/check_reset_crossing_fault.sh

@@ -2319,6 +2319,35 @@ module cck_demod_tb;
     tag = queue_packet(10);
     settle(tag, "packet 10 after chip_first in BUILD");
 
+    // chip_first early in BUILD, then template reads back to back through the
+    // run-on. The build runs on in IDLE to its end, so once the build's time
+    // has passed every word must be the packet's own, whichever cycles the
+    // reads took. Packets 12 and 9 differ in every codeword.
+    for (int round = 0; round < 3; round++) begin
+      int p;
+      int reads;
+      logic [31:0] value;
+      p = round % 2 == 0 ? 12 : 9;
+      set_shift(shift_of[p]);
+      opt_lead = 20;
+      opt_expect = 1'b0;
+      opt_first_error = 1'b1;
+      tag = queue_packet(p);
+      exp_errors++;
+      wait_chip_sent(tag_first_chip[tag], 20000, $sformatf("run-on with reads, round %0d", round));
+      core_cycles(4);
+      expect_state(IDLE, $sformatf("run-on with reads, round %0d", round));
+      reads = 0;
+      while (core_edge - last_tap_edge < BUILD_LIMIT + 50) begin
+        read_ok(ADDR_TEMPLATE + 12'(4 * random_below(512)), value, $sformatf("template read in a run-on, round %0d", round));
+        reads++;
+      end
+      wait_chip_sent(tag_last_chip[tag], 20000, $sformatf("run-on with reads, round %0d", round));
+      core_cycles(20);
+      read_templates(p, 0, 512, $sformatf("templates after a run-on met by %0d reads, round %0d", reads, round));
+    end
+    check_counters("after the run-ons met by template reads");
+
     // chip_first in IDLE
     push_chip(0, 12'h041, 1'b1, 2'd1, 1'b0, 0, 0, 1'b0, 3);
     exp_errors++;
@@ -2326,7 +2355,7 @@ module cck_demod_tb;
     core_cycles(20);
     expect_state(IDLE, "after chip_first in IDLE");
     check_counters("after chip_first in IDLE");
-    $display("packets: header phases 0 to 3, saturation, ties, one symbol, %0d survivor tie packets, stray chips in TAPS, BUILD, READY and FLUSH, leads of 1,200, 1,199 and %0d (late in BUILD), chip_first in BUILD and IDLE",
+    $display("packets: header phases 0 to 3, saturation, ties, one symbol, %0d survivor tie packets, stray chips in TAPS, BUILD, READY and FLUSH, leads of 1,200, 1,199 and %0d (late in BUILD), chip_first in BUILD and IDLE, template reads through three run-ons",
              packet_total - tie_first, late_lead);
   endtask
 
@@ -2477,12 +2506,40 @@ module cck_demod_tb;
     end
     check_counters("after the tap sweep in BUILD");
 
+    // The same with the ninth tap 1 to 4 cycles after the eighth, so that at
+    // the first point the sequencer takes it at the edge that starts the
+    // build. The build is given its whole time before the abort, and every
+    // codeword must still read as packet 12's or as the one before.
+    for (int d = 1; d <= 4; d++) begin
+      longint eighth_edge;
+      logic [31:0] value;
+      set_shift(shift_of[12]);
+      tag = queue_taps(12, 8, 0, 0);
+      next_tag = queue_taps(9, 1, d, tag);
+      wait_taps_taken(tag_last_tap[tag], 2000, $sformatf("early tap point %0d", d));
+      eighth_edge = last_tap_edge;
+      wait_taps_taken(tag_last_tap[next_tag], 2000, $sformatf("early tap point %0d", d));
+      if (last_tap_edge - eighth_edge != longint'(d))
+        fail($sformatf("early tap point %0d: the tap came %0d cycles after the eighth, not %0d",
+                       d, last_tap_edge - eighth_edge, d));
+      core_cycles(BUILD_LIMIT);
+      abort_and_wait($sformatf("abort in TAPS, early tap point %0d", d));
+      expect_state(IDLE, $sformatf("early tap point %0d", d));
+      for (int c = 0; c < 64; c++) begin
+        read_ok(ADDR_TEMPLATE + 12'(32 * c + 24), value, $sformatf("early tap point %0d", d));
+        if (value !== vectors[window_at[12] + 8 * c + 6] && value !== vectors[window_at[9] + 8 * c + 6])
+          fail($sformatf("early tap point %0d: codeword %0d word 6 reads %08h, neither packet 12's %08h nor the old %08h",
+                         d, c, value, vectors[window_at[12] + 8 * c + 6], vectors[window_at[9] + 8 * c + 6]));
+      end
+    end
+    check_counters("after the early taps in BUILD");
+
     // a normal packet at the end
     set_shift(shift_of[14]);
     tag = queue_packet(14);
     settle(tag, "packet 14 after the error cases");
     check_counters("end of the error run");
-    $display("errors: no chip_last then taps, taps in BUILD, READY and RUN, chip_first in RUN and FLUSH, chip_last off the eighth chip, a tap at 16 cycles of a build with the template window read after");
+    $display("errors: no chip_last then taps, taps in BUILD, READY and RUN, chip_first in RUN and FLUSH, chip_last off the eighth chip, a tap at 16 cycles of a build and at 1 to 4 cycles after the eighth tap with the template window read after");
   endtask
 
   // drop a packet's chips; what waits for them may go once nothing is left before
