@@ -65,7 +65,8 @@ high. Taps come in order, tap 0 first, eight to a packet. ``tap_ready`` is high
 when the two-entry tap buffer has room, the core is out of reset, the control
 value has arrived since the core's reset ended, and no abort is pending. It
 does not depend on ``tap_valid`` or on ``run_en``, so no transfer is lost while
-the builder is held. ``tap_ready`` follows these conditions one cycle late.
+the builder is held. ``tap_ready`` is low from the edge at which the buffer
+fills, and follows the other conditions one cycle late.
 The buffer is emptied by a core reset and by a taken abort.
 
 Decisions
@@ -100,7 +101,7 @@ Byte addresses, 32-bit words. Bits not listed read 0 and ignore writes.
 =========  ==========  ======  ===========  =====================================================
 Address    Name        Access  Reset        Fields
 =========  ==========  ======  ===========  =====================================================
-0x000      CTRL        RW      0x00000003   [2:0] template shift, used from the next packet start
+0x000      CTRL        RW      0x00000003   [2:0] template shift, sampled at each packet start
 0x004      ABORT       RW      0            [0] write 1 to abort; reads 1 while an abort is pending
 0x008      STATUS      RO                   [2:0] packet state, [3] run enable (registered copy),
                                              [4] ERROR (from release 1.4), reset 0 by ``core_rst_n``
@@ -134,12 +135,18 @@ when it is
 
 CTRL and ABORT live in the pclk domain. CTRL's value crosses to clk_core by a
 request and acknowledge handshake whose data register loads on the
-synchronised request alone. The packet samples it at its first tap. A CTRL
-write while the previous value is still crossing waits, with ``apb_ready``
-low, until that one has crossed.
+synchronised request alone. A packet samples it at the enabled edge at which
+the core takes the packet's first tap from the buffer. A CTRL write is sent at
+the pclk edge at which it ends and reaches the core at clk_core edge 3 after
+it, so a packet whose first tap is taken from edge 4 on uses it. A CTRL write
+while the previous value is still crossing waits, with ``apb_ready`` low,
+until that one has crossed.
 
 An ABORT write with bit 0 high raises the abort request and ends at once. A
-second one while the first is pending is merged with it. STATUS, the counters
+second one while the first is pending is merged with it. The request is sent
+at the pclk edge at which the write ends and is pending from clk_core edge 3
+after it, and the abort is taken at the next enabled edge. ABORT drops to 0 at
+pclk edge 3 after the clk_core edge that takes it. STATUS, the counters
 and the template window are read through a request and acknowledge handshake
 whose clk_core side is free-running, so they can be read with ``run_en`` low.
 
@@ -150,10 +157,15 @@ Where requests meet
 Requests                                         Outcome
 ===============================================  =============================================================
 template read and template build or search       cannot meet: reads outside IDLE end in error
-template read and a tap transfer in IDLE         the read ends normally with the old contents; the tap waits in
-                                                 the buffer and BUILD starts only after the eighth tap
-template read after an error during BUILD        the build runs on in IDLE to its end (at most 1,100 cycles);
-                                                 a read in that time returns old or new words per codeword
+template read and a tap transfer in IDLE         the read ends normally with the old contents if it reaches the
+                                                 core before the tap starts the packet, otherwise with
+                                                 ``apb_slverr``; BUILD starts only after the eighth tap
+template read after an error during BUILD        after a chip error the build runs on in IDLE to its end (at
+                                                 most 1,100 cycles) unless an abort, a core reset or the next
+                                                 packet's first tap stops it; a tap error stops it at once;
+                                                 each codeword then reads its old or its new word. A read in
+                                                 the run-on waits one cycle for a template write, so a run-on
+                                                 that ends has written every codeword
 template read in IDLE and run enable low         the read completes; the memory's gate opens for it
 tap transfer in BUILD, READY or RUN              ends the packet (error counted), the tap is tap 0 of a new one
 tap transfer in FLUSH                            waits in the buffer until IDLE
@@ -187,17 +199,20 @@ reset to end or restart a crossing.
 ``core_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~
 
-- The packet state goes to IDLE, the counters and STATUS ERROR to 0, the tap
-  buffer is emptied, the pipeline and survivors are cleared, and a pending
+- The packet state goes to IDLE, the counters, STATUS ERROR and ``dec_data``
+  to 0, the tap buffer is emptied, the pipeline and survivors are cleared, and a pending
   abort is dropped.
 - ``tap_ready`` and ``dec_valid`` are low from the assertion until the
   control value has crossed again after the release. The pclk side sends it
   again when it sees the core come out of reset.
-- The pclk side keeps running. A pending or new access to STATUS, a counter
-  or the template window ends with ``apb_slverr``, also until the pclk side
-  sees the core out of reset (see Release latency below). CTRL and ABORT
-  accesses end normally. An abort request that was not yet acknowledged is
-  acted on after the release, in IDLE, where it only empties the tap buffer.
+- The pclk side keeps running. It sees the core's reset through a pclk
+  synchroniser, from pclk edge 2 after ``core_rst_n`` falls until pclk edge 2
+  after the core is out of reset (see Release latency below). A read whose
+  answer has reached the pclk side's synchroniser when the core reset asserts
+  ends normally. Any other pending read, and a new access to STATUS, a counter
+  or the template window, ends with ``apb_slverr``. CTRL and ABORT accesses end
+  normally. An abort request that was not yet acknowledged is acted on after
+  the release, in IDLE, where it only empties the tap buffer.
 - The template memory keeps its contents.
 
 ``presetn`` alone
@@ -228,6 +243,7 @@ changes at its sampling edge may resolve one edge later.
 ========================================  ==============================================
 Step                                      Edge
 ========================================  ==============================================
+pclk side sees the core in reset          pclk edge 2 after ``core_rst_n`` falls
 core out of reset                         clk_core edge 2 after ``core_rst_n`` rises
 pclk side sees the core                   pclk edge 2 after the core is out of reset
 control value sent again                  the next pclk edge, and not before pclk edge 4
@@ -247,10 +263,13 @@ CTRL write set up at edge 1 waits longer, for the default value to cross, and
 STATUS, counter and template reads wait for their own crossing.
 
 As an example, the testbench releases ``presetn`` at a falling pclk edge and
-``core_rst_n`` at the next falling clk_core edge, 4.0 ns later. The pclk side
-sees the core at pclk edge 3 after ``presetn`` rises, sends the control value
-at edge 4, and ``tap_ready`` rises at clk_core edge 17 after ``core_rst_n``
-rises.
+``core_rst_n`` at the next falling clk_core edge, 4.0 ns later. The core is
+out of reset before the pclk side's own reset ends, so the pclk side sees the
+core from its first edge, sends the control value at edge 4, and ``tap_ready``
+rises at clk_core edge 17 after ``core_rst_n`` rises. The pclk side's core
+synchroniser starts at 1 after ``presetn``, so ``presetn`` alone never makes
+the core look down, and a core reset that outlasts ``presetn`` is seen from
+pclk edge 2 after the pclk side's reset ends.
 
 Test ports
 ----------
@@ -397,29 +416,14 @@ The hold slack of the crossing paths with that skew is in the table below.
 Test
 ~~~~
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 3,244
-scan flops.
+.. include:: scan_chains.inc
 
-=====  =====  ==========================================================  =========================================================
-Chain  Flops  Head                                                        Tail
-=====  =====  ==========================================================  =========================================================
-0      406    ``u_template_memory.write_word[60]``                        ``u_template_memory.write_word[186]``
-1      406    ``u_template_memory.write_word[178]``                       array ``head[11]``
-2      406    array ``head[9]``                                           ``u_chip_window.g_survivor[0].g_chip[2].y_re[6]``
-3      406    ``u_chip_window.g_survivor[0].g_chip[2].y_re[5]``           array ``product_index[5]``
-4      405    array ``product_index[0]``                                  ``u_chip_window.g_survivor[1].g_chip[3].y_im[2]``
-5      405    array ``g_row[1].g_column[3].u_cell.product_re_sum[5]``     array ``g_row[0].g_column[2].u_cell.product_im_sum[9]``
-6      405    array ``g_row[0].g_column[2].u_cell.product_im_carry[9]``   array ``out_corr[20]``
-7      405    array ``out_corr[47]``                                      ``u_apb_regs.apb_rdata[11]``
-=====  =====  ==========================================================  =========================================================
-
-In the table ``array`` stands for ``u_correlator_array``. Chains 0 to 6 are
-clocked by ``clk_core`` alone. Chain 7 passes from
+Chains 0 to 6 are clocked by ``clk_core`` alone. Chain 7 passes from
 ``clk_core`` to ``pclk`` through the one lockup latch, ``scan_lockup_7``
 (``sg13g2_dllrq_1``, open while ``clk_core`` is low), and ends in the APB
-registers. The chains were traced on the sign-off netlist of run 016, and the
-stitching comes from placement. Run 020's chains are the same. The 82 spare
-flops (specification, Spare cells) are on no chain.
+registers. ``make scan-table`` writes the table and the counts above from the
+final netlist and fails unless all eight chains trace from ``scan_in`` to
+``scan_out``.
 
 - ``test_mode`` is 0 in function. At 1 the raw ``core_rst_n`` and ``presetn``
   drive the resets, past their synchronisers.
@@ -618,11 +622,12 @@ File                       Contents                                    Made by
 =========================  ==========================================  ==============================================
 ``cck_demod.gds``          layout, SRAMs merged                        the flow's final GDS, copied
 ``cck_demod.lef``          abstract: outline, pins, obstructions       ``write_abstract_lef``, obstructions clipped
-``cck_demod_slow.lib``     timing model, 1.08 V, 125 C                 ``write_timing_model``, slow Liberty alone
-``cck_demod_fast.lib``     timing model, 1.32 V, -40 C                 ``write_timing_model``, fast Liberty alone
+``cck_demod_slow.lib``     timing model, 1.08 V, 125 C, slow RC        ``write_timing_model``, slow Liberty and SPEF
+``cck_demod_fast.lib``     timing model, 1.32 V, -40 C, fast RC        ``write_timing_model``, fast Liberty and SPEF
 ``cck_demod.v``            gate netlist, no supply ports               ``write_verilog``, physical-only cells removed
-``cck_demod_slow.spef``    parasitics for the slow model               ``extract_parasitics``
-``cck_demod_fast.spef``    parasitics for the fast model               ``extract_parasitics``
+``cck_demod_typ.spef``     parasitics, nominal RC                      ``extract_parasitics``
+``cck_demod_slow.spef``    parasitics, capacitance x 1.12              typical SPEF scaled by ``scripts/scale_spef.py``
+``cck_demod_fast.spef``    parasitics, capacitance x 0.88              typical SPEF scaled by ``scripts/scale_spef.py``
 ``cck_demod.sdc``          constraints, mode func                      ``write_sdc``
 ``cck_demod_shift.sdc``    constraints, mode shift                     ``write_sdc``
 =========================  ==========================================  ==============================================
@@ -681,10 +686,10 @@ Timing models
 
 Each model is written in an OpenROAD session of its own, with only its
 corner's Liberty loaded (cells and SRAM), because a model written with several
-corners loaded gets the wrong clock-to-output. The session reads the routed
-parasitics of its corner and the project's SDC in mode func with the clock
-tree built, so clocks are propagated, and sets the source latency to 0. The
-SDC's ``set_driving_cell`` commands are skipped while it is read, because
+corners loaded gets the wrong clock-to-output. The session reads back the
+SPEF of its own corner (Parasitics below) and the project's SDC in mode func
+with the clock tree built, so clocks are propagated, and sets the source
+latency to 0. The SDC's ``set_driving_cell`` commands are skipped while it is read, because
 ``write_timing_model`` would count the clock port's driving cell into every
 arc. The SDC itself is unchanged, and the constraint files keep the drivers.
 
@@ -704,8 +709,26 @@ Parasitics
 ~~~~~~~~~~
 
 The platform's OpenRCX rules hold a single model and no separate maximum and
-minimum corners. Both SPEF files are extracted with that model and carry the
-same values, and the two timing models differ only in their cells' corner.
+minimum corners. Sign-off times the slow corner with every capacitance of that
+extraction scaled by 1.12 and the fast corner by 0.88, with the resistance as
+extracted, and the views are made at the same RC corners:
+
+- ``cck_demod_typ.spef`` is the extraction itself, written once by the
+  typical session.
+- ``cck_demod_slow.spef`` and ``cck_demod_fast.spef`` are that file with every
+  ground and coupling capacitance and every ``*D_NET`` total multiplied by
+  1.12 and 0.88, written by ``scripts/scale_spef.py``. Their ``*C_UNIT`` is
+  the extraction's, so any reader gets the corner from the values alone. A
+  comment line after the header names the factor.
+- The factors are read from the flow's sign-off timing setup (RC CORNERS), so
+  the views follow any change to sign-off's. ``make views`` stops when that
+  setting cannot be read. The scaling stops at any line of a ``*CAP`` section
+  or net total that it cannot parse (a min:typ:max triplet or a reduced net,
+  for instance) and then writes no file.
+
+Each timing model is timed from its own corner's SPEF as read back, so the
+slow and fast models differ from the typical one in their RC corner as well as
+in their cells.
 
 OpenRCX extracts the nets' wires only, so neither the SPEF files nor the
 timing models include the coupling to the block's fill. Extracted as
@@ -723,9 +746,13 @@ Netlist and constraints
 The netlist leaves out physical-only cells (fill, decap and antenna diodes),
 as the flow's own final netlist does, and has no supply ports. The constraint
 files are OpenSTA's ``write_sdc`` after the project's SDC is read on the final
-database in each mode, with both corners and their parasitics loaded as in the
-flow. Each port budget names, by ``-reference_pin``, the register whose clock
-arrival is nearest the mean.
+database in each mode, with the slow and fast corners and their scaled SPEF
+files loaded, as sign-off loads them. Each port budget names, by
+``-reference_pin``, the register whose clock arrival is nearest the mean.
+Note that this register follows the parasitics. On a placed database the
+``clk_core`` budgets named another register with the scaled SPEF files than
+with nominal ones in both corners, and the rest of the files was the same. The
+integration constraints name no reference register and do not change.
 
 Check
 ~~~~~
@@ -739,8 +766,15 @@ The check fails unless every file is present and not empty, and
 - each timing model's pins equal the netlist's ports (VDD and VSS aside), at
   its corner's voltage and temperature, with clock-to-output arcs and setup
   checks;
-- each SPEF names the design and holds nets, and each constraint file creates
-  both clocks and holds ``scan_en`` and ``test_mode`` at its mode's value;
+- each SPEF names the design, holds nets and parses as the scaling parses it,
+  with a standard ``*C_UNIT``;
+- the slow and fast SPEF files are the typical one at the RC corners: the
+  same ``*C_UNIT``, nets and number of entries, every net total and the sums
+  of ground and of coupling capacitance at 1.12 and 0.88 times the typical
+  within one part in a million, and the same total resistance. The factors are
+  read from sign-off's setting, as for the scaling;
+- each constraint file creates both clocks and holds ``scan_en`` and
+  ``test_mode`` at its mode's value;
 - each signal pin's cut-out, recomputed from the LEF's own pin shapes with the
   rule above, is free of obstructions on the pin's layer, and no TopMetal1
   obstruction overlaps a supply pin;
@@ -763,6 +797,15 @@ access cut-out of tap_valid``, and likewise for a pin on each of the other
 edges. Release 1.2's LEF, written before the fill, fails on every one of the
 six layers.
 
+``make views-check-cases`` scales a small hand-written SPEF
+(``tests/cases/spef_small.spef``) to the slow corner and compares it with the
+values worked out by hand. It then sees the scaling refuse a min:typ:max
+triplet, a capacitance entry with a word too many and a scaled ``*C_UNIT``,
+and runs the check on a copy of ``VIEWS_OUT`` whose slow SPEF is the typical
+one. On a placed database with estimated parasitics the check failed on that
+copy with ``ground capacitance sums to 235.981, 1.000000 times the nominal
+235.981, 1.12 expected`` and passed the fast SPEF.
+
 For development, ``VIEWS_ODB`` and ``VIEWS_OUT`` select another database and
 folder. ``VIEWS_UNROUTED = 1`` accepts an unrouted database, estimates its
 parasitics from placement and allows a missing GDS, and the check then reports
@@ -770,4 +813,6 @@ the views as unfit for hand-off. Without it, the target fails on a database
 that has unrouted nets or no GDS beside it.
 
 The target has run on the final database of run 020 (the fill variant's), with
-extraction and the GDS, and its check passed for every file.
+extraction and the GDS, and its check passed for every file. The scaled slow
+and fast SPEF files have so far been made from a placed database alone, whose
+estimated parasitics hold no coupling capacitance.

@@ -10,6 +10,8 @@ import tempfile
 import tomllib
 from pathlib import Path
 
+from scale_spef import NOMINAL, SpefError, compare, corner_scales, summary
+
 DESIGN = "cck_demod"
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
@@ -644,20 +646,44 @@ def main():
         report.line("timing models by corner", ["a model is missing or has no clock-to-output table"], "")
 
     # PARASITICS
-    for corner in CORNER_CONDITIONS:
+    # The typical SPEF is the extraction itself, and the slow and fast ones
+    # must be it with every capacitance at sign-off's RC corner.
+    try:
+        scales, scale_problem = corner_scales(), None
+    except SpefError as error:
+        scales, scale_problem = None, str(error)
+    nominal = None
+    for corner in [NOMINAL] + [corner for corner in CORNER_CONDITIONS if corner != NOMINAL]:
         name = f"{DESIGN}_{corner}.spef"
         if not present[name]:
             report.line(name, ["missing or empty"], "")
             continue
-        problems = []
+        problems, detail = [], ""
         with open(views / name) as handle:
             head = handle.read(4096)
-            nets = head.count("*D_NET") + sum(line.startswith("*D_NET") for line in handle)
         if not head.startswith("*SPEF") or f'*DESIGN "{DESIGN}"' not in head:
             problems.append(f"no SPEF header for {DESIGN}")
-        if not nets:
+        try:
+            found = summary(views / name)
+        except (SpefError, OSError) as error:
+            report.line(name, problems + [f"unparsed: {error}"], "")
+            continue
+        if not found["totals"]:
             problems.append("no *D_NET")
-        report.line(name, problems, f"{nets} nets")
+        if corner == NOMINAL:
+            nominal = found
+            if found["factor"] is not None:
+                problems.append(f"its comment gives the scale {found['factor']}, but it must be the extraction")
+            detail = f"{len(found['totals'])} nets, {found['c_unit']}, nominal"
+        elif scale_problem:
+            problems.append(scale_problem)
+        elif nominal is None:
+            problems.append(f"no readable {DESIGN}_{NOMINAL}.spef to compare with")
+        else:
+            more, detail = compare(nominal, found, scales[corner])
+            problems += more
+            detail = f"the {NOMINAL} SPEF at the {corner} RC corner, {detail}"
+        report.line(name, problems, detail)
 
     # CONSTRAINTS
     for mode, case in MODE_CASE.items():

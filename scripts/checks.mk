@@ -114,3 +114,12 @@ check-reset-crossing:
 
 check-reset-crossing-fault:
 	PYTHON=$(PYTHON) scripts/check_reset_crossing_fault.sh
+
+# SCAN CHAIN TABLE
+# The integration notes' table of the chains (doc/scan_chains.inc), traced on
+# the final netlist as by check-scan. It fails unless all eight chains trace.
+SCAN_TABLE_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+SCAN_TABLE_OUT ?= doc/scan_chains.inc
+.PHONY: scan-table
+scan-table:
+	$(PYTHON) scripts/scan_table.py --netlist $(SCAN_TABLE_NETLIST) --out $(SCAN_TABLE_OUT)$(if $(USED_SPARES), --used-spares $(USED_SPARES))
