@@ -361,6 +361,11 @@ its test enable on ``scan_en``:
 - bank gates below them, enabled by activity: window load, search pipeline,
   build, tail fetch and survivor update.
 
+Every gate is also open while the core reset is asserted, so each register
+below it takes its reset value at a clock edge as well as at the reset's
+falling edge. A simulation whose reset starts low has no falling edge, and
+registers behind a closed gate then kept their random start values.
+
 Resets
 ~~~~~~
 

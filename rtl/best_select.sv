@@ -31,6 +31,7 @@ module best_select #(
     .clk       (clk),
     .enable    (run),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (unit_clk)
   );
 
@@ -38,6 +39,7 @@ module best_select #(
     .clk       (unit_clk),
     .enable    (in_valid),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (select_clk)
   );
 
@@ -46,6 +48,7 @@ module best_select #(
     .clk       (unit_clk),
     .enable    (clear | new_valid[0]),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (running_clk)
   );
 

@@ -40,6 +40,7 @@ module chip_window #(
     .clk       (clk),
     .enable    (run),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (unit_clk)
   );
 
@@ -47,6 +48,7 @@ module chip_window #(
     .clk       (unit_clk),
     .enable    (window_load),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (window_clk)
   );
 
@@ -54,6 +56,7 @@ module chip_window #(
     .clk       (unit_clk),
     .enable    (y_load),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (y_clk)
   );
 

@@ -31,6 +31,7 @@ module correlator_array #(
     .clk       (clk),
     .enable    (run),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (unit_clk)
   );
 
@@ -38,6 +39,7 @@ module correlator_array #(
     .clk       (unit_clk),
     .enable    (in_valid),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (head_clk)
   );
 
@@ -45,6 +47,7 @@ module correlator_array #(
     .clk       (unit_clk),
     .enable    (head_valid),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (product_clk)
   );
 
@@ -52,6 +55,7 @@ module correlator_array #(
     .clk       (unit_clk),
     .enable    (product_valid),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (partial_clk)
   );
 
@@ -59,6 +63,7 @@ module correlator_array #(
     .clk       (unit_clk),
     .enable    (partial_valid),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (row_clk)
   );
 

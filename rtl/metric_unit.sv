@@ -27,6 +27,7 @@ module metric_unit #(
     .clk       (clk),
     .enable    (run),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (unit_clk)
   );
 
@@ -34,6 +35,7 @@ module metric_unit #(
     .clk       (unit_clk),
     .enable    (in_valid),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (metric_clk)
   );
 

@@ -45,6 +45,7 @@ module survivor_store #(
     .clk       (clk),
     .enable    (run),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (unit_clk)
   );
 
@@ -52,6 +53,7 @@ module survivor_store #(
     .clk       (unit_clk),
     .enable    (start || update),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (field_clk)
   );
 
@@ -60,6 +62,7 @@ module survivor_store #(
       .clk       (unit_clk),
       .enable    (start || (tail_load && tail_index == 2'(s))),
       .scan_en   (scan_en),
+      .rst_n     (rst_n),
       .gated_clk (tail_clk[s])
     );
   end

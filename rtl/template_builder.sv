@@ -93,6 +93,7 @@ module template_builder (
     .clk       (clk),
     .enable    (run),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (unit_clk)
   );
 
@@ -100,6 +101,7 @@ module template_builder (
     .clk       (unit_clk),
     .enable    (tap_load),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (tap_clk)
   );
 
@@ -107,6 +109,7 @@ module template_builder (
     .clk       (unit_clk),
     .enable    (build_start || busy),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (build_clk)
   );
 
@@ -114,6 +117,7 @@ module template_builder (
     .clk       (unit_clk),
     .enable    (round_valid && round_barker),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (tail_clk)
   );
 

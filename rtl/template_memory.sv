@@ -42,6 +42,7 @@ module template_memory (
     .clk       (clk),
     .enable    (run || tpl_req),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (memory_clk)
   );
 
@@ -49,6 +50,7 @@ module template_memory (
     .clk       (memory_clk),
     .enable    (wr_en),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (write_clk)
   );
 
@@ -56,6 +58,7 @@ module template_memory (
     .clk       (memory_clk),
     .enable    (capture_enable),
     .scan_en   (scan_en),
+    .rst_n     (rst_n),
     .gated_clk (capture_clk)
   );
 

@@ -95,9 +95,9 @@ spare-clock-trial:
 spare-clock-trial-unit:
 	$(MAKE) --no-print-directory spare-clock-trial TRIAL_GATE=u_sequencer.u_unit_gate.u_cell TRIAL_CLUSTER=nearest
 
-# Release 2.0's template builder proved equal to release 1.4's (its running
-# sum of the terms became a balanced adder tree). BUILDER_PLANT applies a
-# patch to a copy first, to see the proof fail.
+# The template builder proved equal to release 1.4's with release 2.1's tap
+# priority (the running sum of the terms became a balanced adder tree).
+# BUILDER_PLANT applies a patch to a copy first, to see the proof fail.
 BUILDER_PLANT ?=
 .PHONY: check-builder-equiv
 check-builder-equiv:
