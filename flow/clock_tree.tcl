@@ -534,6 +534,120 @@ proc clock_balance {label {estimate 1}} {
   utl::report "clock balance $label: $added delay stages after gates, channel buffers and the free root"
 }
 
+# LEAF BALANCE
+# The branch balance evens the groups' means, but a group's own tree can still
+# leave a leaf well ahead of the latest registers: release 2.0 spread 0.513 ns
+# at the slow corner, 8 builder and chip window registers early against 51
+# template write registers late. A leaf whose earliest register is more than
+# the spread ahead of the latest one gets a delay stage in front of its
+# driver, the smallest that closes the gap without passing the latest
+# register, so that the setup paths launched from the leaf lose no more than
+# that.
+array set ::clock_leaf_delay {sg13g2_buf_1 0.10 sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.35 sg13g2_dlygate4sd3_1 0.80}
+set ::clock_leaf_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+
+proc clock_leaf_arrivals {} {
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk_core]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $::floorplan(sram_master)} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $arrival
+  }
+  return $leaves
+}
+
+proc clock_leaf_balance {label spread} {
+  set block [ord::get_db_block]
+  if {![info exists ::clock_leaf_index]} {
+    set ::clock_leaf_index 0
+  }
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    # stage delays as built, the largest seen of each master
+    foreach inst [$block getInsts] {
+      if {![string match clock_leaf_*_cell [$inst getName]]} {
+        continue
+      }
+      set input [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise]
+      set output [get_property [sta::find_pin [$inst getName]/X] arrival_max_rise]
+      if {[string is double -strict $input] && [string is double -strict $output] && abs($output) < 1e6} {
+        set master [[$inst getMaster] getName]
+        set ::clock_leaf_delay($master) [expr {max($::clock_leaf_delay($master), $output - $input)}]
+      }
+    }
+    set leaves [clock_leaf_arrivals]
+    set latest -1e9
+    set earliest 1e9
+    dict for {name arrivals} $leaves {
+      set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+      set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$arrivals])}]
+    }
+    utl::report [format "clock leaves %s, round %d: clk_core registers %.3f to %.3f ns, spread %.3f, goal %.3f" \
+      $label $round $earliest $latest [expr {$latest - $earliest}] $spread]
+    set inserted 0
+    dict for {name arrivals} $leaves {
+      set need [expr {$latest - $spread - [tcl::mathfunc::min {*}$arrivals]}]
+      set room [expr {$latest - 0.03 - [tcl::mathfunc::max {*}$arrivals]}]
+      if {$need <= 0} {
+        continue
+      }
+      set master ""
+      foreach candidate $::clock_leaf_masters {
+        set delay $::clock_leaf_delay($candidate)
+        if {$delay > $room} {
+          break
+        }
+        set master $candidate
+        if {$delay >= $need} {
+          break
+        }
+      }
+      if {$master eq ""} {
+        utl::report [format "clock leaves %s: %s is %.3f ns short with %.3f ns of room, no stage fits" $label $name $need $room]
+        continue
+      }
+      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      set input ""
+      foreach pin {A CLK} {
+        set iterm [$driver findITerm $pin]
+        if {$iterm ne "NULL"} {
+          set input $iterm
+          break
+        }
+      }
+      if {$input eq ""} {
+        utl::error FLW 935 "clock leaves: the driver [$driver getName] of $name has no clock input"
+      }
+      set source [$input getNet]
+      set index [incr ::clock_leaf_index]
+      set net [odb::dbNet_create $block "clock_leaf_$index"]
+      $net setSigType CLOCK
+      $input disconnect
+      $input connect $net
+      set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_leaf_${index}_cell"]
+      clock_connect $stage $source $net
+      lassign [$driver getLocation] x y
+      $stage setLocation [expr {$x + [ord::microns_to_dbu 4.8]}] $y
+      $stage setPlacementStatus PLACED
+      utl::report [format "clock leaves %s: %s %.3f to %.3f ns, %s in front of %s" $label $name \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $master [$driver getName]]
+      incr inserted
+    }
+    if {$inserted == 0} {
+      break
+    }
+    incr added $inserted
+  }
+  utl::report "clock leaves $label: $added delay stages in front of leaf drivers"
+  return $added
+}
+
 # CLOCK FANOUT
 # The builder can leave a root with more sinks than the kit's fanout limit of
 # 8 (run 013: clkbuf_0_clock_pclk drove 16 buffers). Its loads are split into

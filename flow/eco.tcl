@@ -58,6 +58,12 @@ clock_report "on extracted wires"
 clock_balance "on extracted wires" 0
 detailed_placement
 
+# LEAF BALANCE
+# The goal of 0.40 ns leaves room for sign-off's own extraction, which read
+# release 2.0's spread 0.044 ns wider than the flow's (run 022c).
+clock_leaf_balance "on extracted wires" 0.40
+detailed_placement
+
 # SRAM CLOCK BRANCH
 # On extracted wires the register tree is later than the tree stage estimated,
 # and the SRAM clocks stood 1.13 ns ahead of its mean at the slow corner in
