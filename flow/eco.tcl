@@ -183,7 +183,49 @@ foreach cell [get_cells -filter "ref_name == $::floorplan(sram_master)"] {
 utl::report "SRAM outputs buffered at the pin: $pin_buffers"
 detailed_placement
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
-repair_timing -hold -hold_margin 0.18
+# The hold repair keeps 0.30 ns of setup. Without that bound it put a
+# dlygate4sd3_1 on the tap_i[0] port net, driving 171 fF at a 1.09 ns slew,
+# and left that input 0.107 ns of setup and 0.021 ns with the grounded fill
+# (run 023b's first ECO round).
+repair_timing -hold -hold_margin 0.18 -setup_margin 0.30
+detailed_placement
+
+# HOLD CELLS ON LONG NETS
+# The hold repair sees no wires on the nets that it makes, and a delay cell
+# of drive 1 can then be left driving a long net: run 023b's round put a
+# dlygate4sd3_1 on tap_i[0], driving 171 fF at a 1.09 ns slew, and that
+# input kept 0.107 ns of setup, 0.021 ns with the grounded fill. A delay
+# cell whose loads lie over 100 um from it gets a buffer beside it that
+# drives them, and hold is repaired once more.
+set hold_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "SIGNAL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set reach 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] lx ly
+    set reach [expr {max($reach, abs($lx - $x) + abs($ly - $y))}]
+  }
+  if {[ord::dbu_to_microns $reach] <= 100.0} {
+    continue
+  }
+  incr hold_drivers
+  insert_buffer -net [get_nets -of_objects [get_pins [$inst getName]/X]] -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns [expr {$x + 2400}]] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_drive_$hold_drivers -net_name eco_hold_drive_net_$hold_drivers
+}
+utl::report "delay cells on long nets given a driver: $hold_drivers"
+detailed_placement
+repair_timing -hold -hold_margin 0.18 -setup_margin 0.30
 detailed_placement
 
 # SPARE REACH
