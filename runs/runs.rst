@@ -97,6 +97,23 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
                 release run,
                 clean-clone make
                 signoff
+023a  f3b59d6   GDS after ECO and   +0.3313    0          +0.1319   0         0    498,165      ``023-release-2.1.rst``
+      and the   fill, whole run                                                    + 13,564     (mutants failed: registers behind a
+      leaf      (full DRC deck)                                                    spares       closed gate not reset)
+      balance
+023b  1869beb   GDS after ECO and   +0.108     0          +0.134    0         -    503,244      ``023-release-2.1.rst``
+      and the   fill, fill timing                                                  + 13,726     (a hold cell on tap_i[0]: +0.021 with
+      leaf      (sign-off stopped)                                                 spares       the grounded fill)
+      balance
+023c  41c2be9   ECO round again     +0.108     0          +0.134    0         -    503,244      ``023-release-2.1.rst``
+      and a     with the bound,                                                    + 13,726     (unchanged)
+      setup     fill timing                                                        spares
+      bound
+      on hold
+023d  10ab773,  GDS after ECO and   +0.1876    0          +0.1344   0         0    503,244      ``023-release-2.1.rst``,
+      views     fill, whole run                                                    + 13,726     ``023-paths.rst``
+      7457eca   (full DRC deck),                                                   spares
+                release run
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
 Runs 005 and 006 judged global routing with a probe of five overflow rounds

@@ -8,146 +8,153 @@ decides 8 bits a symbol at 11 Mbit/s. It is hardened as one flat block on IHP
 SG13G2 at 143 MHz, with four 64x64 SRAMs, in an L-shaped outline whose
 south-west quarter is left to the receive ADC.
 
-![routed block](runs/022-layout.png)
+![routed block](runs/023-layout.png)
 
-Final layout of run 022c (release 2.0): SRAM column in the north arm with its
+Final layout of run 023d (release 2.1): SRAM column in the north arm with its
 two channels, correlator array at the channel mouths, scan flops in orange,
-the 91 spare clusters framed in colour, the block's metal fill as a pale
+the 85 spare clusters framed in colour, the block's metal fill as a pale
 tint, TopMetal1 stripes in green. The clock tree of release 1.2, by branch,
 is `runs/019-clock-tree.png`.
 
 ## Status
 
-Release 2.0 is the next full mask set: release 1.4's STATUS bit 4, ERROR,
-folded into the RTL, the block rebuilt from the new netlist on release 1.3's
-floorplan with a fresh set of spare cells, and setup and hold margin that
-holds with the block's own fill (run 022, `runs/022-release-2.0.rst`). Its
-flow and sign-off inputs are those of commit 5fc24e9. The whole `signoff run
-signoff/cck_demod.toml --record` with the kit's extra DRC rules gave SIGNOFF
-PASS (run 022c, 31 groups passed, recorded), and `signoff run --release`
-gave SIGNOFF PASS (run 022c, 32 passed, the record compared). One target is
-missed: the register clock spread is 0.513 ns at the slow corner against
-0.5 ns (see the weaknesses). A clean clone of 5fc24e9 ran `make signoff` on 8 threads: it rebuilt run
-022c's final database byte for byte, and its whole sign-off run gave SIGNOFF
-PASS (31 passed, the record compared with run 022b's figures), and every own
-check in its `make signoff` passed; it took 133 minutes
-(`runs/022-clean-clone.txt`). The closed-loop timed power run joined `make
-signoff` after 5fc24e9 and ran on run 022c's identical database.
-`signoff/pending` holds one `tool:` row, for the comparison with release
-1.4's netlist (below).
+Release 2.1 mends three faults of release 2.0 at their causes and is laid
+out again from the new netlist on the same floorplan (run 023d,
+`runs/023-release-2.1.rst`). Its flow and sign-off inputs are those of
+commit 7457eca. The whole `signoff run signoff/cck_demod.toml --record` with
+the kit's extra DRC rules gave SIGNOFF PASS (run 023d, 31 groups passed,
+recorded), and `signoff run --release` gave SIGNOFF PASS (run 023d, 32 passed, the record compared). The register clock
+spread, which release 2.0 missed, is now 0.355 ns at the slow corner. One
+target is missed: setup with the fill extracted as grounded metal is
++0.135 ns against +0.15 ns (see the weaknesses). The clock network's power
+was not measured on this layout. `signoff/pending` is empty. No clean clone
+of 7457eca has run `make signoff`; release 2.0's clean clone rebuilt its
+database byte for byte. `.ci/run` passed on a clean clone of 7457eca in
+6 min 25 s.
 
-What changed from release 1.4:
+What changed from release 2.0:
 
-- `rtl/` and `tb/` carry the flag (the patches of `eco/` applied); the
-  testbench is the locked one. The template builder sums its eight terms as
-  a balanced adder tree in place of a running sum of seven adders, whose
-  chain was the worst setup path; `make check-builder-equiv` proves the
-  builder equal to release 1.4's, and sign-off's RTL check proves the netlist
-  against this RTL. The RTL freeze moves to d107fc8 (the flag) and 1b7ce99
-  (the adder tree, from release 1.4's path report).
-- Pins take release 1.1's places and shapes from a table
-  (`flow/pins_release_1.1.txt`), since release 1.1's ordering by cell
-  positions moved 107 pins with the new netlist (run 022a).
-- The ECO round repairs setup to 0.40 ns and hold to 0.18 ns on sign-off's
-  extraction, and adds a spare cluster at every register that ended over
-  97.5 um from a spare kind.
-- The fill keeps wider spacing from clock nets and from nets with under
-  0.8 ns of setup slack, layer by layer, with denser first passes. Extracted
-  as grounded metal it now takes 0.047 ns of setup, against 0.206 ns in
-  release 1.4.
-- New own checks: the flag's cycle rules on the RTL (`make
-  check-flag-cycles`, with a sign-off fault that sets the flag one edge late),
-  the builder's proof, the X check raising an error, the floorplan check
-  reading wires at full width, the spare clock trial below the sequencer's
-  unit gate, the comparison with release 1.4's netlist
-  (`signoff/cck_demod_release_1.4.toml`), and the workload's power with
-  delays from a closed-loop timed gate-level run (`make timed-power`).
+- A template read no longer takes the SRAM cycle of a builder write: with
+  run enable high the read issues one cycle later, so a build's run-on that
+  ends has written every codeword (the locked testbench's `test=packets`).
+- A tap taken at the edge that would start a build ends it there, so the
+  build never mixes two packets' taps (`test=errors`).
+- The pclk side sees the core reset only through a pclk synchroniser of the
+  core's reset level, which only `presetn` clears; before, the core reset
+  cleared it asynchronously and its fall reached the APB state machine as
+  data between pclk edges. `make check-reset-crossing` checks the structure
+  and fails on release 2.0's RTL.
+- Every clock gate is open while the core reset is asserted, so a reset that
+  starts low resets the registers behind closed gates too; with random start
+  values release 2.0's `test=resets` failed at some seeds.
+- The ECO round balances leaf nets of the clock tree as well as branches,
+  and gives the hold repair's delay cells on long nets a driver.
+- The slow and fast SPEF and timing models are at sign-off's RC corners
+  (capacitance times 1.12 and 0.88), scaled from one extraction; before,
+  every corner had the nominal extraction.
+- The integration notes' scan chain table is generated from the final
+  netlist (`make scan-table`).
+- Documents: ten places in the specification and the interface description
+  now say what the design does.
 
 The outline, the SRAM column, the channels, the grid, the pin places and the
 LEF's pin shapes equal release 1.1's (the views check compares the pins),
-and the LEF's obstructions are as in release 1.3. Figures are run 022's
-(release 2.0) unless a row names another run.
+and the LEF's obstructions are as in release 1.3. Figures are run 023d's
+(release 2.1) unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup with the fill, slow corner (1.08 V, 125 C, maximum RC), 5% OCV | at least +0.15 ns with the fill extracted as grounded metal (`make fill-timing`) | +0.366 ns (+0.413 ns without the fill; release 1.4: +0.011 ns) | 022c |
-| Hold with the fill, both modes, fast corner, minimum RC | at least +0.10 ns with the grounded fill | +0.160 ns (+0.144 ns without the fill; release 1.4: +0.085 ns) | 022c |
-| Sign-off's setup and hold, every mode and corner | SIGNOFF PASS and at least the two figures above | setup +0.4125 ns, hold +0.1433 ns (`runs/022-paths.rst`) | 022c |
-| Setup and hold uncertainty | 210 ps, 50 ps, 5% OCV | in the SDC, unchanged; 0.2 ns between clk_core and pclk in shift | 022c |
-| Port budgets | chips 2.8, taps 3.1, run enable 3.5, decisions 2.8, APB 12.5 ns | met at every corner (sign-off `clocks`, `sdc`) | 022c |
-| Register clock spread | 0.5 ns or less at the slow corner | 0.513 ns slow, 13 ps over (see the weaknesses); 0.306 typical, 0.190 fast; mean insertion 2.837 ns slow | 022c |
-| SRAM clocks early | 0.6 to 0.9 ns | 0.722 to 0.805 ns at the slow corner | 022c |
-| Clock network power, busy, typical | at most 4.96 mW (release 1.4's 4.73 mW plus 5%) | 4.74 mW typical (`make clock-power`), 0.73 mW idle; 4.89 mW with the grounded fill's parasitics, a bound | 022c |
-| `power_mw` on the workload | at most 26.5 mW (goal) | 25.24 mW typical (`power_mw`) | 022c |
-| Idle share | at most 15% of full load, also with delays | 10.22% without delays (1.92 of 18.75 mW); 8.30% with delays from the closed-loop timed gate-level run (1.93 of 23.22 mW, `make timed-power`) | 022c |
-| Throughput | 104 cycles a symbol | 104 (`bench_symbol_cycles`) | 022c |
-| Decision latency | <= 80 cycles | 75 (`bench_decision_latency`) | 022c |
-| Bit-exact to the model | every decision | every decision of the twelve runs of the locked testbench, on the RTL and on the final netlist (`gatesim`) | 022c |
-| STATUS bit 4 | set by every counted error, cleared by a normal end, held through abort, run enable low and `presetn`; the cycle rules of the specification | the twelve runs on the RTL and the final netlist; `make check-flag-cycles` on the RTL at every edge (991,986 enabled edges, 31 event kinds, the tap-and-abort cycle 7 times); the flag one edge late fails it (sign-off fault) | 022c |
-| Coverage | 90% of lines and branches | 99.34% lines, 98.53% branches | 022c |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | 022c |
-| Starting utilisation | 52% of the L core | 51.92% of the frozen L from the synthesised area; 56.96% placed with tree, repair and ECO, and 1.20% more for the spares | 022c |
-| Placed cells | about 30,000 | 25,162 logic cells; 497,478 um2 of standard cells with tree, repair and ECO; 1,092 spare cells (14,695 um2) apart | 022c |
-| Spare cells | the same mix in every cluster, every register within 100 um of each kind, at most 3% of standard-cell area, flops held in reset, unclocked, on no chain | 91 clusters (82 on the lattice, 9 added in the ECO round), 1,092 cells, worst distance 98.9 um (MUX2), 2.95% | 022c |
-| Density | every 800 um window inside the L at a 25 um step within the kit's window limits on Activ and Metal1 to Metal5; global figures within the maxima and at least the minima where the free area allows | every window between 25% and 75% (lowest 28.31% Metal2, highest 45.79%); global Metal1 to Metal5 36.20% to 41.32%, TopMetal1 31.80%; Activ 31.68% globally below 35%, accepted with its cause (no Activ layer in the database) | 022c |
-| Die area, outline, pins | at most 1,716,040 um2; release 1.1's outline, pin places and LEF pin shapes; release 1.3's LEF obstructions | 1,716,030 um2 (the frozen box); all 150 pins as in release 1.1 (views check) | 022c |
-| Routing | no violation | 0 router violations, 0 antenna violations, DRC with the extra rules (1,802 s) and LVS (526 s) pass, fill included | 022c |
-| Static IR drop | 3% per rail | 0.102% (sign-off), fed at the chip straps' crossings | 022c |
-| Scan | eight chains within one flop | 8 chains, five of 406 and three of 405 (3,245 flops, the flag among them), shift simulation passes, spare flops on no chain | 022c |
-| Sign-off | SIGNOFF PASS | whole run with the full DRC deck (run 022c, 31 groups passed, recorded), release run (run 022c, 32 passed, the record compared), clean-clone `make signoff` of 5fc24e9 (the same database, SIGNOFF PASS, every own check passing) | 022c |
+| Setup with the fill, slow corner (1.08 V, 125 C, maximum RC), 5% OCV | at least +0.15 ns with the fill extracted as grounded metal (`make fill-timing`) | +0.135 ns, 15 ps short (see the weaknesses); +0.188 ns without the fill; release 2.0: +0.366 ns | 023d |
+| Hold with the fill, both modes, fast corner, minimum RC | at least +0.10 ns with the grounded fill | +0.154 ns (+0.134 ns without the fill) | 023d |
+| Sign-off's setup and hold, every mode and corner | SIGNOFF PASS and at least the two figures above | setup +0.1876 ns, hold +0.1344 ns | 023d |
+| Setup and hold uncertainty | 210 ps, 50 ps, 5% OCV | in the SDC, unchanged; 0.2 ns between clk_core and pclk in shift | 023d |
+| Port budgets | chips 2.8, taps 3.1, run enable 3.5, decisions 2.8, APB 12.5 ns | met at every corner (sign-off `clocks`, `sdc`) | 023d |
+| Register clock spread | 0.5 ns or less at the slow corner | 0.355 ns slow, 0.212 typical, 0.158 fast; mean insertion 2.882 ns slow (release 2.0: 0.513 ns) | 023d |
+| SRAM clocks early | 0.6 to 0.9 ns | 0.752 to 0.787 ns at the slow corner | 023d |
+| Clock network power, busy, typical | at most 4.96 mW (release 1.4's 4.73 mW plus 5%) | not measured on release 2.1 (`make check-power`, whose activity `make clock-power` reads, did not finish its Verilator build within its hour); release 2.0: 4.74 mW | 022c |
+| `power_mw` on the workload | at most 26.5 mW (goal) | 25.47 mW typical (`power_mw`) | 023d |
+| Idle share | at most 15% of full load, also with delays | 10.75% without delays (2.03 of 18.92 mW); 8.70% with delays from the closed-loop timed gate-level run (2.05 of 23.51 mW, `make timed-power`) | 023d |
+| Throughput | 104 cycles a symbol | 104 (`bench_symbol_cycles`) | 023d |
+| Decision latency | <= 80 cycles | 75 (`bench_decision_latency`) | 023d |
+| Bit-exact to the model | every decision | every decision of the sixteen runs of the locked testbench, on the RTL and on the final netlist (`gatesim`) | 023d |
+| STATUS bit 4 | set by every counted error, cleared by a normal end, held through abort, run enable low and `presetn`; the cycle rules of the specification | the sixteen runs on the RTL and the final netlist; `make check-flag-cycles` on the RTL at every edge (991,986 enabled edges, 31 event kinds, the tap-and-abort cycle 7 times) | 023d |
+| Template reads against builder writes, taps at the build's start, the core reset seen from pclk | the interface description's rows for requests that meet, and `core_rst_n` alone | `test=packets` and `test=errors` pass on the RTL and the final netlist; `make check-reset-crossing` passes and fails on release 2.0's RTL | 023d |
+| Coverage | 90% of lines and branches | 99.33% lines, 98.53% branches | 023d |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 in control (survivors 95, 98 and 100; see the weaknesses) | 023d |
+| Starting utilisation | 52% of the L core | 51.90% of the frozen L from the synthesised area; 57.43% placed with tree, repair and ECO, and 1.12% more for the spares | 023d |
+| Placed cells | about 30,000 | 25,133 logic cells (sign-off's count); 503,244 um2 of standard cells with tree, repair and ECO; 1,020 spare cells (13,726 um2) apart | 023d |
+| Spare cells | the same mix in every cluster, every register within 100 um of each kind, at most 3% of standard-cell area, flops held in reset, unclocked, on no chain | 85 clusters (79 on the lattice, 6 added in the ECO round), 1,020 cells, worst distance 97.4 um (buf), 2.73% | 023d |
+| Density | every 800 um window inside the L at a 25 um step within the kit's window limits on Activ and Metal1 to Metal5; global figures within the maxima and at least the minima where the free area allows | every window between 25% and 75% (lowest 28.17% Metal2, highest 46.00%); global Metal1 to Metal5 36.04% to 41.31%, TopMetal1 31.92%; Activ 31.78% globally below 35%, accepted with its cause (no Activ layer in the database) | 023d |
+| Die area, outline, pins | at most 1,716,040 um2; release 1.1's outline, pin places and LEF pin shapes; release 1.3's LEF obstructions | 1,716,030 um2 (the frozen box); all 150 pins as in release 1.1 (views check) | 023d |
+| Routing | no violation | 0 router violations, 0 antenna violations, DRC with the extra rules (1,739 s) and LVS (662 s) pass, fill included | 023d |
+| Static IR drop | 3% per rail | 0.120% (1.44 mV) (sign-off), fed at the chip straps' crossings | 023d |
+| Scan | eight chains within one flop | 8 chains, five of 406 and three of 405 (3,245 flops), shift simulation passes, spare flops on no chain | 023d |
+| Hand-off views | timing models and SPEF at both corners | Liberty at slow, typical and fast, slow and fast SPEF and models at sign-off's RC corners (views check compares them with the typical SPEF) | 023d |
+| Sign-off | SIGNOFF PASS | whole run with the full DRC deck (run 023d, 31 groups passed, recorded), release run (run 023d, 32 passed, the record compared) | 023d |
 
-`signoff/pending` holds one row, `cck_demod_release_1.4:equiv:registers`: the
-second configuration's equivalence against release 1.4's synthesised netlist
-leaves 9 next states of the template sums undecided at sign-off's largest
-conflict limit and finds no difference, so it ends in error. `make
-check-builder-equiv` stands in: it proves release 2.0's builder equal to
-release 1.4's in the RTL, and sign-off's RTL check of release 2.0 proves its
-netlist against that RTL. The same configuration fails, as it must, on a
-one-bit change planted in release 1.4's netlist (`make
-release-1.4-equiv-planted`).
+`signoff/pending` is empty. The comparison with release 1.4's synthesised
+netlist (`signoff/cck_demod_release_1.4.toml`) belongs to release 2.0, whose
+logic it matches, and runs at 5fc24e9; it stood there as a `tool:` row (9
+tree-sum points undecided, no difference found).
 
 Weaknesses that remain:
 
-- the register clock spread is 0.513 ns at the slow corner, 13 ps over the
-  specification's 0.5 ns: 51 `u_template_memory.write_word` registers arrive
-  late (to 3.065 ns) and 8 of the builder's tap and the chip window's
-  registers early (from 2.552 ns), since the placement changed with release
-  1.1's pin places; no attempt to close it was made (`runs/022-release-2.0.rst`,
-  Clock tree);
-- the comparison with release 1.4's synthesised netlist ends in error on 9
-  undecided points of the template sums (the `tool:` row above);
+- setup with the grounded fill is +0.135 ns, 15 ps under the +0.15 ns
+  target: the worst path, `u_metric_unit.out_rank[6]` to
+  `u_best_select.new_list[49]`, has +0.188 ns at sign-off, with its capture
+  clock 0.4 ns ahead of its launch clock, and the fill takes 0.053 ns of it
+  (`runs/023-release-2.1.rst`); the ECO round's setup repair to 0.40 ns did
+  not reach it on the flow's extraction;
+- the clock network's power was not measured on release 2.1: `make
+  check-power` stopped at its hour's limit while building its gate-level
+  workload beside the sign-off run, so `make clock-power` had no activity
+  (release 2.0: 4.74 mW against the 4.96 mW cap); `make timed-power` gives
+  the standard cells' busy and idle power instead;
+- `make check-reset-crossing` reads the RTL in function mode only, names
+  whole registers, and does not check that a first stage has its second
+  behind it;
+- the ECO round's hold repair sees no wires on the nets that it makes, so
+  its delay cells are given a driver afterwards by their loads' distance
+  (100 um), not by timing;
 - the fill's figures are a bound from grounded fill; the floating fill's own
   figure is not extracted;
-- sign-off's `power_mw` (25.24 mW against the 26.5 mW goal) comes from
+- sign-off's `power_mw` (25.47 mW against the 26.5 mW goal) comes from
   activity without delays; the timed run reads the busy standard cells 24%
-  higher (23.22 against 18.75 mW), which would take it to about 29.7 mW; the
+  higher (23.51 against 18.92 mW), which would take it to about 30.1 mW; the
   timed run's SDF keeps typical IOPATH delays only and some nets are unknown
   for part of the busy window;
-- the spare clock trial below the sequencer's unit gate found both branch
-  nets full and hung its flop from a leaf net, 0.136 ns after that net's
-  registers, with estimated wires; the trial picks the nearest cluster and
+- the spare clock trial below the sequencer's unit gate hung its flop from a
+  leaf net, 0.130 ns after that net's registers, with estimated wires; the trial picks the nearest cluster and
   sets no bar on arrival or hold;
 - the flag's cycle harness runs on the RTL only, with one seed, and takes its
   events from the sequencer's own inputs; an error or an abort in the flush's
   last cycle was reached once each;
 - the spare clusters that the ECO round adds are placed at one register
   each, not planned as a lattice, and the reach of 97.5 um was chosen to stay
-  under the 3% area limit (2.95%);
-- Activ's global coverage is 31.68% against the kit's 35%: the database has
+  under the 3% area limit (2.73% in release 2.1);
+- Activ's global coverage is 31.78% against the kit's 35%: the database has
   no Activ layer, so the chip makes it up outside the block; sign-off's own
   density rules stay off for the block, and `make check-density` measures
   the L instead;
 - surviving mutant draw 95 (`sample_search` is never reset), which no port
-  can show (verification plan, Surviving mutants);
+  can show (verification plan, Surviving mutants), and draws 98 and 100,
+  the open-in-reset term of the clock gate stuck at 0 (in
+  `u_metric_unit.u_metric_gate`): the locked testbench's seeds give the
+  core reset a falling edge at start-up, so no run shows the term stuck; a
+  test that starts the core reset low over many random seeds would;
 - `chip_window` ignoring run enable passes every bench run, and so does a
   run-enable copy one cycle late for `metric_unit` and `best_select`; both
   are argued equivalent at the ports in the verification plan (Run enable
   faults), not proved;
 - the flow's repair and ECO sessions time six arcs (a21o B1, mux2 S, mux4 S0
   and S1) with the kit's tables, not the platform revision's that sign-off
-  reads (STA-1111);
-- 2 of 11,294 points of sign-off's RTL comparison rest on random cycles
-  (`u_best_select.best_survivor[1]` and `[3]`).
+  reads (STA-1111).
+
+Weaknesses of release 2.0 that release 2.1 closes: the register clock
+spread of 0.513 ns (now 0.355 ns), the three faults above, registers behind
+closed gates left at random start values when the reset starts low, slow and
+fast views at the nominal RC corner, and release 1.3's scan table in the
+integration notes.
 
 Weaknesses of release 1.4 that release 2.0 closes: the fill's setup bound of
 +0.011 ns (now +0.366 ns), the flag's scan link at +0.093 ns of hold
@@ -174,16 +181,19 @@ project's own scripts, none of which sign-off reads.
 | 1.3 | fdaece0 | whole run 020 (recorded, full DRC deck), release run 020, clean-clone `make signoff` of fdaece0 | 82 spare clusters for a metal-only change; the block's own fill on Metal1 to TopMetal1, every density window inside the L between 25% and 75%; the LEF obstructs the L on Metal1 to TopMetal1 less an access cut-out at each signal pin; new layout, Liberty and LEF; the LEF's pins equal release 1.1's |
 | 1.4 | 19f1b5e | whole run 021 (recorded, full DRC deck), release run 021, clean-clone `make signoff` of 19f1b5e (sign-off of both releases passed; one own check failed, fixed in 2e82720), clean-clone `make signoff` of fd9d909 (everything passed) | STATUS bit 4, ERROR, as a metal-only change on release 1.3's base layers: Metal1, Via1, Metal2, Via2 and Metal3 changed, no cell added, removed, moved or resized; new GDS, Liberty, netlist and SPEF; the LEF equals release 1.3's |
 | 2.0 | 5fc24e9 | whole run 022c (recorded, full DRC deck), release run 022c, clean-clone `make signoff` of 5fc24e9 (the same database, SIGNOFF PASS, every own check passing) | a full mask set: the flag in the RTL, the builder's adder tree, a fresh set of 91 spare clusters, the fill spaced by slack; setup with the grounded fill +0.011 to +0.366 ns, hold +0.085 to +0.160 ns; new layout, GDS, Liberty, netlist, SPEF and LEF (pins equal release 1.1's) |
+| 2.1 | 7457eca | whole run 023d (recorded, full DRC deck), release run 023d | a full mask set: template reads never displace a builder write, a tap at a build's start ends it, the core reset reaches pclk through a synchroniser, clock gates open during the core reset, leaf clock balance; 85 spare clusters; register spread 0.513 to 0.355 ns; setup with the grounded fill +0.135 ns (15 ps under target); slow and fast views at sign-off's RC corners; new layout, GDS, Liberty, netlist, SPEF and LEF (pins equal release 1.1's) |
 
-Release 2.0 is the `cck_demod` hard macro of run 022c: GDS with its fill,
+Release 2.1 is the `cck_demod` hard macro of run 023d: GDS with its fill,
 the LEF, Liberty at the slow, typical and fast corners (`views/`), gate
 netlist, SPEF and the integration constraints of both modes, from `make
 fill` and `make views`, with the model and the locked testbench. It was
 signed off against the locked limits with `signoff/cck_demod.toml` and
-`signoff` 1.6d. The chip takes it in place of release 1.4 without moving a
+`signoff` 1.6d. The chip takes it in place of release 2.0 without moving a
 pin; firmware reads STATUS as before.
 
-Release 1.4 rebuilds from fd9d909 and release 1.3 from fdaece0 (`git
+Release 2.0 rebuilds from 5fc24e9 with `make signoff`, and its comparison
+with release 1.4 (`make release-1.4-equiv`) runs there. Release 1.4 rebuilds
+from fd9d909 and release 1.3 from fdaece0 (`git
 checkout`, then `make signoff` from an empty `build/`; at fd9d909 it
 rebuilds release 1.3 and then release 1.4 on it, 173 minutes in run 021's
 clean clone). Both commits keep release 1.3's testbench in `tb/`, so wherever
@@ -198,7 +208,7 @@ The release runs leave them out, as `signoff` does for a release of over
 whole run keeps them. The kit's density rules are not switched on: they
 judge the box, whose notch stays empty until the chip places its own block
 there; `make check-density` measures the L instead. What else sign-off left
-out is in its notes (`runs/022-release-signoff.txt`). The integration notes
+out is in its notes (`runs/023-release-signoff.txt`). The integration notes
 are in `doc/interface.rst`, section Integration.
 
 ## Required tools
@@ -222,17 +232,19 @@ Set the environment before any target:
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: `signoff` lock, design, bench, coverage and mutants, the flag's cycle harness and the builder's proof, beside the flow through placement, then `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command, run by `.ci/run`: `signoff` lock, design, bench, coverage and mutants, the flag's cycle harness, the builder's proof and the reset crossing check with its planted fault, beside the flow through placement, then `signoff --early` on the placed database and the floorplan check |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, under `build/flow` |
-| `make eco` | the scripted ECO round on the routed block (`flow/eco.tcl`: clock balance, SRAM clock branch, repair to 0.40 ns of setup and 0.18 ns of hold, spare clusters for registers beyond 97.5 um), then its final report and GDS (variant `eco`) |
+| `make eco` | the scripted ECO round on the routed block (`flow/eco.tcl`: branch and leaf clock balance, SRAM clock branch, repair to 0.40 ns of setup and 0.18 ns of hold, spare clusters for registers beyond 97.5 um), then its final report and GDS (variant `eco`) |
 | `make fill` | the block's own metal fill on the ECO round's layout, spaced by each net's slack (`flow/fill.tcl`, `flow/fill_slack.tcl`, `scripts/fill_nets.py`, `scripts/fill.py`), then the final report and GDS of variant `fill`, which sign-off reads and the views are made from |
-| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner, SDC, integration SDCs), with their check |
+| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF at each corner with the slow and fast capacitance scaled to sign-off's RC corners, SDC, integration SDCs), with their check; `make views-check-cases` shows the check failing on an unscaled slow SPEF |
 | `make views-commit` | copies the checked LEF, Liberty and integration SDCs into `views/`, which sign-off compares with the built ones |
-| `make signoff` | release 2.0 from a clean checkout: every stage, the fill, the views, the whole sign-off run of `signoff/cck_demod.toml` and the own checks |
+| `make signoff` | release 2.1 from a clean checkout: every stage, the fill, the views, the whole sign-off run of `signoff/cck_demod.toml` and the own checks |
 | `make check-flag-cycles`, `check-flag-cycles-cases` | the STATUS error flag's cycle rules on the RTL at every clk_core edge (`tests/flag`); its bad inputs, each shown caught |
-| `make check-builder-equiv` | release 2.0's template builder proved equal to release 1.4's (`BUILDER_PLANT` plants a patch to see it fail) |
+| `make check-builder-equiv` | the template builder proved equal to release 1.4's with release 2.1's two control changes applied to it (`BUILDER_PLANT` plants a patch to see it fail) |
+| `make check-reset-crossing`, `check-reset-crossing-fault` | no register of one clock cleared by, or reading a register cleared by, the other clock's reset, except a synchroniser's first stage (RTL, function mode); the second plants release 2.0's core-up synchroniser and passes only when the check fails |
+| `make scan-table` | writes the integration notes' scan chain table (`doc/scan_chains.inc`) from the final netlist |
 | `make eco-sources`, `make metal-eco-synth` | release 1.4's RTL in `build/eco` (`rtl/` with `eco/release_1.4/rtl/` over it), and its synthesis |
-| `make release-1.4-equiv`, `release-1.4-equiv-planted` | sign-off's equiv of release 2.0's final layout against release 1.4's synthesised netlist (`signoff/cck_demod_release_1.4.toml`), and the same against a copy with one gate of the template sum changed, which must fail |
+| `make release-1.4-equiv`, `release-1.4-equiv-planted` | at 5fc24e9 only: sign-off's equiv of release 2.0's final layout against release 1.4's synthesised netlist (`signoff/cck_demod_release_1.4.toml`), and the same against a copy with one gate of the template sum changed, which must fail; release 2.1 changes that logic on purpose |
 | `make check-xprop`, `check-power`, `check-clock`, `check-scan` | the project's own checks; all but the X check on the RTL need the final database and a whole sign-off run |
 | `make clock-power` | the clock network's power by branch, kind and level, for the busy and idle windows of `make check-power`, which it needs |
 | `make timed-power` | the workload's busy and idle windows from the locked testbench run closed loop on the final netlist with its typical SDF (testbench in Verilator, netlist in Icarus, joined by named pipes), with and without delays; fails above 15% idle with delays; `timed-power-cases` shows it failing on an SDF with every delay tripled |
