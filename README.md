@@ -21,7 +21,8 @@ is `runs/019-clock-tree.png`.
 Release 2.1 mends three faults of release 2.0 at their causes and is laid
 out again from the new netlist on the same floorplan (run 023d,
 `runs/023-release-2.1.rst`). Its flow and sign-off inputs are those of
-commit 7457eca. The whole `signoff run signoff/cck_demod.toml --record` with
+commit 7457eca, and its sign-off record (`runs/signoff.csv`) is in 9f7fd00,
+which the release run compared. The whole `signoff run signoff/cck_demod.toml --record` with
 the kit's extra DRC rules gave SIGNOFF PASS (run 023d, 31 groups passed,
 recorded), and `signoff run --release` gave SIGNOFF PASS (run 023d, 32 passed, the record compared). The register clock
 spread, which release 2.0 missed, is now 0.355 ns at the slow corner. One
