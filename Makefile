@@ -86,7 +86,7 @@ ci-layout: place
 	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --work $(WORK_HOME) --chains --logs
 
 # SIGN-OFF
-# From a clean checkout: release 2.0, every stage to GDS, the hand-off views,
+# From a clean checkout: release 2.2, every stage to GDS, the hand-off views,
 # the whole sign-off run and the project's own checks. It takes hours, so CI
 # runs only the function checks and the flow through placement.
 .PHONY: signoff

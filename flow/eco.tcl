@@ -40,12 +40,17 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before [$net getName] [net_pins $net]
+# Every net's pins before a change
+proc pin_snapshot {} {
+  set snapshot {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set snapshot [$net getName] [net_pins $net]
+    }
   }
+  return $snapshot
 }
+set before [pin_snapshot]
 
 # BRANCH BALANCE
 # A clock root over the fanout limit is split first. On extracted wires the
@@ -246,31 +251,83 @@ clock_crossings_check "after the ECO"
 clock_report "after the ECO"
 
 # ROUTE
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
+# Each net whose pins changed, moved or resized since the snapshot in $before
+# loses its wires. The nets left with wires keep them; global routing gives
+# every net its guides again, and the router takes up only what has none.
+proc route_changed {before label} {
+  set block [ord::get_db_block]
+  set eco $::env(RESULTS_DIR)
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-utl::report "wires taken off $rerouted nets for rerouting"
-# The nets left with wires keep them; global routing gives every net its guides
-# again, and the router takes up only what has none.
-global_route -congestion_report_file $eco/congestion_eco.rpt -verbose
-detailed_route -output_drc $eco/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# ANTENNAS
-# The rerouted nets broke the antenna rule on six nets in the first sign-off
-# of this round, so diodes are repaired and routed as the flow does.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  utl::report "$label: wires taken off $rerouted nets for rerouting"
+  global_route -congestion_report_file $eco/congestion_eco.rpt -verbose
   detailed_route -output_drc $eco/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # ANTENNAS
+  # The rerouted nets broke the antenna rule on six nets in the first
+  # sign-off of this round, so diodes are repaired and routed as the flow does.
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $eco/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
 }
+
+# Sign-off's extraction of the routed block: its cut resistances and rules,
+# one SPEF scaled to each RC corner. The technology's own cut resistances are
+# put back afterwards, so the database written is unchanged by it.
+proc extract_routed {label} {
+  set tech [ord::get_db_tech]
+  set saved {}
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set tech_layer [$tech findLayer $layer]
+    lappend saved $tech_layer [$tech_layer getResistance]
+    $tech_layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/eco_routed.spef
+  write_spef $spef
+  foreach {tech_layer ohms} $saved {
+    $tech_layer setResistance $ohms
+  }
+  read_signoff_spef $spef
+  file delete $spef
+  utl::report [format "%s: worst setup %.3f ns (slow), worst hold %.3f ns (fast)" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
+route_changed $before "first route"
+define_process_corner -ext_model_index 0 X
+
+# SETUP ON THE ROUTED WIRES
+# The repairs above judge the nets that they make or move by estimate, and the
+# router then lays them anew. In run 023d, legalisation beside the hold cells
+# moved the buffer at the far end of a 244 um net from a nand4_1
+# (u_best_select.cycle_list[49]) by 3.7 um; the net's new route carried 46 fF
+# where the old one carried 34, and the path from u_metric_unit.out_rank[6]
+# to u_best_select.new_list[49] fell from +0.455 ns to +0.188 ns at sign-off,
+# +0.135 ns with the grounded fill. So the routed block is extracted as
+# sign-off extracts it, setup is repaired to 0.40 ns once more and hold to
+# 0.12 ns (on run 023d's final layout the fast corner held +0.134 ns, with
+# over 20 endpoints under 0.18 ns), and the nets that change are routed
+# again. A second extraction reports what that left.
+extract_routed "routed"
+set before [pin_snapshot]
+repair_timing -setup -setup_margin 0.4 -repair_tns 100
+repair_timing -hold -hold_margin 0.12 -setup_margin 0.30
+detailed_placement
+route_changed $before "second route"
+extract_routed "routed again"
+
 check_antennas -report_file $eco/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

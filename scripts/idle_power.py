@@ -84,9 +84,14 @@ def build(netlist, work, threads):
         print(f"idle_power: simulation model is current ({binary})")
         return binary
     print(f"idle_power: building the gate-level workload with verilator ({threads} threads)")
+    # The netlist's evaluation is one C++ file of about 36 MB. At the default
+    # -Os its compilation ran into the hour's limit on run 023a's netlist, and
+    # had not ended after 28 minutes on run 023d's, so it is compiled at -O1,
+    # as make timed-power compiles the same model.
     run(["verilator", "--binary", "--timing", "-j", str(threads), "--timescale", "1ns/1ps",
          "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
-         "--top-module", "power_top", "-Mdir", str(work / "obj"), "-o", "Vpower"] + [str(s) for s in sources],
+         "-MAKEFLAGS", "OPT_FAST= OPT_SLOW= OPT_GLOBAL=-O1", "--top-module", "power_top",
+         "-Mdir", str(work / "obj"), "-o", "Vpower"] + [str(s) for s in sources],
         work / "build.log")
     stamp.write_text(key)
     return binary
