@@ -282,31 +282,25 @@ proc route_changed {before label} {
   }
 }
 
-# Sign-off's extraction of the routed block: its cut resistances and rules,
-# one SPEF scaled to each RC corner. The technology's own cut resistances are
-# put back afterwards, so the database written is unchanged by it.
+# Sign-off's extraction of the routed block, in a process of its own
+# (flow/eco_extract.tcl), read back as one SPEF scaled to each RC corner.
 proc extract_routed {label} {
-  set tech [ord::get_db_tech]
-  set saved {}
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    set tech_layer [$tech findLayer $layer]
-    lappend saved $tech_layer [$tech_layer getResistance]
-    $tech_layer setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set odb $::env(RESULTS_DIR)/eco_routed.odb
   set spef $::env(RESULTS_DIR)/eco_routed.spef
-  write_spef $spef
-  foreach {tech_layer ohms} $saved {
-    $tech_layer setResistance $ohms
+  write_db $odb
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  set log $::env(RESULTS_DIR)/eco_extract.log
+  if {[catch {exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+      -threads $threads $::env(CCK_FLOW_DIR)/eco_extract.tcl > $log 2>@1} message]} {
+    error "$label: the extraction failed ($message), log $log"
   }
   read_signoff_spef $spef
-  file delete $spef
+  file delete $odb $spef
   utl::report [format "%s: worst setup %.3f ns (slow), worst hold %.3f ns (fast)" $label \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
 
 route_changed $before "first route"
-define_process_corner -ext_model_index 0 X
 
 # SETUP ON THE ROUTED WIRES
 # The repairs above judge the nets that they make or move by estimate, and the
