@@ -509,8 +509,8 @@ Activ layer, so the database cannot hold Activ fill, and filler cells take
 the free room in the rows. The chip makes the global figure up outside the
 block.
 
-The filled block, from ``make check-density`` on the final GDS of run 023d
-(release 2.1), with the same block before fill (the ECO round's GDS, from the
+The filled block, from ``make check-density`` on the final GDS of run 024b
+(release 2.2), with the same block before fill (the ECO round's GDS, from the
 fill step's own report) for comparison:
 
 =========  ================  ================  ==================  ==================  ==============
@@ -519,12 +519,12 @@ Layer      Global, before    Global, filled    Lowest window,      Lowest window
 =========  ================  ================  ==================  ==================  ==============
 Activ      31.78%            31.78%, accepted  31.08% (25, 25)     31.08% (25, 25)     34.17%
 GatPoly    18.07%            18.07%            17.62%              17.62%              18.63%
-Metal1     27.15%, below     37.61%            not measured        36.88% (804, 0)     39.86%
-Metal2     13.15%, below     36.04%            not measured        28.17% (775, 175)   40.95%
-Metal3     18.57%, below     36.15%            not measured        29.76% (675, 200)   38.52%
-Metal4     10.46%, below     40.41%            not measured        34.76% (750, 200)   46.00%
-Metal5     5.86%, below      41.31%            not measured        31.22% (0, 75)      45.54%
-TopMetal1  5.64%, below      31.92%            no window rule      no window rule      no window rule
+Metal1     27.15%, below     37.62%            not measured        36.91% (804, 0)     39.86%
+Metal2     13.15%, below     36.06%            not measured        28.20% (775, 175)   40.95%
+Metal3     18.56%, below     36.16%            not measured        29.78% (675, 200)   38.52%
+Metal4     10.46%, below     40.43%            not measured        34.77% (750, 200)   46.00%
+Metal5     5.87%, below      41.27%            not measured        31.22% (0, 75)      45.46%
+TopMetal1  5.64%, below      31.77%            no window rule      no window rule      no window rule
 =========  ================  ================  ==================  ==================  ==============
 
 Every window of every layer lies between 25% and 75%, every global figure is
@@ -574,34 +574,35 @@ the block's registers, and a clock tree path is the timing models' minimum to
 maximum. The SRAM lead is over the ``clk_core`` register mean. Port slack is
 setup / hold in ns in mode func, against the budget named, and shift hold is
 with 0.2 ns of skew between the clock pins. Power is at the typical corner.
-The table gives release 2.1's figures (run 023d).
+The table gives release 2.2's figures (run 024b).
 
 ============================  ====================================================  ======================
 Figure                        Value                                                 Run
 ============================  ====================================================  ======================
-``clk_core`` mean arrival     2.88, 1.77, 1.15 ns                                   023d, ``check-clock``
-``clk_core`` spread           0.36, 0.21, 0.16 ns                                   023d, ``check-clock``
-``clk_core`` clock tree path  2.86, 1.75, 1.15 ns                                   023d, timing models
-``pclk`` mean arrival         2.82, 1.76, 1.19 ns                                   023d, ``check-clock``
-``pclk`` clock tree path      2.73, 1.71, 1.15 ns                                   023d, timing models
-SRAM clock lead               0.752 to 0.787, 0.461 to 0.478, 0.302 to 0.310 ns     023d, ``check-clock``
+``clk_core`` mean arrival     2.88, 1.77, 1.15 ns                                   024b, ``check-clock``
+``clk_core`` spread           0.36, 0.22, 0.16 ns                                   024b, ``check-clock``
+``clk_core`` clock tree path  2.86, 1.75, 1.15 ns                                   024b, timing models
+``pclk`` mean arrival         2.82, 1.76, 1.19 ns                                   024b, ``check-clock``
+``pclk`` clock tree path      2.73, 1.71, 1.15 ns                                   024b, timing models
+SRAM clock lead               0.750 to 0.785, 0.460 to 0.477, 0.302 to 0.309 ns     024b, ``check-clock``
 Reset release latencies       ``tap_ready`` at clk_core edge 17 at start-up,        bench
                               first APB transfer at pclk edge 4 (Resets)
-Chip inputs, 2.8 ns           +1.323 / +0.863, +2.391 / +0.452, +2.975 / +0.201     023d, ``port_slack.py``
-Tap inputs, 3.1 ns            +0.640 / +0.750, +1.896 / +0.394, +2.602 / +0.186     023d, ``port_slack.py``
-``tap_ready``, 3.1 ns         +2.668 / +0.803, +3.039 / +0.497, +3.225 / +0.343     023d, ``port_slack.py``
-``run_en``, 3.5 ns            +0.830 / +1.407, +1.833 / +0.778, +2.412 / +0.426     023d, ``port_slack.py``
-Decisions, 2.8 ns             +2.661 / +0.729, +3.192 / +0.421, +3.484 / +0.268     023d, ``port_slack.py``
-APB inputs, 12.5 ns           +6.496 / +0.466, +8.780 / +0.255, +10.046 / +0.134    023d, ``port_slack.py``
-APB outputs, 12.5 ns          +11.013 / +0.560, +11.505 / +0.321, +11.774 / +0.187  023d, ``port_slack.py``
-Reset ports, one period       +6.531, +6.717, +6.817 (setup only)                   023d, ``port_slack.py``
-Shift hold, pclk to clk_core  +0.689, +0.368, +0.206 ns                             023d, ``port_slack.py``
-Shift hold, clk_core to pclk  +0.898, +0.454, +0.190 ns                             023d, ``port_slack.py``
-Static IR drop                0.120% (1.4 mV)                                       023d, sign-off
-Cell power, busy and idle     18.92 and 2.03 mW, idle 10.75% of busy                023d, ``timed-power``
-SRAM power                    8.27 of 25.47 mW (32%)                                023d, sign-off
-Largest pin partial metal     242.71 um2 on one pin's net                           023d, ``make views``
-Metal window coverage         28.17% (Metal2) to 46.00% (Metal4), 408 windows       023d, ``check-density``
+Chip inputs, 2.8 ns           +1.324 / +0.862, +2.391 / +0.451, +2.976 / +0.201     024b, ``port_slack.py``
+Tap inputs, 3.1 ns            +0.640 / +0.749, +1.896 / +0.394, +2.602 / +0.185     024b, ``port_slack.py``
+``tap_ready``, 3.1 ns         +2.667 / +0.805, +3.038 / +0.497, +3.225 / +0.343     024b, ``port_slack.py``
+``run_en``, 3.5 ns            +0.831 / +1.406, +1.834 / +0.777, +2.413 / +0.426     024b, ``port_slack.py``
+Decisions, 2.8 ns             +2.660 / +0.730, +3.192 / +0.421, +3.484 / +0.268     024b, ``port_slack.py``
+APB inputs, 12.5 ns           +6.496 / +0.466, +8.780 / +0.255, +10.046 / +0.134    024b, ``port_slack.py``
+APB outputs, 12.5 ns          +11.013 / +0.560, +11.505 / +0.321, +11.774 / +0.187  024b, ``port_slack.py``
+Reset ports, one period       +6.531, +6.717, +6.817 (setup only)                   024b, ``port_slack.py``
+Shift hold, pclk to clk_core  +0.693, +0.366, +0.205 ns                             024b, ``port_slack.py``
+Shift hold, clk_core to pclk  +0.898, +0.454, +0.190 ns                             024b, ``port_slack.py``
+Static IR drop                0.117% (1.4 mV)                                       024b, sign-off
+Cell power, busy and idle     18.92 and 2.03 mW, idle 10.75% of busy                024b, ``check-power``
+Clock network power           4.81 mW busy, 0.81 mW idle (in the cell power)        024b, ``clock-power``
+SRAM power                    8.27 of 25.47 mW (32%)                                024b, sign-off
+Largest pin partial metal     242.71 um2 on one pin's net                           024b, ``make views``
+Metal window coverage         28.20% (Metal2) to 46.00% (Metal4), 408 windows       024b, ``check-density``
 ============================  ====================================================  ======================
 
 The shift hold rows include the 0.2 ns of inter-clock hold uncertainty. The
@@ -660,7 +661,7 @@ block's shapes. Each of these layers is obstructed over the whole L, less:
 
 TopMetal2 carries no obstruction. The rectangles are the L less these
 openings, decomposed along x or along y, whichever gives fewer. The figures
-below are of run 023d's LEF, whose obstructions are release 1.3's.
+below are of run 024b's LEF, whose obstructions are release 1.3's.
 
 =========  ==============================  ==========  =============================
 Layer      Obstructed                      Rectangles  Left open
@@ -732,11 +733,10 @@ in their cells.
 
 OpenRCX extracts the nets' wires only, so neither the SPEF files nor the
 timing models include the coupling to the block's fill. Extracted as
-grounded metal, which bounds it from above, the fill takes 0.053 ns from the
-worst setup path at the slow corner (+0.188 to +0.135 ns) and adds 0.020 ns
-to the worst hold path at the fast corner (+0.134 to +0.154 ns; run 023d,
-``make fill-timing``). Release 2.1 misses its setup target of +0.15 ns with
-the grounded fill by 15 ps on that path. Clock nets
+grounded metal, which bounds it from above, the fill takes 0.060 ns from the
+worst setup path at the slow corner (+0.417 to +0.357 ns) and adds 0.020 ns
+to the worst hold path at the fast corner (+0.134 to +0.154 ns; run 024b,
+``make fill-timing``). Clock nets
 and nets with under 0.8 ns of setup slack keep the fill further away
 (specification, Fill). The timing models' arcs were not measured with the
 fill.

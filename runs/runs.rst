@@ -114,6 +114,14 @@ Run   Commit    Stage reached       WNS (ns)   TNS (ns)   Hold      Overflow  DR
       views     fill, whole run                                                    + 13,726     ``023-paths.rst``
       7457eca   (full DRC deck),                                                   spares
                 release run
+024a  a301b0a,  ECO on 023d's       +0.4170    0          +0.1344   0         -    503,309      ``024-release-2.2.rst``
+      views     base, fill, whole                                                  + 13,726     (routing and DRC failed: the
+      ec17f17   run (full DRC                                                      spares       router's patches lost in the
+                deck)                                                                           in-round extraction)
+024b  3fca7d4,  GDS after ECO and   +0.4170    0          +0.1344   0         0    503,309      ``024-release-2.2.rst``,
+      c62974d   fill, whole run                                                    + 13,726     ``024-paths.rst``
+                (full DRC deck),                                                   spares
+                release run
 ====  ========  ==================  =========  =========  ========  ========  ===  ===========  ==========================================
 
 Runs 005 and 006 judged global routing with a probe of five overflow rounds
