@@ -183,6 +183,33 @@ Clean clone
 -----------
 
 A clean clone of c62974d, the commit of release 2.2's flow and sign-off
-inputs, started ``make signoff`` on 8 threads from an empty build folder
-beside run 024b's sign-off runs; it had not ended when these records were
-committed.
+inputs, ran ``make signoff`` on 8 threads from an empty build folder in 2 h
+38 min, beside run 024b's sign-off runs (``runs/024-clean-clone.txt``). It
+rebuilt run 024b's databases byte for byte: the synthesised netlist, the
+flow's routed block, the ECO round's and the filled final database, and the
+final netlist. The GDS files differ in their MD5 only, and the built views
+equal the committed ones. Its whole sign-off run passed 30 groups and failed
+the record check alone: at c62974d ``runs/signoff.csv`` still held release
+2.1's figures, and run 024b's setup of +0.41702 ns lies more than the
+allowed 0.14 ns from the recorded +0.1876 ns. Every own check in it passed
+with run 024b's figures, among them the flag harness (991,986 enabled
+edges), the builder's proof, the reset crossing check and ``make
+timed-power`` (8.71%). Its lock check had nothing to judge, since no lock
+lies beside the clone.
+
+A second clean clone, of 75936fb, which holds run 024b's record, ran ``make
+signoff`` the same way. It rebuilt the same databases byte for byte, and its
+whole sign-off run gave SIGNOFF PASS with 31 groups passed and the record
+compared, 1 h 48 min after the clone started. Its own checks, which follow
+the sign-off run in ``make signoff``, had not ended when this record was
+committed; they ran in the first clone on the same databases.
+
+Not run or not met
+------------------
+
+Every target of release 2.0 is met on run 024b. Not run: the own checks of
+the second clean clone (above). The reset crossing check's planted fault ran
+in CI (``.ci/run`` on a clean clone of 75936fb, 9 min 51 s), not in ``make
+signoff``. The worst path's last stage, the ``nand4_1`` on its 244 um net,
+was left as it is; the round's second repair judges the nets that it changes
+by estimate, and its last extraction only reports them.

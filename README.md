@@ -29,13 +29,17 @@ release 2.1 did not measure. RTL, floorplan, tree, spares and fill are
 release 2.1's.
 
 Its flow and sign-off inputs are those of commit c62974d, and its sign-off
-record (`runs/signoff.csv`) is in the commit after it that holds run 024b's
-records, and the release run compared it.
+record (`runs/signoff.csv`) is in 75936fb, which the release run compared.
 The whole `signoff run signoff/cck_demod.toml --record` with the kit's extra
 DRC rules gave SIGNOFF PASS (run 024b, 31 groups passed, recorded), and
 `signoff run --release` gave SIGNOFF PASS (run 024b, 32 passed, the record compared). `signoff/pending` is empty.
-No clean clone of c62974d has finished `make signoff` yet; release 2.0's
-clean clone rebuilt its database byte for byte.
+A clean clone of c62974d rebuilt run 024b's databases byte for byte with
+`make signoff`, and every own check in it passed; its sign-off run failed the
+record check alone, since c62974d still holds release 2.1's record. A clean
+clone of 75936fb rebuilt them again and gave SIGNOFF PASS (31 passed, the
+record compared); its own checks had not ended when this was written
+(`runs/024-clean-clone.txt`). `.ci/run` passed on a clean clone of 75936fb
+in 9 min 51 s, beside a clean clone's flow.
 
 What changed from release 2.1:
 
@@ -75,8 +79,8 @@ and the LEF's obstructions are as in release 1.3. Figures are run 024b's
 | Throughput | 104 cycles a symbol | 104 (`bench_symbol_cycles`) | 024b |
 | Decision latency | <= 80 cycles | 75 (`bench_decision_latency`) | 024b |
 | Bit-exact to the model | every decision | every decision of the sixteen runs of the locked testbench, on the RTL and on the final netlist (`gatesim`) | 024b |
-| STATUS bit 4 | set by every counted error, cleared by a normal end, held through abort, run enable low and `presetn`; the cycle rules of the specification | the sixteen runs on the RTL and the final netlist; `make check-flag-cycles` on the RTL at every edge (991,986 enabled edges, 31 event kinds, the tap-and-abort cycle 7 times) | 023d |
-| Template reads against builder writes, taps at the build's start, the core reset seen from pclk | the interface description's rows for requests that meet, and `core_rst_n` alone | `test=packets` and `test=errors` pass on the RTL and the final netlist; `make check-reset-crossing` passes and fails on release 2.0's RTL | 023d |
+| STATUS bit 4 | set by every counted error, cleared by a normal end, held through abort, run enable low and `presetn`; the cycle rules of the specification | the sixteen runs on the RTL and the final netlist; `make check-flag-cycles` on the RTL at every edge (991,986 enabled edges, 31 event kinds, the tap-and-abort cycle 7 times; clean clone of c62974d) | 024b |
+| Template reads against builder writes, taps at the build's start, the core reset seen from pclk | the interface description's rows for requests that meet, and `core_rst_n` alone | `test=packets` and `test=errors` pass on the RTL and the final netlist; `make check-reset-crossing` passes (clean clone of c62974d) and fails on release 2.0's RTL (CI on 75936fb) | 024b |
 | Coverage | 90% of lines and branches | 99.33% lines, 98.53% branches | 024b |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 in control (survivors 95, 98 and 100; see the weaknesses) | 024b |
 | Starting utilisation | 52% of the L core | 51.90% of the frozen L from the synthesised area; 57.43% placed with tree, repair and ECO, and 1.12% more for the spares | 024b |
@@ -178,7 +182,7 @@ project's own scripts, none of which sign-off reads.
 | 1.4 | 19f1b5e | whole run 021 (recorded, full DRC deck), release run 021, clean-clone `make signoff` of 19f1b5e (sign-off of both releases passed; one own check failed, fixed in 2e82720), clean-clone `make signoff` of fd9d909 (everything passed) | STATUS bit 4, ERROR, as a metal-only change on release 1.3's base layers: Metal1, Via1, Metal2, Via2 and Metal3 changed, no cell added, removed, moved or resized; new GDS, Liberty, netlist and SPEF; the LEF equals release 1.3's |
 | 2.0 | 5fc24e9 | whole run 022c (recorded, full DRC deck), release run 022c, clean-clone `make signoff` of 5fc24e9 (the same database, SIGNOFF PASS, every own check passing) | a full mask set: the flag in the RTL, the builder's adder tree, a fresh set of 91 spare clusters, the fill spaced by slack; setup with the grounded fill +0.011 to +0.366 ns, hold +0.085 to +0.160 ns; new layout, GDS, Liberty, netlist, SPEF and LEF (pins equal release 1.1's) |
 | 2.1 | 7457eca | whole run 023d (recorded, full DRC deck), release run 023d | a full mask set: template reads never displace a builder write, a tap at a build's start ends it, the core reset reaches pclk through a synchroniser, clock gates open during the core reset, leaf clock balance; 85 spare clusters; register spread 0.513 to 0.355 ns; setup with the grounded fill +0.135 ns (15 ps under target); slow and fast views at sign-off's RC corners; new layout, GDS, Liberty, netlist, SPEF and LEF (pins equal release 1.1's) |
-| 2.2 | c62974d | whole run 024b (recorded, full DRC deck), release run 024b | release 2.1's layout with a longer ECO round: setup repaired again on the routed block's own extraction; setup with the grounded fill +0.135 to +0.357 ns, at sign-off +0.1876 to +0.4170 ns; clock network power measured (4.81 mW); new GDS, Liberty, netlist and SPEF; the LEF equals release 2.1's |
+| 2.2 | c62974d | whole run 024b (recorded, full DRC deck), release run 024b, clean-clone `make signoff` of c62974d (the same databases; every own check passed; sign-off failed only the record, which was release 2.1's) and of 75936fb (the same databases, SIGNOFF PASS) | release 2.1's layout with a longer ECO round: setup repaired again on the routed block's own extraction; setup with the grounded fill +0.135 to +0.357 ns, at sign-off +0.1876 to +0.4170 ns; clock network power measured (4.81 mW); new GDS, Liberty, netlist and SPEF; the LEF equals release 2.1's |
 
 Release 2.2 is the `cck_demod` hard macro of run 024b: GDS with its fill,
 the LEF, Liberty at the slow, typical and fast corners (`views/`), gate
