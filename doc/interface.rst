@@ -143,10 +143,12 @@ while the previous value is still crossing waits, with ``apb_ready`` low,
 until that one has crossed.
 
 An ABORT write with bit 0 high raises the abort request and ends at once. A
-second one while the first is pending is merged with it. The request is sent
-at the pclk edge at which the write ends and is pending from clk_core edge 3
-after it, and the abort is taken at the next enabled edge. ABORT drops to 0 at
-pclk edge 3 after the clk_core edge that takes it. STATUS, the counters
+second one set up before the pclk edge at which ABORT drops to 0 is merged
+with it, and a later one raises a new request. The request is sent at the pclk
+edge at which the write ends, but not before pclk edge 3 after that drop, and
+is pending from clk_core edge 3 after it, and the abort is taken at the next
+enabled edge. ABORT drops to 0 at pclk edge 3 after the clk_core edge that
+takes it. STATUS, the counters
 and the template window are read through a request and acknowledge handshake
 whose clk_core side is free-running, so they can be read with ``run_en`` low.
 
@@ -267,9 +269,12 @@ As an example, the testbench releases ``presetn`` at a falling pclk edge and
 out of reset before the pclk side's own reset ends, so the pclk side sees the
 core from its first edge, sends the control value at edge 4, and ``tap_ready``
 rises at clk_core edge 17 after ``core_rst_n`` rises. The pclk side's core
-synchroniser starts at 1 after ``presetn``, so ``presetn`` alone never makes
-the core look down, and a core reset that outlasts ``presetn`` is seen from
-pclk edge 2 after the pclk side's reset ends.
+synchroniser starts at 1 after ``presetn`` and samples the core's reset from
+pclk edge 3 after ``presetn`` rises, so ``presetn`` alone never makes the core
+look down, and the control value is sent at pclk edge 4. A core reset still
+asserted at pclk edge 3 is seen at edge 4. The value is then sent again once
+the pclk side sees the core, but the core may take the first one as it leaves
+reset, so ``tap_ready`` can rise before the edges of the table.
 
 Test ports
 ----------
